@@ -1,0 +1,481 @@
+Mocoa-RSB interface
+===================
+
+Mocoa-RSB watches the 256-bit AXI4 port between the pattern engine and the
+memory controller of one DDR5 subchannel. It only listens to that port. It
+keeps a 64 KB shadow of the window under test, checks every read beat against
+what the memory could legally hold, and reports the bytes that it could not
+have held as fail records. Software sets it up and reads its log over a 32-bit
+register ring. This page gives everything that can be seen at the ports, and
+is the reference for the testbench and the reference model.
+
+Ports
+-----
+
+All core ports are sampled or driven on the rising edge of ``core_clk``. Ring
+ports use ``ring_clk``. Every tap and ring input is registered at the pins, and
+every output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 
+     - Core clock, 800 MHz, from the subchannel PLL
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``ring_clk``
+     - in
+     - 
+     - Register ring clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - Ring reset, active low
+   * - ``axi_aw{valid,ready,id[3:0],addr[35:0],len[7:0],size[2:0],burst[1:0]}``
+     - in
+     - core
+     - Tap of the write address channel
+   * - ``axi_w{valid,ready,data[255:0],strb[31:0],last}``
+     - in
+     - core
+     - Tap of the write data channel
+   * - ``axi_b{valid,ready,id[3:0],resp[1:0]}``
+     - in
+     - core
+     - Tap of the write response channel
+   * - ``axi_ar{valid,ready,id[3:0],addr[35:0],len[7:0],size[2:0],burst[1:0]}``
+     - in
+     - core
+     - Tap of the read address channel
+   * - ``axi_r{valid,ready,id[3:0],data[255:0],resp[1:0],last}``
+     - in
+     - core
+     - Tap of the read data channel
+   * - ``throttle``
+     - out
+     - core
+     - Asks the engine to stop starting AW, AR and W transfers
+   * - ``fail_valid``, ``fail_data[63:0]``
+     - out
+     - core
+     - Fail record stream, source side
+   * - ``fail_ready``
+     - in
+     - core
+     - Fail record stream, sink side
+   * - ``ring_in_valid``, ``ring_in_data[31:0]``
+     - in
+     - ring
+     - Register ring, from the previous node
+   * - ``ring_out_valid``, ``ring_out_data[31:0]``
+     - out
+     - ring
+     - Register ring, to the next node
+   * - ``scan_clk``
+     - in
+     - 
+     - Scan shift clock, 100 MHz, used only when ``test_mode`` is high
+   * - ``test_mode``
+     - in
+     - static
+     - Selects ``scan_clk`` for both trees and holds the internal resets off
+   * - ``scan_en``
+     - in
+     - scan
+     - Shift enable of the scan chains
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - scan
+     - Scan chains. ``scan_out`` is driven low until the chains are
+       stitched in the layout.
+
+A tap transfer happens in a cycle where both ``valid`` and ``ready`` of the
+channel are high. ``test_mode`` and ``scan_en`` must be low in functional
+operation.
+
+Engine contract
+---------------
+
+The block can't stall the port, so the engine and the controller keep these
+rules. The testbench drives the port by them, and the block's throughput and
+correctness are guaranteed only under them.
+
+- From the second cycle after it samples ``throttle`` high, the engine starts
+  no AW, AR or W transfer. ``throttle`` sampled in cycle *n* stops transfers
+  from cycle *n* + 2 on. In the block, a level reached in cycle *k* (the
+  transfer that raised it was on the pins in cycle *k* - 1) shows on
+  ``throttle`` in cycle *k* + 1, so at most four more transfers of a channel
+  arrive after the one that crossed the threshold.
+- The engine accepts R and B at all times (``rready`` and ``bready`` high).
+  The block does not depend on it, but the controller's ordering does.
+- W beats never precede their AW. At most four AWs have W data outstanding.
+- The controller never holds an accepted read's data until W beats arrive that
+  the engine has not yet transferred. A controller that orders a read behind
+  an incomplete write burst to the same address can deadlock with
+  ``throttle``, because the block may hold back that burst's remaining beats
+  while the read keeps the line's entry. Chip integration must confirm this
+  rule for the controller.
+- Every burst crosses no 4 KB boundary, as AXI4 requires.
+- ``fail_ready`` may be held low for any time. Records that find the fail FIFO
+  full are dropped and counted.
+
+``throttle`` is high while the core is in reset. Otherwise it is high in a
+cycle exactly when, in the cycle before, one of these held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Depth
+     - Threshold
+     - Drains without new transfers because
+   * - W skid buffer (beats tapped and not yet merged)
+     - 12
+     - 8
+     - Beats leave once their AW is allocated, and allocation waits only on
+       Bs and reads of transfers already made
+   * - AW queue (AWs tapped whose beats have not all entered the W skid, or
+       that are not yet allocated)
+     - 9
+     - 5
+     - With five AWs queued, the four-AW rule means the oldest has all its W
+       beats, so it leaves once allocated
+   * - Outstanding reads
+     - 64
+     - 60
+     - Reads end as their R beats return
+
+Throughput
+----------
+
+The block takes one beat a cycle on the R and W channels together (25.6 GB/s
+at 800 MHz), with ``throttle`` low, when all of these hold:
+
+- Every burst is a full-width (``size`` 5) INCR burst of whole lines (an even
+  number of beats, starting on a 64-byte boundary), of 2 to 16 beats.
+- Consecutive write beats spread over the banks, as incrementing bursts do.
+- Each B returns within 2 x 64 = 128 cycles of its AW.
+- No read of a written line is still outstanding when that write's B returns.
+
+Outside these conditions ``throttle`` rises and no beat is lost. Two cases are
+known and tested. Single-beat writes at a 256-byte stride all land in one bank
+and are limited to one beat every two cycles by the single-port macros.
+Writes of one line each at a 64-byte stride with B at 100 cycles fill the
+table at about 0.64 beats a cycle.
+
+Checking rules
+--------------
+
+A line is 64 bytes (two beats). The window is 64 KB, aligned, and its base is
+the ``WINDOW`` register. An address is in the window when its bits [35:16]
+equal the base.
+
+Supported bursts
+~~~~~~~~~~~~~~~~
+
+A burst is supported when ``size`` is 5 and it is INCR of 1 to 16 beats or
+WRAP of 2, 4, 8 or 16 beats. A read may also be INCR of up to 256 beats.
+
+- An unsupported write gives an ``UNSUPPORTED_WRITE`` record and disarms
+  checking, because the memory then holds data that the shadow lacks. Its W
+  beats are dropped. Its B is still matched.
+- An unsupported read gives an ``UNSUPPORTED_READ`` record. Its R beats are
+  counted, for order, and not compared.
+- A write outside the window updates nothing. A read outside the window is
+  tracked and not compared. Neither gives a record.
+
+Shadow and open writes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every write beat in the window is merged into the shadow under its strobes.
+Writes made before checking is armed merge too.
+
+A write is open from its AW until its B. Each byte of a returned beat passes
+when any of these holds:
+
+1. It equals the shadow.
+2. It equals the prior value of the byte (the value before the open write
+   merged), the open write's strobe covers it, and the read was tapped before
+   that write's B. The prior of a write whose B has been tapped is kept for
+   as long as reads tapped before the B are outstanding.
+3. It equals the data of a W beat to the same address that has been tapped
+   and not yet merged, under that beat's strobe.
+
+A read beat is checked against the state of the shadow, the priors and the W
+skid at one instant between its arrival and its compare. The order of a
+read beat against a write beat that arrives at the same time, or up to three
+cycles later, is therefore free: either value passes, because the write is
+open. A write beat that arrives later than that is not seen by the read.
+
+Before a write beat merges the block holds no prior for it, and the shadow
+still holds the prior, so rule 1 accepts the old bytes and rule 3 the new ones.
+
+Records
+~~~~~~~
+
+A beat is compared when checking is armed, its read is supported, its address
+is in the window and its ``rresp`` is OKAY. It gives one ``MISMATCH`` record
+that lists every failing byte lane.
+
+- ``rresp`` not OKAY gives a ``READ_ERROR`` record for the beat, without a
+  compare.
+- ``bresp`` not OKAY gives a ``WRITE_ERROR`` record. The shadow keeps the new
+  data.
+- An R beat for an ID with no outstanding read, or a B for an ID with no open
+  write, gives a ``PROTOCOL`` record and is otherwise ignored.
+
+Meeting on one address or resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Read against a write to its line that is open and not merged
+     - Old or new bytes pass, under the write's strobe (rules 1 and 3)
+   * - Read against a merged write whose B has not been tapped
+     - Old or new bytes pass, under the write's strobe (rules 1 and 2)
+   * - Read tapped before a B, against that write
+     - Old or new bytes pass. The entry is kept until the read ends.
+   * - Read tapped after a B whose beats have merged
+     - Only the new bytes pass
+   * - Read tapped after a B whose beats are still in the W skid
+     - Old or new bytes pass. This is laxer than the rules and is listed as a
+       known weakness: a memory that loses such a write is not reported
+       until the beats merge.
+   * - Second write to a line that has an entry
+     - The AW waits at allocation until the entry is freed. Its beats wait in
+       the W skid and raise ``throttle`` through its level.
+   * - Two AWs to one line in consecutive cycles
+     - Allocated in AW order. The second waits for the first's entry to be
+       freed. No record.
+   * - B tapped before the last W beat of its burst has merged
+     - Held in the B queue of its ID and applied once the burst's beats have
+       all merged. The order of a B against its own last W beat is free.
+   * - Bs of different IDs
+     - Applied independently. Bs of one ID apply to that ID's writes in AW
+       order.
+   * - Two write beats to one bank
+     - The second reads the bank one cycle after the first at the earliest,
+       and merges over the first's result when they share a row
+   * - Check read and write-back in one bank or prior store in one cycle
+     - The check read wins. The write beat and those behind it are replayed
+       from the W skid. The R channel never waits.
+   * - Fail records from several sources in one cycle
+     - One record enters the fail FIFO a cycle. The order is ``MISMATCH`` and
+       ``READ_ERROR`` first, then ``WRITE_ERROR``, ``PROTOCOL``,
+       ``UNSUPPORTED_WRITE`` and ``UNSUPPORTED_READ``. A record that can't
+       wait in its one-place holding register is dropped and counted.
+   * - Full fail FIFO
+     - The record is dropped. The count goes into the next record that
+       enters the FIFO and into ``DROP_COUNT``.
+   * - Full log
+     - Records still leave on the fail stream. They are not logged, and
+       ``LOG_STATUS`` counts them.
+   * - Log read and log write in one cycle
+     - Free. A record written in the same ring cycle as a read may be seen
+       one read later.
+
+Fail records
+------------
+
+A record is 64 bits. Fields not listed for a kind are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Kinds
+   * - [63:61]
+     - ``KIND``: 1 ``MISMATCH``, 2 ``WRITE_ERROR``, 3 ``READ_ERROR``,
+       4 ``UNSUPPORTED_WRITE``, 5 ``UNSUPPORTED_READ``, 6 ``PROTOCOL``
+     - all
+   * - [60:57]
+     - AXI ID
+     - all
+   * - [56:53]
+     - Records dropped since the last record that entered the FIFO,
+       saturating at 15
+     - all
+   * - [49:48]
+     - ``RESP``
+     - ``WRITE_ERROR``, ``READ_ERROR``
+   * - [47:32]
+     - Beat address bits [15:0]
+     - ``MISMATCH``, ``READ_ERROR``
+   * - [31:0]
+     - Failing byte lanes, bit *j* for ``data[8j+7:8j]``
+     - ``MISMATCH``
+   * - [48:47], [46:44], [43:36], [35:0]
+     - ``BURST``, ``SIZE``, ``LEN``, ``ADDR`` of the request
+     - ``UNSUPPORTED_WRITE``, ``UNSUPPORTED_READ``
+   * - [0]
+     - 0 for an R beat, 1 for a B
+     - ``PROTOCOL``
+
+A ``MISMATCH`` or ``READ_ERROR`` record for a beat on the pins in cycle 0 is on
+``fail_data`` with ``fail_valid`` high in cycle 10 at the latest, when the
+fail FIFO is empty and ``fail_ready`` is high. A record stays on the stream
+until a cycle with ``fail_valid`` and ``fail_ready`` both high.
+
+Register ring
+-------------
+
+The ring carries frames of two words, a command and a data word. Words are
+numbered from ring reset. Even words are commands and odd words are data.
+A node passes every word on two ``ring_clk`` cycles after it arrives, in order,
+and gaps between words are allowed. ``ring_out_valid`` is low while the ring
+is in reset and while nothing passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command bits
+     - Field
+   * - [31]
+     - ``WRITE``: 1 write, 0 read
+   * - [30]
+     - ``RESPONSE``: set by the node that served the frame
+   * - [29:24]
+     - ``HOP``: nodes still to pass before the target
+   * - [23:8]
+     - Zero
+   * - [7:0]
+     - Register address
+
+A frame with ``RESPONSE`` low and ``HOP`` above zero leaves with ``HOP`` one
+less. A frame with ``RESPONSE`` low and ``HOP`` zero is served: the command
+leaves with ``RESPONSE`` set, and the data word leaves holding the register's
+value (reads) or the value written (writes). Frames with ``RESPONSE`` set pass
+unchanged. Reads of unused addresses give zero, and writes to them and to
+read-only registers change nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 66
+
+   * - Addr
+     - Register
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5253_4201
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - [0] ``START``, [1] ``ARM``, [2] ``LOG_CLEAR``
+   * - 0x02
+     - ``WINDOW``
+     - RW
+     - [19:0] window base, address bits [35:16]
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - [0] ``STARTED``, [1] ``ARMED``, [2] ``BUSY``, [3] ``CORE_READY``
+   * - 0x04
+     - ``FAIL_COUNT``
+     - RO
+     - Records that entered the fail FIFO, saturating
+   * - 0x05
+     - ``DROP_COUNT``
+     - RO
+     - Records dropped, saturating
+   * - 0x06
+     - ``UNSUPPORTED_COUNT``
+     - RO
+     - Unsupported bursts, saturating
+   * - 0x07
+     - ``CHECKED_BEATS``
+     - RO
+     - R beats compared, wrapping
+   * - 0x08
+     - ``LOG_STATUS``
+     - RO
+     - [7:0] records in the log, [31:16] records not logged because the log
+       was full, saturating
+   * - 0x09
+     - ``LOG_LOW``
+     - RO
+     - Bits [31:0] of the oldest logged record, zero when the log is empty
+   * - 0x0A
+     - ``LOG_HIGH``
+     - RO
+     - Bits [63:32] of the oldest logged record. The read removes it.
+
+Configuration and status cross between the clocks by a request and
+acknowledge handshake that runs all the time.
+
+- A write to ``CONTROL`` is a command. The core applies it once: ``STARTED``
+  and ``ARMED`` take the values of ``START`` and ``ARM``, and ``LOG_CLEAR``
+  empties the log. ``WINDOW`` is applied with each command.
+- ``BUSY`` is high from a write to ``CONTROL`` or ``WINDOW`` until the core has
+  applied it, at most 32 ring cycles later when the core is out of reset.
+- Counters and ``STARTED``, ``ARMED`` and ``CORE_READY`` are snapshots of the
+  core. A read 32 ring cycles or more after a core event shows it.
+- ``LOG_CLEAR`` reads back as 1 until the log is empty. Log reads while it is
+  high give zero and remove nothing.
+
+Software starts the block with the port idle: write ``WINDOW``, then
+``CONTROL`` with ``START`` set, wait for ``BUSY`` low, write the window through
+the port, then write ``CONTROL`` with ``START`` and ``ARM`` set.
+
+Resets
+------
+
+Each reset is asynchronous at the pin and synchronized in its own domain, so it
+takes effect within three cycles of its clock and ends at most three cycles
+after the pin rises. The clock must run during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Empties the tables, queues, skid buffers and fail FIFO. ``STARTED`` and
+       ``ARMED`` fall, so the taps are ignored until the next ``CONTROL``
+       command with ``START`` set, which must come with the port idle,
+       because a monitor can't tell old transactions from new ones.
+       Commands written while the core is in reset are lost (``CORE_READY``
+       is low then). ``throttle`` is high and ``fail_valid`` low during it.
+       The shadow keeps no meaning, so the window must be written again
+       before ``ARM``. The log keeps its records and pointers.
+   * - ``ring_rst_n`` alone
+     - Clears ``CONTROL`` and ``WINDOW`` and sends a command with them to the
+       core, which stops and disarms it. Ring words in flight are lost. The
+       log keeps its records and pointers.
+   * - Both together
+     - As both alone, and the log is emptied. Both must be low together for
+       at least eight ``ring_clk`` cycles.
+
+At power-up both resets must be asserted together.
+
+The first cycle after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tap transfers from the cycle in which ``core_rst_n`` falls until the next
+``START`` command are ignored, including one in the third cycle after the pin
+rises. A ring frame whose command word arrives in the third ``ring_clk`` cycle
+after ``ring_rst_n`` rises is served.
+
+Scan
+----
+
+With ``test_mode`` high both trees run from ``scan_clk``, the internal resets
+are held off, and ``scan_en`` shifts sixteen chains from ``scan_in`` to
+``scan_out``. The chains are listed in the layout's scan report.
