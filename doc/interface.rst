@@ -125,8 +125,11 @@ correctness are guaranteed only under them.
   while the read keeps the line's entry. Chip integration must confirm this
   rule for the controller.
 - Every burst crosses no 4 KB boundary, as AXI4 requires.
-- ``fail_ready`` may be held low for any time. Records that find the fail FIFO
-  full are dropped and counted.
+- ``fail_ready`` may be held low for any time. The fail FIFO holds eight
+  records, and records that find it full are dropped and counted.
+- A read ends before 512 later reads are tapped. Read sequence numbers are
+  10 bits wide, so a read that stays outstanding longer may have its legal
+  old bytes reported.
 
 ``throttle`` is high while the core is in reset. Otherwise it is high in a
 cycle exactly when, in the cycle before, one of these held:
@@ -211,10 +214,10 @@ when any of these holds:
    and not yet merged, under that beat's strobe.
 
 A read beat is checked against the state of the shadow, the priors and the W
-skid at one instant between its arrival and its compare. The order of a
-read beat against a write beat that arrives at the same time, or up to three
-cycles later, is therefore free: either value passes, because the write is
-open. A write beat that arrives later than that is not seen by the read.
+skid at one instant between its arrival and its compare. A write beat that
+arrives on the pins in the same cycle as the read beat, or in the cycle after,
+may be seen by it, so either value passes for its bytes. A write beat that
+arrives two or more cycles after the read beat is not seen by it.
 
 Before a write beat merges the block holds no prior for it, and the shadow
 still holds the prior, so rule 1 accepts the old bytes and rule 3 the new ones.
