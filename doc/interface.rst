@@ -126,7 +126,9 @@ correctness are guaranteed only under them.
   rule for the controller.
 - Every burst crosses no 4 KB boundary, as AXI4 requires.
 - ``fail_ready`` may be held low for any time. The fail FIFO holds eight
-  records, and records that find it full are dropped and counted.
+  records and the output register one more, so nine records wait while
+  ``fail_ready`` is low. Records that find the FIFO full are dropped and
+  counted.
 - A read ends before 512 later reads are tapped. Read sequence numbers are
   10 bits wide, so a read that stays outstanding longer may have its legal
   old bytes reported.
@@ -424,13 +426,24 @@ acknowledge handshake that runs all the time.
 
 - A write to ``CONTROL`` is a command. The core applies it once: ``STARTED``
   and ``ARMED`` take the values of ``START`` and ``ARM``, and ``LOG_CLEAR``
-  empties the log. ``WINDOW`` is applied with each command.
+  empties the log. When two writes come before the first is sent, the later
+  ``START`` and ``ARM`` win and a ``LOG_CLEAR`` of either is kept. An
+  unsupported write in the same core cycle as an ``ARM`` command disarms.
+- ``WINDOW`` goes to the core with every handshake, so a write to it alone
+  takes effect within the ``BUSY`` time.
 - ``BUSY`` is high from a write to ``CONTROL`` or ``WINDOW`` until the core has
-  applied it, at most 32 ring cycles later when the core is out of reset.
+  applied it, at most 32 ring cycles later when the core is out of reset. It
+  is also high for the command that follows a ring reset.
 - Counters and ``STARTED``, ``ARMED`` and ``CORE_READY`` are snapshots of the
-  core. A read 32 ring cycles or more after a core event shows it.
-- ``LOG_CLEAR`` reads back as 1 until the log is empty. Log reads while it is
-  high give zero and remove nothing.
+  core. A read 32 ring cycles or more after a core event shows it. After a
+  ring reset they read zero until the first snapshot, within 32 ring cycles.
+- ``CONTROL`` reads back ``START`` and ``ARM`` as last written. ``LOG_CLEAR``
+  reads back as 1 until the clear has been applied. While it is high,
+  ``LOG_STATUS[7:0]``, ``LOG_LOW`` and ``LOG_HIGH`` read zero and nothing is
+  removed. A clear written while the core is in reset is lost, like any
+  command.
+- ``LOG_STATUS[31:16]`` keeps its value across a reset of one domain and
+  clears with the log.
 
 Software starts the block with the port idle: write ``WINDOW``, then
 ``CONTROL`` with ``START`` set, wait for ``BUSY`` low, write the window through
@@ -455,7 +468,9 @@ after the pin rises. The clock must run during reset.
        command with ``START`` set, which must come with the port idle,
        because a monitor can't tell old transactions from new ones.
        Commands written while the core is in reset are lost (``CORE_READY``
-       is low then). ``throttle`` is high and ``fail_valid`` low during it.
+       is low then). ``FAIL_COUNT``, ``DROP_COUNT``, ``UNSUPPORTED_COUNT`` and
+       ``CHECKED_BEATS`` clear. ``throttle`` is high and ``fail_valid`` low
+       during it.
        The shadow keeps no meaning, so the window must be written again
        before ``ARM``. The log keeps its records and pointers.
    * - ``ring_rst_n`` alone
