@@ -157,7 +157,8 @@ cycle exactly when, in the cycle before, one of these held:
    * - Outstanding reads
      - 64
      - 60
-     - Reads end as their R beats return
+     - Reads end as their R beats return. A read counts from its AR until
+       five cycles after its last R beat is on the pins.
 
 Throughput
 ----------
@@ -171,6 +172,8 @@ at 800 MHz), with ``throttle`` low, when all of these hold:
 - Each B returns within 2 x 64 = 128 cycles of its AW.
 - No read of a written line is still outstanding when that write's B returns.
 
+A write's entry lives a few cycles longer than its AW-to-B time, so at exactly
+128 cycles a stream of writes alone runs slightly below one beat a cycle.
 Outside these conditions ``throttle`` rises and no beat is lost. Two cases are
 known and tested. Single-beat writes at a 256-byte stride all land in one bank
 and are limited to one beat every two cycles by the single-port macros.
@@ -196,7 +199,11 @@ WRAP of 2, 4, 8 or 16 beats. A read may also be INCR of up to 256 beats.
 - An unsupported read gives an ``UNSUPPORTED_READ`` record. Its R beats are
   counted, for order, and not compared.
 - A write outside the window updates nothing. A read outside the window is
-  tracked and not compared. Neither gives a record.
+  tracked and not compared. Neither gives a record, unless it is also
+  unsupported.
+- While the block is stopped (``STARTED`` low), the taps are ignored and the
+  queues, the W skid, the write table and the read tracker are kept empty.
+  The shadow keeps its contents.
 
 Shadow and open writes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -278,9 +285,10 @@ Meeting on one address or resource
      - The check read wins. The write beat and those behind it are replayed
        from the W skid. The R channel never waits.
    * - Fail records from several sources in one cycle
-     - One record enters the fail FIFO a cycle. The order is ``MISMATCH`` and
-       ``READ_ERROR`` first, then ``WRITE_ERROR``, ``PROTOCOL``,
-       ``UNSUPPORTED_WRITE`` and ``UNSUPPORTED_READ``. A record that can't
+     - One record enters the fail FIFO a cycle. The order is the records of R
+       beats (``MISMATCH``, ``READ_ERROR``, ``PROTOCOL`` for R) first, then
+       ``WRITE_ERROR``, ``PROTOCOL`` for B, ``UNSUPPORTED_WRITE`` and
+       ``UNSUPPORTED_READ``. A record that can't
        wait in its one-place holding register is dropped and counted.
    * - Full fail FIFO
      - The record is dropped. The count goes into the next record that
