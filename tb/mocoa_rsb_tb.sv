@@ -230,6 +230,10 @@ module mocoa_rsb_tb;
       end
       if (core_rst_n && halted_after_reset && now >= core_reset_rise + 6 && throttle !== 1'b0)
         fail("throttle high while the block is stopped after a core reset");
+      // The reset empties the block and the taps are ignored until START,
+      // so nothing is left to report.
+      if (core_rst_n && halted_after_reset && now >= core_reset_rise + 4 && fail_valid !== 1'b0)
+        fail("a fail record left after a core reset, before START");
       if (must_throttle[now & 15] && throttle !== 1'b1)
         fail($sformatf("throttle low with %0d or more reads outstanding two cycles before", READS_THRESHOLD));
 
@@ -1256,6 +1260,32 @@ module mocoa_rsb_tb;
       drain();
     end
     verify_lines(line_addr(140), 40, 10);
+
+    // Bs of seven other IDs wait in front of the B that frees their line.
+    // The second write to line 170 holds back every AW behind it, so none of
+    // those Bs can apply before the last one. Each ID takes the last place.
+    for (int round = 0; round < 16; round++) begin
+      first = make_write(4'(round), line_addr(170), 2);
+      first.b_delay = 40;
+      issue(first);
+      while (first.issue_cycle < 0 || first.beats_done < first.beats())
+        cycles(1);
+      group.delete();
+      for (int index = 0; index < 7; index++) begin
+        addr = index == 0 ? line_addr(170) + 36'd32 : line_addr(176 + index);
+        second = make_write(4'(round + 1 + index), addr, 1);
+        second.w_lag = 0;
+        second.b_delay = 1;
+        group.push_back(second);
+        issue(second);
+      end
+      wait_done(first);
+      foreach (group[index])
+        if (group[index].b_cycle < 0 || group[index].b_cycle > first.b_cycle)
+          fail("bench: a B of the waiting writes came after the B that frees their line");
+      drain();
+    end
+    verify_lines(line_addr(168), 16, 10);
     check_counters(baseline, "conflict cases");
 
     // random collisions on eight lines
@@ -1269,8 +1299,13 @@ module mocoa_rsb_tb;
   task automatic test_table();
     rsb_burst slow;
     rsb_burst burst;
+    rsb_burst outside;
     rsb_burst reads[$];
+    rsb_burst writes[$];
     bit [255:0] old_data[$];
+    bit [255:0] stale_prior;
+    bit [35:0] region;
+    int walk_entries[$] = '{0, 1, 22, 23, 62};
     counters_t baseline;
     int high_cycles;
     int beats_before;
@@ -1376,6 +1411,107 @@ module mocoa_rsb_tb;
     if (reads[3].last_cycle - reads[0].issue_cycle > 4 * 128 + 40)
       fail("bench: the long reads were not returned one beat a cycle");
     verify_lines(line_addr(512), 384, 2);
+
+    // ENTRY WALK
+    // From an empty table the lines of a region take the entries in AW
+    // order, so line k of the region sits in entry k. The B of every write
+    // comes late, so each read below meets an open write. The second pass
+    // finds the priors and strobes of the first still in their stores.
+    for (int pass = 0; pass < 2; pass++) begin
+      cycles(200);
+      region = line_addr(640 + 64 * pass);
+      snapshot(region, 126, old_data);
+      writes.delete();
+      for (int line = 0; line < 63; line += 8) begin
+        burst = make_write(4'(line / 8), region + 36'(line) * 36'd64, line + 8 <= 63 ? 16 : 2 * (63 - line));
+        burst.b_delay = 400;
+        burst.w_lag = 0;
+        if (pass == 1 && line == 16)
+          burst.w_lag = 80;
+        issue(burst);
+        writes.push_back(burst);
+      end
+
+      // entry 23 is open and its beats are not yet sent, so only the old
+      // bytes pass, not the prior that the first pass left in its entry
+      if (pass == 1) begin
+        while (writes[1].beats_done < writes[1].beats())
+          cycles(1);
+        burst = make_read(12, region + 36'(23 * 64 + 32), 1);
+        burst.override[0] = stale_prior;
+        burst.has_override[0] = 1;
+        burst.r_delay = 4;
+        issue(burst);
+        wait_done(burst);
+        if (writes[2].beats_done > 0)
+          fail("bench: the beats of entry 23 were sent before the stale-prior read returned");
+      end
+
+      // a write outside the window takes the last entry
+      outside = make_write(9, (base ^ 36'h0_0001_0000) + 36'(900 * 64), 2);
+      outside.b_delay = 400;
+      issue(outside);
+      while (!engine.idle())
+        cycles(1);
+      cycles(30);
+
+      // reads tapped after the merges and before the Bs return the old bytes
+      reads.delete();
+      foreach (walk_entries[index]) begin
+        burst = make_read(4'(10 + index), region + 36'(walk_entries[index] * 64), 2);
+        for (int beat = 0; beat < 2; beat++) begin
+          burst.override[beat] = old_data[2 * walk_entries[index] + beat];
+          burst.has_override[beat] = 1;
+          burst.has_expect[beat] = 1;
+          burst.expect_bad[beat] = 32'd0;
+        end
+        burst.r_delay = 4;
+        issue(burst);
+        reads.push_back(burst);
+      end
+      foreach (reads[index])
+        wait_done(reads[index]);
+      writes.push_back(outside);
+      foreach (writes[index])
+        if (writes[index].b_cycle >= 0)
+          fail("bench: a B of the entry walk came before its reads returned");
+      drain();
+      stale_prior = old_data[2 * 23 + 1];
+    end
+    verify_lines(line_addr(640), 128, 3);
+
+    // A write outside the window in entry 15 has the line number of the
+    // next writes inside it, and must not hold them back. All bursts keep
+    // the throughput conditions, so throttle stays low.
+    cycles(200);
+    ctrl.b_deadline = 120;
+    engine.max_w_open = 2;
+    high_cycles = throttle_cycles;
+    burst = make_write(1, line_addr(780), 16);
+    burst.b_delay = 60;
+    issue(burst);
+    burst = make_write(2, line_addr(788), 14);
+    burst.b_delay = 60;
+    issue(burst);
+    outside = make_write(3, (base ^ 36'h0_0001_0000) + 36'(800 * 64), 2);
+    outside.b_delay = 200;
+    issue(outside);
+    for (int index = 0; index < 4; index++) begin
+      burst = make_write(4'(4 + index), line_addr(800 + 8 * index), 16);
+      burst.b_delay = 20;
+      issue(burst);
+    end
+    drain();
+    note($sformatf("writes behind a null entry of the same line: throttle high for %0d cycles",
+                   throttle_cycles - high_cycles));
+    if (throttle_cycles != high_cycles)
+      fail($sformatf("throttle was high for %0d cycles behind a write outside the window",
+                     throttle_cycles - high_cycles));
+    if (outside.b_cycle - outside.issue_cycle < 100)
+      fail("bench: the B outside the window came too early to matter");
+    ctrl.b_deadline = 0;
+    engine.max_w_open = 4;
+    verify_lines(line_addr(776), 64, 3);
     check_counters(baseline, "table");
     check_log("table", 0);
   endtask
@@ -1445,6 +1581,7 @@ module mocoa_rsb_tb;
     rsb_burst group[$];
     counters_t baseline;
     int high_cycles;
+    int peak_reads;
     limit_cycles = 50000;
     throttle_lag = 2;
     setup(pick_window());
@@ -1474,6 +1611,27 @@ module mocoa_rsb_tb;
     drain();
     if (throttle_cycles == high_cycles)
       fail("throttle never rose with 72 reads outstanding");
+
+    // From here the engine answers throttle as late as the contract allows,
+    // with four more transfers after the one that crosses a threshold, so
+    // 64 reads are outstanding at once.
+    throttle_lag = 3;
+    peak_reads = 0;
+    for (int index = 0; index < 72; index++) begin
+      burst = make_read(4'(index), line_addr(300 + 2 * index), 2);
+      burst.r_delay = 300;
+      corrupt(burst, 30);
+      issue(burst);
+    end
+    while (!engine.idle() || !ctrl.idle()) begin
+      cycles(1);
+      if (ctrl.reads_open > peak_reads)
+        peak_reads = ctrl.reads_open;
+    end
+    drain();
+    note($sformatf("%0d reads outstanding at most with the engine at its slowest response", peak_reads));
+    if (peak_reads != 64)
+      fail($sformatf("bench: %0d reads outstanding at most, 64 intended", peak_reads));
 
     // W skid and AW queue filling behind a write that waits for its entry
     slow = make_read(0, line_addr(400), 2);
@@ -1516,6 +1674,7 @@ module mocoa_rsb_tb;
     ctrl.w_stall_percent = 0;
     ready_stall_percent = 0;
     run_traffic(4000);
+    throttle_lag = 2;
     verify_lines(line_addr(576), 128, 5);
     check_counters(baseline, "throttle");
     check_log("throttle", 0);
@@ -1798,6 +1957,28 @@ module mocoa_rsb_tb;
     note("restart after the core reset");
     restart(window, 1);
     checked_traffic(1500);
+
+    // a one-cycle core reset with failing beats in the check pipeline
+    note("short core reset");
+    burst = make_read(5, line_addr(200), 32);
+    burst.gapless = 1;
+    burst.r_delay = 4;
+    for (int beat = 0; beat < 32; beat++)
+      burst.inject[beat] = 32'd1 << beat;
+    issue(burst);
+    while (burst.beats_done < 16)
+      cycles(1);
+    core_reset_request = 1;
+    cycles(1);
+    core_reset_request = 0;
+    cycles(40);
+    ring_settle();
+    expect_register(REG_FAIL_COUNT, 32'hFFFF_FFFF, 32'h0, "FAIL_COUNT after a short core reset");
+    expect_register(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after a short core reset");
+    expect_register(REG_UNSUPPORTED_COUNT, 32'hFFFF_FFFF, 32'h0, "UNSUPPORTED_COUNT after a short core reset");
+    expect_register(REG_CHECKED_BEATS, 32'hFFFF_FFFF, 32'h0, "CHECKED_BEATS after a short core reset");
+    expect_register(REG_STATUS, 32'hB, 32'h8, "after a short core reset");
+    restart(window, 0);
 
     // both together empty the log
     note("both resets");
