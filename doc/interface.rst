@@ -169,11 +169,12 @@ at 800 MHz), with ``throttle`` low, when all of these hold:
 - Every burst is a full-width (``size`` 5) INCR burst of whole lines (an even
   number of beats, starting on a 64-byte boundary), of 2 to 16 beats.
 - Consecutive write beats spread over the banks, as incrementing bursts do.
-- Each B returns within 2 x 64 = 128 cycles of its AW.
+- Each B returns within 2 x 48 = 96 cycles of its AW (the write table has 48
+  entries).
 - No read of a written line is still outstanding when that write's B returns.
 
 A write's entry lives a few cycles longer than its AW-to-B time, so at exactly
-128 cycles a stream of writes alone runs slightly below one beat a cycle.
+96 cycles a stream of writes alone runs slightly below one beat a cycle.
 Outside these conditions ``throttle`` rises and no beat is lost. Two cases are
 known and tested. Single-beat writes at a 256-byte stride all land in one bank
 and are limited to one beat every two cycles by the single-port macros.

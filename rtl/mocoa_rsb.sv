@@ -1,6 +1,6 @@
 // Address-ordered response scoreboard for one DDR5 subchannel.
 module mocoa_rsb #(
-  parameter int WRITE_TABLE_DEPTH = 64
+  parameter int WRITE_TABLE_DEPTH = 48
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
