@@ -124,6 +124,8 @@ correctness are guaranteed only under them.
   ``throttle``, because the block may hold back that burst's remaining beats
   while the read keeps the line's entry. Chip integration must confirm this
   rule for the controller.
+- The controller applies writes to one address in AW order, whatever their
+  IDs. Chip integration must confirm this rule for the controller too.
 - Every burst crosses no 4 KB boundary, as AXI4 requires.
 - ``fail_ready`` may be held low for any time. The fail FIFO holds eight
   records and the output register one more, so nine records wait while
@@ -222,6 +224,8 @@ when any of these holds:
    as long as reads tapped before the B are outstanding.
 3. It equals the data of a W beat to the same address that has been tapped
    and not yet merged, under that beat's strobe.
+
+A read tapped in the same cycle as a B counts as tapped before that B.
 
 A read beat is checked against the state of the shadow, the priors and the W
 skid at one instant between its arrival and its compare. A write beat that
