@@ -1,0 +1,113 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN_TOP := mocoa_rsb
+BUILD := build
+FLOW := $(BUILD)/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CONFIG := signoff/$(DESIGN_TOP).toml
+SDC_FUNC := flow/constraints/$(DESIGN_TOP)_func.sdc
+SDC_SHIFT := flow/constraints/$(DESIGN_TOP)_shift.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64
+WRITE_TABLE_DEPTH ?=
+
+LIBERTY_SS := $(foreach vt,R L SL,\
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN_TOP).v
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/stage_checks.tcl flow/floorplan.tcl \
+  flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/stage_checks.tcl flow/place.tcl flow/scan_stitch.tcl
+
+SYNTH_DIR := $(FLOW)/synth
+export FLOW_BUILD := $(FLOW)
+export DESIGN_TOP SDC_FUNC SDC_SHIFT SYNTH_NETLIST SYNTH_DIR WRITE_TABLE_DEPTH RTL_FILES MACROS
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include model/model.mk
+
+.PHONY: all synth floorplan place image check check-cases equiv early bench lock-bench ci FORCE
+all: place
+
+# STAGE KEYS
+# A stage runs again only when the content of one of its inputs changes. Each key holds a digest of those inputs
+# and is rewritten only when the digest differs, so its date moves only then.
+KEY_synth := $(RTL_FILES) $(SDC_FUNC) design.json tools/synth.tcl
+KEY_floorplan := $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)
+KEY_place := $(FLOW)/2_floorplan.odb $(SDC_FUNC) $(SDC_SHIFT) $(PLACE_SCRIPTS) flow/report_mode.tcl
+
+$(FLOW)/keys/floorplan.key: $(SYNTH_NETLIST)
+$(FLOW)/keys/place.key: $(FLOW)/2_floorplan.odb
+
+$(FLOW)/keys/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ echo "WRITE_TABLE_DEPTH=$(WRITE_TABLE_DEPTH)"; sha256sum $(KEY_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(FLOW)/keys/synth.key
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) 2>&1 | tee $(FLOW)/synth/synth.log
+
+# FLOORPLAN
+floorplan: $(FLOW)/2_floorplan.odb
+$(FLOW)/2_floorplan.odb: $(FLOW)/keys/floorplan.key
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(FLOW)/2_floorplan.log
+
+# PLACEMENT
+place: $(FLOW)/3_place.odb
+$(FLOW)/3_place.odb: $(FLOW)/keys/place.key
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW)/3_place.log
+	MODE=shift SDC_MODE=$(SDC_SHIFT) $(LAYOUT) flow/report_mode.tcl 2>&1 | tee $(FLOW)/3_place_shift.log
+
+# PICTURE
+image: $(FLOW)/3_place.png
+$(FLOW)/3_place.png: $(FLOW)/3_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=800 \
+	  openroad -exit flow/image.tcl > $(FLOW)/image.log 2>&1 < /dev/null
+
+# FLOORPLAN AND SCAN TARGETS
+check: $(FLOW)/3_place.odb
+	python3 checks/floorplan_scan.py --settings flow/settings.tcl --netlist $(SYNTH_NETLIST) --def $(FLOW)/3_place.def
+
+check-cases:
+	@for case in tests/cases/floorplan_scan_*; do \
+	  if python3 checks/floorplan_scan.py --settings $$case/settings.tcl --netlist $$case/netlist.v --def $$case/placed.def \
+	       > $(BUILD)/check_case.log 2>&1; then \
+	    echo "$$case: accepted, expected a failure"; exit 1; \
+	  else \
+	    echo "$$case: rejected as expected"; grep -m 2 '^FAIL' $(BUILD)/check_case.log; \
+	  fi; \
+	done
+
+# EQUIVALENCE
+equiv: equiv-run
+
+# SIGN-OFF
+bench:
+	signoff run $(CONFIG) --only design,bench --out $(BUILD)/signoff/bench
+
+lock-bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/lock_bench
+
+early: $(FLOW)/3_place.odb
+	signoff run $(CONFIG) --early $(FLOW)/3_place.def --out $(BUILD)/signoff/early
+
+# CONTINUOUS INTEGRATION
+CI_STEPS := lock-bench place equiv early check check-cases
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

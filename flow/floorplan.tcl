@@ -1,0 +1,167 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/stage_checks.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design_top
+read_constraints $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+check_constrained
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+# OUTLINE
+# The L is the box less its northeast quarter, so it holds three quarters of the box.
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set l_area [expr {($macro_area + $cell_area) / $start_utilization}]
+set box_height [expr {sqrt($l_area / 0.75 / $box_aspect)}]
+set box_width [expr {$box_height * $box_aspect}]
+
+set site_width 0.054
+set row_height 0.27
+set shadow_width [microns [[[ord::get_db] findMaster $shadow_master] getWidth]]
+set shadow_height [microns [[[ord::get_db] findMaster $shadow_master] getHeight]]
+set pair_width [snap [expr {2 * $shadow_width + $bank_channel}] $site_width]
+set row_length [expr {8 * $pair_width}]
+
+# The shadow row must fit the long leg with the pin strip at its west end.
+if {$box_width < $row_length + $west_strip_min + 2 * $core_margin} {
+    set box_width [expr {$row_length + $west_strip_min + 2 * $core_margin}]
+    set box_height [expr {$l_area / 0.75 / $box_width}]
+}
+# The north leg must hold the prior store, two macros high.
+set prior_height [microns [[[ord::get_db] findMaster $prior_master] getHeight]]
+set north_leg_min [expr {2 * ($prior_height + $nw_macro_margin + $core_margin) + $nw_macro_gap}]
+if {$box_height < 2 * $north_leg_min} {
+    set box_height [expr {2 * $north_leg_min}]
+}
+set box_width [snap $box_width [expr {2 * $site_width}]]
+set box_height [snap $box_height [expr {4 * $row_height}]]
+set notch_x [expr {$box_width / 2}]
+set notch_y [expr {$box_height / 2}]
+set outline [list 0 0 $box_width 0 $box_width $notch_y $notch_x $notch_y $notch_x $box_height 0 $box_height]
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, L %.0f um2, box %.3f x %.3f um" \
+          $macro_area $cell_area [expr {0.75 * $box_width * $box_height}] $box_width $box_height]
+
+# The core keeps a margin inside every edge, the notch included, so that the outer rails keep their vias.
+set m $core_margin
+set core_outline [list $m $m [expr {$box_width - $m}] $m [expr {$box_width - $m}] [expr {$notch_y - $m}] \
+                      [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$box_height - $m}] \
+                      $m [expr {$box_height - $m}]]
+initialize_floorplan -die_area $outline -core_area $core_outline -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+proc instances_of {master_name} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set inst
+    }
+}
+proc index_key {inst} {
+    set name [$inst getName]
+    set bank [lindex [regexp -all -inline {\d+} $name] 0]
+    set half [expr {[string match $::low_half_pattern $name] ? 0 : 1}]
+    format %04d.%d [expr {$bank eq "" ? 0 : $bank}] $half
+}
+
+set shadows [instances_of $shadow_master]
+if {[llength $shadows] != 16} {
+    error "floorplan: expected 16 $shadow_master macros, found [llength $shadows]"
+}
+set shadows [lsort -command {apply {{a b} { string compare [index_key $a] [index_key $b] }}} $shadows]
+
+# Bank pairs stand east of the pin strip, flush with the south and east edges of the core. The low half is mirrored so that the pins of both halves face the channel between them.
+set row_x [expr {$box_width - $core_margin - $row_length}]
+for {set bank 0} {$bank < 8} {incr bank} {
+    set low [lindex $shadows [expr {2 * $bank}]]
+    set high [lindex $shadows [expr {2 * $bank + 1}]]
+    set pair_x [expr {$row_x + $bank * $pair_width}]
+    set high_x [expr {$pair_x + $pair_width - $shadow_width}]
+    place_macro -macro_name [$low getName] -location [list $pair_x $core_margin] -orientation MY -exact
+    place_macro -macro_name [$high getName] -location [list $high_x $core_margin] -orientation R0 -exact
+}
+
+# Prior store in the northwest, and the strobe and tracker stores east of it, all with their pins towards the hub.
+set priors [lsort -command {apply {{a b} { string compare [index_key $a] [index_key $b] }}} [instances_of $prior_master]]
+set prior_width [microns [[[ord::get_db] findMaster $prior_master] getWidth]]
+set y [snap [expr {$notch_y + $nw_macro_margin}] $macro_grid_y]
+foreach prior $priors {
+    place_macro -macro_name [$prior getName] -location [list [expr {$core_margin + $nw_macro_margin}] $y] -orientation MY -exact
+    set y [snap [expr {$y + $prior_height + $nw_macro_gap}] $macro_grid_y]
+}
+
+set regfile_height [microns [[[ord::get_db] findMaster $regfile_master] getHeight]]
+set regfile_x [snap [expr {$core_margin + $nw_macro_margin + $prior_width + $nw_column_gap}] $site_width]
+set y [snap [expr {$notch_y + $nw_macro_margin + ($prior_height - $regfile_height) / 2}] $macro_grid_y]
+foreach pattern [list $strobe_pattern $tracker_pattern] {
+    set found {}
+    foreach inst [instances_of $regfile_master] {
+        if {[string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: $pattern matches [llength $found] $regfile_master macros"
+    }
+    place_macro -macro_name [[lindex $found 0] getName] -location [list $regfile_x $y] -orientation MY -exact
+    set y [snap [expr {$y + $prior_height + $nw_macro_gap}] $macro_grid_y]
+}
+
+# The log sits in the southwest beside the ring node, pins towards it.
+set logs [instances_of $log_master]
+if {[llength $logs] != 1} {
+    error "floorplan: expected one $log_master, found [llength $logs]"
+}
+lassign $log_location log_x log_y
+place_macro -macro_name [[lindex $logs 0] getName] \
+    -location [list [snap $log_x $site_width] [snap $log_y $macro_grid_y]] -orientation R0 -exact
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+check_macros
+
+# KEEP-OUTS
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# The buses turn the inside corner over M5 to M7, so global placement leaves the cells below them to repair and legalization.
+set corner [expr {round($corner_keepout * $dbu)}]
+set corner_x [expr {round(($notch_x - $core_margin) * $dbu)}]
+set corner_y [expr {round(($notch_y - $core_margin) * $dbu)}]
+set sparse [odb::dbBlockage_create $block [expr {$corner_x - $corner}] [expr {$corner_y - $corner}] $corner_x $corner_y]
+$sparse setSoft
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+source flow/pins.tcl
+
+# POWER
+source flow/power.tcl
+check_supplies
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+write_db $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def

@@ -1,0 +1,9 @@
+run,netlist,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,placement overflow,DRC count,std-cell area um2,record
+fp-1,first netlist with the real ports and macros,floorplan (failed supply check),,,,,,,floorplan_notch_rails.rst
+place-1,first RTL,placement,0.130,0.000,0.018,,,13720,place_complete_rtl.rst
+place-2,complete RTL,placement,0.124,0.000,0.018,0.099,,12804,place_complete_rtl.rst
+place-3,"complete RTL, scan ports timed, macro derates 10%",placement,0.138,0.000,0.018,0.099,,12543,place_complete_rtl.rst
+place-4,"complete RTL, write table depth 48",placement,0.096,0.000,0.017,0.098,,12328,place_complete_rtl.rst
+route-1,first netlist (65049 cells),finish with GDS (router violations left),0.031,0.000,0.003,,878,14336,backend_01_first_route.rst
+route-2,"complete RTL, write table depth 64",detailed route stopped (global route overflow after repairs),0.026,0.000,0.011,,1881,13396,backend_02_channel_overflow.rst
+place-5,"complete RTL, depth 48, pins wholly inside the die",placement,0.117,0.000,0.018,0.099,,12181,place_complete_rtl.rst
