@@ -4,13 +4,20 @@ Mocoa-RSB design review
 The plan was reviewed against the requirements by reading, first before any
 design work (R1 to R12) and again after the changes to the micro-architecture
 (C1 to C5). Each finding was shown with a failing case worked through the
-plan. The findings and their fixes, as now built, are below. A run name
-``bench: test=...`` stands for the testbench run that covers the case, and
-``model: ...`` for a protocol model run.
+plan. C6 to C11 were found later, while the RTL, the models and the layout
+were built, and are kept in the same form. The fixes below are those now
+built.
+
+In the last column, ``bench: test=NAME`` is a run of the self-checking
+testbench and ``model: NAME`` a run of the protocol models (*Mocoa-RSB plan*,
+section Protocol models). The testbench runs were made at WRITE_TABLE_DEPTH 64
+on the RTL of commit 8fb869c. All 12 runs passed, and after the survivor tests
+29 of 30 mutants were killed. The coverage check passed on the same RTL. The
+runs at depth 48 are not yet recorded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 34 24
+   :widths: 5 30 7 32 26
 
    * - ID
      - Failing case
@@ -27,27 +34,30 @@ plan. The findings and their fixes, as now built, are below. A run name
      - R and B are never held. ``throttle`` stops only AW, AR and W, and
        only for levels that drain without new transfers. The second write
        waits inside the block. At most four AWs have W data outstanding.
-     - ``model: ...`` (message model, deadlock),
-       ``bench: test=...`` (second write to a held line with reads
-       outstanding)
+     - ``model: messages`` (no deadlock).
+       ``bench: test=conflicts`` (second write to a line held by a slow read
+       tapped before the first B, 16-beat write raising ``throttle``).
+       ``bench: test=throttle`` (W skid and AW queue filling behind a write
+       that waits for its entry).
    * - R2
      - A single-beat write's B, tapped one cycle after its W beat, closes
        the entry before the beat allocates. The entry leaks and keeps a
        stale prior.
      - high
-     - A B waits in the B pool until the last beat of its burst has merged.
-     - ``bench: test=...`` (B one cycle after ``wlast``, and with the W path
-       stalled by bank conflicts)
+     - A B waits in the B pool until every beat of its burst has committed.
+     - ``bench: test=conflicts`` (eight one-beat writes with B one cycle
+       after ``wlast`` during a gapless 64-beat read over the same banks,
+       each then rewritten and checked with a stale read)
    * - R3
      - Two AWs to one line in consecutive cycles. Entries opened at the
        first W beat, so the second AW found none and raised a false overlap
        record.
      - high
-     - Entries are allocated at the AW, in AW order, for every line of the
-       burst. A conflicting AW waits at allocation. There is no overlap
-       record.
-     - ``bench: test=...`` (back-to-back AWs to one line, and 3-beat bursts
-       that share a line)
+     - Entries are allocated in AW order, one line a cycle, before the
+       line's beats issue. A line with an entry waits at allocation. There
+       is no overlap record.
+     - ``bench: test=conflicts`` (two AWs to one line in consecutive cycles,
+       3-beat bursts that share a line, W in the same cycle as its AW)
    * - R4
      - A read served before a write returns old data after the W beat is
        tapped. The check takes the forwarded new row while the prior store
@@ -55,35 +65,40 @@ plan. The findings and their fixes, as now built, are below. A run name
      - high
      - A half counts as merged only once its write-back and prior are both
        stored. Until then the shadow holds the old bytes and the W skid
-       compare accepts the new ones. Since C1 the check never waits.
-     - ``model: ...`` (pipeline model),
-       ``bench: test=...`` (R of an older read one to three cycles after a
-       W beat to its line)
+       compare accepts the new ones. The check never waits.
+     - ``model: pipeline``.
+       ``bench: test=conflicts`` (reads fetched before a W beat and returned
+       0 to 7 cycles around it, with old and new data and injected lanes)
    * - R5
      - At depth 64, with B at 120 cycles and one slow read always
        outstanding, every entry is held about 190 cycles. Writes fall to
        0.64 beat a cycle.
      - medium
      - An entry is held only for reads that cover its line and were tapped
-       before its B, counted per entry with read sequence numbers.
-     - ``bench: test=...`` (workload with slow reads to other lines, and its
-       throughput figure)
+       before its B. The free check asks the tracker for such reads.
+     - ``bench: test=workload`` (slow reads to unwritten lines always
+       outstanding, 25.6 GB/s). ``bench: test=table`` (writes alone with B
+       inside the bound, ``throttle`` must stay low).
    * - R6
      - A read held for 300 cycles keeps all 64 entries. The next write's
        beat finds no entry, so the 4-deep W skid overflows, or a table-full
        throttle holds R and deadlocks.
      - high
-     - Allocation at the AW. W beats wait in the W skid, whose level raises
-       ``throttle``, and R is never held. The W skid is now 12 deep (C1).
-     - ``bench: test=...`` (table filled with a slow read outstanding)
+     - Entries are allocated ahead of the beats. W beats wait in the W
+       skid, whose level raises ``throttle``, and R is never held. The W
+       skid is 12 deep (C1).
+     - ``bench: test=table`` (a 128-beat read held 900 cycles while writes
+       fill the table, ``throttle``, no loss, read-back)
    * - R7
      - Read R0 of line X is outstanding. A write to X waits for an entry.
        R0's beats wait for that write's merge while the entry waits for R0.
      - high
      - A read never waits for a W beat. It compares against the beats still
        in the W skid.
-     - ``model: ...`` (message model, deadlock),
-       ``bench: test=...`` (this sequence)
+     - ``model: messages`` (no deadlock).
+       ``bench: test=conflicts`` (a write waiting for an entry held by a
+       slow read, reads returning its skid data with one lane injected, a
+       stale read flagged)
    * - R8
      - Log write pointer 50, read pointer 37. A core reset alone clears the
        write pointer, four Gray bits change at once, and the ring side
@@ -92,17 +107,21 @@ plan. The findings and their fixes, as now built, are below. A run name
      - The log pointers keep their values across a reset of one domain
        alone. They clear only when both resets are asserted together, or by
        ``LOG_CLEAR`` through the handshake.
-     - ``bench: test=...`` (each reset alone, and both together, with
-       records in the log)
+     - ``bench: test=resets`` (50 written and 37 read across a core reset
+       alone, 30 and 20 across a ring reset alone, contents compared, both
+       resets empty the log, ``LOG_CLEAR``)
    * - R9
      - AW id 2 to line P before a core reset, AW id 2 to line Q after it.
        The old B closes Q early, and a later read of Q false-fails.
      - high
      - After a core reset the taps are ignored until a ``START`` command
-       given with the port idle. Checking stays disarmed until the window
-       has been written again.
-     - ``bench: test=...`` (core reset in mid-traffic, and an access in the
-       first cycle after it)
+       given with the port idle. While the core is stopped all transaction
+       state is held clear. Checking stays disarmed until the window has
+       been written again.
+     - ``bench: test=resets`` (core reset in mid-traffic, the old B of ID 2
+       arriving while stopped, spurious R and B in cycles 1 to 6 after the
+       pin rises, ID 2 reused at the first access after ``START``, a stale
+       read)
    * - R10
      - An AW in c0 gives ``throttle`` in c2 and the engine stops in c4,
        but the contract let its W beats arrive from c3 with no headroom for
@@ -112,8 +131,13 @@ plan. The findings and their fixes, as now built, are below. A run name
      - ``throttle`` is a register at its pin, driven by levels. Every
        throttled level keeps four transfers of headroom above its
        threshold. No gap between AW and W is required.
-     - ``bench: test=...`` (no level overflows with the engine at its slowest
-       allowed response). Not yet covered: placed timing of ``throttle``.
+     - ``bench: test=throttle`` (72 reads against the threshold of 60, the
+       engine stopping four transfers after the crossing one, 64
+       outstanding reads reached). Every run
+       drives the engine at its slowest allowed response. Placed timing:
+       run place-5 meets every core endpoint, ``throttle`` included, with
+       +116.9 ps at ideal clocks. Routed timing of the current netlist is
+       not yet available.
    * - R11
      - Single-beat writes at a 64-byte stride open one entry a cycle. With
        B at 100 cycles, inside 2 x 64, the table fills at 0.64 beat a cycle.
@@ -122,9 +146,10 @@ plan. The findings and their fixes, as now built, are below. A run name
        whole-line INCR bursts, B within twice the depth of its AW, no read
        of a written line outstanding past its B. The depth stays within
        the 64-deep macros.
-     - ``bench: test=...`` (workload at the condition, with the throughput
-       figure), ``bench: test=...`` (outside it, showing ``throttle`` and no
-       lost beat)
+     - ``bench: test=workload`` (conditions met, 25.6 GB/s, 12,000 beats in
+       12,000 cycles). ``bench: test=table`` (one-beat writes at a 64-byte
+       stride: ``throttle`` rises, no loss, read-back, 0.50 beat a cycle
+       measured).
    * - R12
      - Single-beat writes at a 256-byte stride all land in one bank pair.
        Each needs a read and a write-back, so at most half a beat a cycle
@@ -133,40 +158,47 @@ plan. The findings and their fixes, as now built, are below. A run name
      - None in the design, because the macros are single-port. The
        condition is stated, and ``throttle`` covers the stream through the
        W skid level.
-     - ``bench: test=...`` (one-bank write stream with no lost beat)
+     - ``bench: test=onebank`` (512 one-beat writes at a 256-byte stride,
+       then same-bank reads every cycle with writes, full read-back)
    * - C1
      - R can't be stopped, and check reads could be delayed by reserved
        write-back slots, merge waits and prior-store conflicts. Nine write
        lines meeting the check stream overflow an 8-deep R skid.
      - high
-     - Check reads take every slot they need (bank, prior store, strobe
-       store) and never wait for a merge, since they forward from the W
-       skid. The R path is a fixed pipeline with no skid. A displaced
-       write-back is replayed from the W skid, now 12 deep, whose level
-       stalls only the W side through ``throttle``.
-     - ``model: ...`` (pipeline model),
-       ``bench: test=...`` (check stream against write-backs in the same
-       banks and prior macros)
+     - Check reads take every slot they need and never wait for a merge,
+       since they compare against the W skid. The R path is a fixed
+       pipeline with no skid. A displaced write-back is replayed from the
+       W skid, now 12 deep, whose level stalls only the W side.
+     - ``model: pipeline`` (replay).
+       ``bench: test=table`` (four gapless 128-beat reads, R every cycle,
+       with forty 16-beat writes to the same and nearby lines)
    * - C2
      - A write's B passes while an older read holds the entry. The prior of
        any existing entry was accepted for any read, so a read tapped after
        the B passed with stale bytes.
      - high
-     - The entry stores the read sequence number at its B's tap (S_B), and
+     - The entry keeps the read sequence number at its B's tap (S_B), and
        the prior is accepted only for reads tapped before it. Listed
        weakness: a read tapped after a B whose W beats still wait in the W
        skid may pass with old bytes.
-     - ``bench: test=...`` (read after a B while an older read holds the
-       entry). The listed weakness is accepted and not tested as a fault.
+     - ``model: messages_any_prior`` (missed fail without the fix).
+       ``bench: test=conflicts`` (old data passes for a read tapped before
+       the B and is reported on every lane for a read tapped after it, also
+       while the entry is held). ``bench: test=errors`` (after a write
+       error). ``bench: test=table`` (a stale prior from an entry's previous
+       use is reported). The weakness is shown by
+       ``model: messages_strict`` and has no test, since a test of it would
+       pass a wrong value.
    * - C3
      - The AW queue's level raised ``throttle``, which stopped the W beats
        that the queue needed to drain: four 16-beat AWs, then their data.
      - high
      - AW queue 9 deep with its threshold at 5. An AW leaves once it is
-       allocated and all its beats have entered the W skid. With five
-       queued, the four-AW rule means the oldest has all its beats.
-     - ``model: ...`` (message model, deadlock),
-       ``bench: test=...`` (four 16-beat AWs ahead of their data)
+       allocated and all its beats have entered the W skid. The level
+       leaves out the head AW in the cycle it leaves.
+     - ``model: messages`` (no deadlock).
+       ``bench: test=throttle`` (four 16-beat AWs then their data, four
+       rounds, two of them all to the same 8 lines)
    * - C4
      - Writes longer than 16 beats, or narrow, were skipped but still
        changed memory, so later correct reads false-failed.
@@ -174,8 +206,9 @@ plan. The findings and their fixes, as now built, are below. A run name
      - Such writes give ``UNSUPPORTED_WRITE`` and disarm checking until
        software re-arms after rewriting the window. INCR reads of up to 256
        beats are tracked and checked.
-     - ``bench: test=...`` (long and narrow writes followed by reads, and
-       long INCR reads)
+     - ``bench: test=errors`` (a 17-beat INCR write gives
+       ``UNSUPPORTED_WRITE``, ``STATUS.ARMED`` reads 0, injected reads give
+       no ``MISMATCH``, rewrite and re-arm, narrow and FIXED writes)
    * - C5
      - A second write to an open line deadlocks with a read that the
        controller orders behind it. The read holds the entry, the write's
@@ -183,22 +216,108 @@ plan. The findings and their fixes, as now built, are below. A run name
        the controller waits for it.
      - high
      - A controller rule in *Mocoa-RSB interface*, section Engine contract:
-       no accepted read waits for W beats not yet transferred. Open for
-       chip integration to confirm for the controller.
-     - ``bench: test=...`` (controller model that keeps the rule). Not
-       covered for a controller that breaks it, which the block can't
-       prevent.
+       no accepted read waits for W beats not yet transferred. Chip
+       integration must confirm it for the controller.
+     - ``model: messages_held_reads`` (deadlock when the controller breaks
+       the rule). ``bench: test=conflicts`` and ``bench: test=mixed``
+       (ordered reads seeing W beats already transferred and waiting in the
+       skid, with a controller that keeps the rule). A controller that
+       breaks the rule is not tested, since the block can't prevent it.
+   * - C6
+     - The one-cycle write bypass of the plan, from a merge to the next read
+       of the same bank row, can't be reached. A bank row is one beat
+       address, and allocation keeps one open write per line, so two beats
+       never read one row a cycle apart.
+     - low
+     - The bypass is left out of the banks, which saves about 2,000 flops
+       and 2,000 multiplexers. An assertion in the write path checks that
+       no two beats in flight a cycle apart share a beat address.
+     - The assertion held in the 12 testbench runs built with assertions
+       on (out folder build/tb2/runs_assert). ``model: pipeline`` (the same
+       assertion never fails). ``model: pipeline_overlap`` shows the bypass
+       taken only when second writes to a line may overlap.
+   * - C7
+     - Read sequence numbers are 10 bits and compared modulo 1024. A read
+       that stays outstanding while 512 later reads are tapped looks younger
+       than Bs tapped after it, so its legal old bytes may be reported.
+     - medium
+     - None in the design. *Mocoa-RSB interface* states that a read ends
+       before 512 later reads are tapped.
+     - Listed. No run keeps a read outstanding that long.
+   * - C8
+     - The merged flag was taken in the line lookup (c3). A W beat that
+       commits at the end of c3 leaves the new row in the shadow and the
+       old in the prior, but the flag says unmerged, so the old bytes of a
+       read tapped before the write falsely fail.
+     - high
+     - The merged flag is read in c4 with the bank, and the prior and
+       strobes in c5. A write-back that meets the check's bank or prior
+       half is displaced, so all three come from the same commits.
+     - ``model: pipeline_lookup_flag`` (false fail with the flag at the
+       lookup). ``bench: test=conflicts`` (reads returned 0 to 7 cycles
+       around a W beat, old data must pass).
+   * - C9
+     - With the AW queue threshold equal to the W lead, a queued AW that
+       waits for a held line keeps the level at the threshold. The engine
+       may then not send the rest of the burst ahead of it, and nothing
+       drains.
+     - high
+     - The AW queue threshold (5) is above the W lead (4).
+     - ``model: messages_queue_at_lead`` (deadlock). ``bench: test=throttle``
+       (four 16-beat AWs ahead of their data).
+   * - C10
+     - With every B at exactly twice the table depth in cycles, a stream of
+       writes alone runs slightly below one beat a cycle (about 0.98 worked
+       out for 64 entries and 128 cycles), because an entry lives about 7
+       cycles past its B.
+     - low
+     - None. *Mocoa-RSB interface* states the edge.
+     - Listed as a miss at the edge. ``bench: test=table`` checks the rate
+       only inside the bound.
+   * - C11
+     - After stitching, most chains end on a flop without reset. In
+       functional mode ``scan_out`` follows that flop, so it is unknown
+       after reset until the flop is loaded.
+     - medium
+     - Open. Either each chain ends on a reset flop, or ``scan_out`` is
+       gated with ``test_mode``. Neither is in the RTL or the scan stitch
+       yet.
+     - Found by the project's reset simulation of a placed netlist at
+       depth 64 (``scan_out`` unknown in 63 of 63 samples after reset). The
+       same simulation of the synthesized netlist passes. It fails until
+       the fix is made.
 
-The first review also recomputed the budgets by reading and found them met.
-These figures are estimates until the runs named in *Mocoa-RSB plan* replace
-them.
+The first review also recomputed the budgets by reading. The runs have since
+replaced its figures.
 
-- The L of 380 by 235 um has 66,975 um2, 51.3% used with 8,000 um2 of cells.
-- The macro row (347.5 um) and the pin strips fit, with at least 6.8 tracks a
-  pin.
-- M6 over the macro row gives 1,312 tracks for about 800 bus wires, if each
-  return bus is one chained bus.
-- The heaviest read-path stage is about 0.85 ns of 1.25 ns at SS.
-- Hold into the macros at FF needs their clocks about 30 ps early, or about
-  3.5% of cell area in buffers without it.
-- The fail-stream outputs close only with their registers at the pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Budget
+     - By reading
+     - Measured
+   * - L outline
+     - 380 by 235 um, 66,975 um2, 51.3% with 8,000 um2 of cells
+     - 383.29 by 239.76 um, 68,924 um2, 51.9% with 9,471 um2 of cells
+       (place-5)
+   * - Shadow row and pin strips
+     - 347.5 um row, at least 6.8 tracks a pin
+     - 347.76 um row, 31.2 um strip, every pin on its own track with one
+       free beside it (place-5)
+   * - Buses over the row
+     - M6 gives 1,312 tracks for about 800 bus wires, if each return bus is
+       one chained bus
+     - Return buses built as two chains. Global route overflowed at the
+       mouths of the middle bank channels instead (route-2, open).
+   * - Heaviest core stage
+     - About 0.85 ns of 1.25 ns at SS, in the read path
+     - The write table's per-ID burst list update, 1,070 ps of arrival at
+       placement (place-4)
+   * - Hold into the macros at FF
+     - Macro clocks about 30 ps early, or 3.5% of cell area in buffers
+     - Shadow macro clocks 51 to 88 ps early, hold buffers 1.9% at the tree
+       stage (route-2)
+   * - Fail-stream outputs
+     - Close only with their registers at the pins
+     - Registers at the pins, met at placement (place-5)

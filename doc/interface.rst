@@ -95,8 +95,9 @@ every output comes straight from a register.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - scan
-     - Scan chains. ``scan_out`` is driven low until the chains are
-       stitched in the layout.
+     - Scan chains. ``scan_out`` is low whenever ``test_mode`` is low,
+       because each chain's last flop reaches it through a gate on
+       ``test_mode``.
 
 A tap transfer happens in a cycle where both ``valid`` and ``ready`` of the
 channel are high. ``test_mode`` and ``scan_en`` must be low in functional
@@ -180,8 +181,9 @@ A write's entry lives a few cycles longer than its AW-to-B time, so at exactly
 Outside these conditions ``throttle`` rises and no beat is lost. Two cases are
 known and tested. Single-beat writes at a 256-byte stride all land in one bank
 and are limited to one beat every two cycles by the single-port macros.
-Writes of one line each at a 64-byte stride with B at 100 cycles fill the
-table at about 0.64 beats a cycle.
+Writes of one line each at a 64-byte stride open an entry for every beat,
+so the table fills and the rate falls well below one beat a cycle even with
+every B inside the bound.
 
 Checking rules
 --------------
@@ -284,8 +286,10 @@ Meeting on one address or resource
      - Applied independently. Bs of one ID apply to that ID's writes in AW
        order.
    * - Two write beats to one bank
-     - The second reads the bank one cycle after the first at the earliest,
-       and merges over the first's result when they share a row
+     - The second reads the bank one cycle after the first at the earliest.
+       They never share a row while the first is in flight, because a row
+       holds one beat address and a second write to a line waits at
+       allocation.
    * - Check read and write-back in one bank or prior store in one cycle
      - The check read wins. The write beat and those behind it are replayed
        from the W skid. The R channel never waits.

@@ -5,23 +5,24 @@ Mocoa-RSB is the response scoreboard of one DDR5 subchannel in the memory
 tester. It listens to the 256-bit AXI4 port between the pattern engine and the
 subchannel's memory controller, keeps a shadow of a 64 KB window of memory, and
 reports every returned byte that the memory could not legally have held. What
-is seen at the ports is specified in *Mocoa-RSB interface*. This plan is the
-implementation behind it.
+is seen at the ports is specified in *Mocoa-RSB interface*. This plan describes
+the design as built behind it.
 
 The design
 ----------
 
-The block is one flat level, ``mocoa_rsb``, in ASAP7. It closes at 800 MHz at
-SS (0.63 V, 100 C) with 5% OCV and holds about 47,000 cells and 21 SRAM macros.
-It is hardened once and placed eight times, one copy per subchannel, with the
-subchannel's controller in the notch of its L-shaped outline.
+The block is one flat level, ``mocoa_rsb``, in ASAP7, with 21 SRAM macros. It
+is timed at 800 MHz at SS (0.63 V, 100 C) with 5% OCV. It is hardened once and
+placed eight times, one copy per subchannel, with the subchannel's controller
+in the notch of its L-shaped outline. With the write table at 48 entries it
+synthesizes to about 54,000 cells (see Write table depth).
 
 We track writes by line. A line is 64 bytes, two beats, one BL16 burst on a
 32-bit subchannel.
 
-- Each AW takes one write-table entry for every line it writes, in AW order,
-  before any of its beats merge. A second write to a line with an entry waits
-  inside the block.
+- Each line of a write takes one write-table entry, allocated in AW order
+  before any beat of that line merges. A second write to a line that still has
+  an entry waits inside the block.
 - Every write beat is a read-modify-write of its shadow row, because the
   macros have no byte mask. The merge also stores the pre-merge row (the
   prior) and the strobes in the line's entry.
@@ -39,38 +40,45 @@ new transfers. Check reads have priority over every write access they meet, so
 the R path is a fixed pipeline with no buffer. A write-back that a check read
 displaces is replayed from the W skid buffer.
 
-Units and pipeline
-------------------
+Units
+-----
 
 ======================  ==========  ================================================
 Unit                    Clock       Contents
 ======================  ==========  ================================================
-``rsb_tap``             core        Input registers of the five channels at the
-                                    pins, W skid buffer (12 beats, also the replay
-                                    buffer), AW queue (9), B pool (12)
-``rsb_write_path``      core        Allocation of entries to each AW's lines in AW
-                                    order, beat address of each W beat, window and
-                                    burst tests
+``mocoa_rsb``           core, ring  Clock muxes, reset synchronizers, the
+                                    ``throttle`` register, the two return chains
+                                    of the banks, the clear of transaction state
+                                    while the core is stopped
+``rsb_tap``             core        Pin registers of the five channels, one clock
+                                    gate per channel. Transfer flags are gated
+                                    by reset and ``STARTED``.
+``rsb_write_path``      core        AW queue (9), W skid buffer (12, one clock
+                                    gate per entry, also the replay buffer),
+                                    allocation one line a cycle, the four-stage
+                                    issue pipeline, the compare of an R beat
+                                    against the 12 skid entries
 ``rsb_write_table``     core        WRITE_TABLE_DEPTH entries of line, burst tag,
-                                    state, merged halves, S_B and held-read count.
-                                    Line lookup for check reads, range lookup for
-                                    AWs, B apply. Drives the prior store and the
-                                    strobe store.
-``rsb_bank`` (x8)       core        Two 256x128 macros, row register beside them,
-                                    merge under strobes, write-back, one-cycle
-                                    bypass
-``rsb_bank_arbiter``    core        Per cycle the check read, the reserved
-                                    write-backs and one read-modify-write read,
-                                    displacement and replay
-``rsb_read_tracker``    core        64 outstanding reads in a 64x64 two-port. Line
-                                    ranges, sequence numbers, per-ID order and
-                                    beat counters in flops, read sequence counter.
-``rsb_checker``         core        Compare of R data against the W skid, byte
-                                    compare against shadow and prior,
-                                    ``MISMATCH`` and ``READ_ERROR`` records
-``rsb_fail_out``        core        Record priority and holding registers, fail
-                                    FIFO, drop count, fail stream, write side of
-                                    the log
+                                    merged halves, closed flag and S_B. Line
+                                    CAMs for allocation, issue and check. Burst
+                                    lists per ID, the B pool (12), the free
+                                    check, the prior and strobe stores.
+``rsb_bank`` (x8)       core        Two 256x128 macros, read row register beside
+                                    them, write data register, merge under
+                                    strobes. No bypass register.
+``rsb_bank_arbiter``    core        Grant and displacement decisions for the
+                                    next cycle, check read first
+``rsb_read_tracker``    core        64 outstanding reads in a 64x64 two-port,
+                                    line ranges and sequence numbers in flops
+                                    for the free check, per-ID lists, beat
+                                    counters, read sequence counter
+``rsb_checker``         core        Stages c3 to c7, the R data delay line, the
+                                    byte compare, ``MISMATCH``, ``READ_ERROR``
+                                    and ``PROTOCOL`` records of R beats,
+                                    checked-beat and unsupported-burst counters
+``rsb_fail_out``        core        Holding registers of the other record
+                                    sources, fail FIFO (8), drop count, fail
+                                    stream, write side of the log
 ``rsb_fail_log``        core, ring  128x64 two-clock log with Gray-coded pointers
 ``rsb_ring_node``       ring        Ring node, ``CONTROL``, ``WINDOW`` and status
                                     registers, read side of the log
@@ -89,146 +97,173 @@ and the AW queue 9 deep instead of 8. The reasons are cases C1 and C3 of
 
 Banks interleave on beat address. The bank is address bits [7:5] and the row
 bits [15:8], so the two halves of a line sit in adjacent banks and an
-incrementing burst visits every bank in turn.
+incrementing burst visits every bank in turn. A bank row holds exactly one
+beat address of the window.
+
+The eight banks drive two return buses, the check row and the pre-merge row
+for the prior store. Each bus is an OR chain through the banks, one from
+bank 0 up to bank 3 and one from bank 7 down to bank 4, so that both meet
+under the hub above the middle of the row.
 
 Read path
-~~~~~~~~~
+---------
 
 Cycles count from the R beat on the pins in c0.
 
 =====  ==================================================================
 Cycle  Work
 =====  ==================================================================
-c1     R tap register. The head slot of ``rid`` (flops) gives the tracker
-       slot, and the 64x64 read address is presented.
-c2     Tracker data (address, ``len``, ``burst``, sequence number, flags)
-       and the per-ID beat counter give the beat address (INCR or WRAP),
-       registered.
-c3     Line lookup in the write table gives entry, hit, merged halves and
-       S_B. The R data is compared per byte, under strobe, with every W skid
-       entry of the same beat address, giving a 32-bit new-value vector.
-       Bank, row and half are registered, so the arbiter knows the c4 slots
-       one cycle ahead.
-c4     Check read of the bank, and of the prior store and strobe store when
-       the lookup hit a merged half.
-c5     Macro outputs registered beside the macros.
-c6     Shadow row, prior and strobes at the checker.
-c7     Byte compare and record.
-c8     Fail FIFO.
-c9     ``fail_valid`` and ``fail_data`` registers. One cycle of the ten is
-       spare.
+c1     R tap register. The head slot of ``rid`` (flops) selects the tracker
+       slot, and the 64x64 read is presented.
+c2     Tracker word and the per-ID beat counter give the beat address
+       (INCR or WRAP), registered.
+c3     Line CAM of the write table gives entry and hit, registered. The R
+       data is compared per byte, under strobe, with every W skid entry of
+       the same beat address, giving a 32-bit new-value vector. The bank is
+       known, so the arbiter plans the next cycle.
+c4     Check read of the bank. Merged flag, closed flag and S_B of the entry
+       are read and give the prior-allowed bit.
+c5     Prior store and strobe store read when the lookup hit. Bank output
+       registered beside the macros. A read whose last beat is here ends.
+c6     Shadow row on its return chain, prior and strobes, registered at the
+       checker
+c7     Byte compare
+c8     Record register
+c9     Fail FIFO
+c10    ``fail_valid`` and ``fail_data`` registers
 =====  ==================================================================
 
 A byte passes when it equals the shadow, or its new-value bit is set, or the
 prior is allowed, the strobe covers the byte and it equals the prior. The prior
 is allowed when the lookup hit, the half has merged, and the entry has no B yet
-or the read's sequence number is before S_B.
+or the read was tapped before S_B.
 
-The c3 lookup takes the merged flags with any commit made in c3 itself. The
-shadow, prior and strobes read in c4 then match the flags and the skid compare,
-and the beat is checked against the state at the end of c3. That state holds
-every W beat that was on the pins up to one cycle after the R beat. Without the
-flag bypass, old bytes of a write committed in c3 would fail although the
-write is open.
+The first plan had one cycle of the ten to spare. We used it to read the prior
+and strobe stores in c5, one cycle after the flag lookup that gives their
+entry, which saves a 256-bit register stage. The record is on the pins in c10,
+exactly the specification's limit. The testbench measured 10 cycles
+(``bench: test=latency``, commit 8fb869c).
 
-A read ends when its last beat passes c4. It then holds no entry and leaves
-the tracker.
+The merged flag is read in c4 with the bank, not in the c3 lookup. A flag taken
+in c3 misses a commit made at the end of c3, whose old bytes then fail although
+its write is open (model variant ``pipeline_lookup_flag``, case C8). A write-back is displaced
+when the check reads its bank in c4 or its prior half in c5, so the row, the
+flag and the prior that one beat sees come from the same commits.
 
 Write path
-~~~~~~~~~~
+----------
 
 A W beat passes its tap register and enters the W skid buffer in the next
-cycle. It gets its beat address on entry, from the AW queue's W-side pointer
-and beat counter. A beat tapped in the same cycle as its AW takes the address
-from the AW tap register. The beat stays in the skid until its merge commits.
+cycle, with its beat address from the AW queue's W-side pointer and beat
+counter. A beat tapped in the same cycle as its AW takes the AW from the tap
+register. The beat stays in the skid until its merge commits. Beats of a null
+write (out of window or unsupported) are dropped, except the last, which
+enters the skid as a marker so that the burst ends in order.
 
-Allocation takes the oldest unallocated AW:
+Allocation takes the oldest unallocated AW, one line a cycle:
 
-- A supported in-window burst covers one contiguous range of at most 9 lines.
-  One range lookup against all entries, with a count of free entries, decides
-  in one cycle. If a line has an entry or too few entries are free, the AW
-  waits and every later AW waits behind it.
-- It then takes one entry a cycle in line order and stores the indices in its
-  queue slot. The range lookup of the next AW overlaps the last allocation
-  and includes the line being allocated.
-- Entries of a burst share a tag (the first entry's index). Bursts of one ID
-  are linked in AW order.
-- Out-of-window and unsupported writes take one null entry without a line,
-  only so that their B pairs with the right burst.
+- A line whose address has an entry waits until that entry is freed, and every
+  later AW waits behind it. Lines already allocated keep their entries.
+- The next AW is loaded in the cycle that allocates the last line of the
+  current one, so a one-line AW takes one cycle.
+- The allocator runs at most two AWs ahead of the AW whose beats are arriving,
+  so entries are held from shortly before their beats and not from the AW.
+- Entries of a burst share a tag. Bursts of one ID are linked in AW order.
+- A null write takes one entry without a line, only to pair its B.
 
 An AW leaves the queue once it is allocated and all its beats have entered the
-W skid.
+skid. The queue level used for ``throttle`` leaves out the head AW in the
+cycle it leaves.
 
-Each cycle the arbiter issues the oldest unissued skid beat, in order, once
-the entry of its line is allocated. Beats of null entries and out-of-window
-beats leave without a bank access. Other beats issue only when their bank has
-neither a check read (known since c3) nor a reserved write-back in that cycle.
+Issue takes the oldest unissued skid beat, in order, once the entry of its own
+line exists, even while later lines of its AW are still being allocated. The
+entry is found by a line CAM at issue. Null beats leave without a bank access.
+Other beats issue only when the next cycle has neither a check read nor a
+write-back in their bank.
 
 =====  ==================================================================
 Cycle  Bank work for a beat issued in t
 =====  ==================================================================
-t      Row read presented to both macros of the bank, write-back slot t+2
-       reserved
-t+1    Macro data registered beside the macros
+t      Row read presented to both macros of the bank
+t+1    Row registered beside the macros, W data and strobes registered in
+       the bank. Strobes written to the strobe store at the entry, under the
+       half's mask.
 t+2    Merge under strobes and commit
 =====  ==================================================================
 
-A commit writes the merged row to the bank, the pre-merge row to the prior
-macro of its half at the entry, and the strobes to the strobe store at the
-entry under the half's mask. It sets the half's merged flag, frees the skid
-entry and counts the burst's committed beats.
+A commit writes the merged row to the bank and the pre-merge row to the prior
+macro of its half at the entry. It sets the half's merged flag, frees the skid
+entry and counts the burst's committed beats. The strobes are written a cycle
+earlier, and nothing reads them before the flag is set.
 
-When the beat read in t+1 in the same bank has the same row, its merge in t+3
-takes the merged row from the merge register of t+2 instead of its own read.
-The architecture fixes this one-cycle bypass. Two beats to one row come only
-from two writes to one line, which allocation keeps apart, so we expect the
-bypass to be idle in normal traffic.
+There is no bypass from a merge to the next read of the same row. A bank row
+is one beat address, and allocation keeps one open write per line, so two
+writes to one row are never in flight a cycle apart. An assertion in the
+write path checks it, and the pipeline model shows that the bypass would only
+be needed if second writes to a line could overlap (case C6 of *Mocoa-RSB
+design review*). Leaving it out saves about 2,000 flops and 2,000
+multiplexers.
 
-If in t+2 the check read uses the same bank, the prior macro of the same half
-or the strobe entry being written, the commit is displaced. It is cancelled
-with every younger beat in flight, at most two, and issue restarts from it.
-Nothing was written, so nothing is undone. A displacement costs three issue
-slots. The two-port macros' read of an entry written in the same cycle is
-treated as undefined, which is why the strobe entry counts as a slot.
+If in t+2 the check reads the same bank, or reads the prior macro of the same
+half, the commit is displaced. It is cancelled with every younger beat in
+flight, at most two, and issue restarts from it. Nothing was written, so
+nothing is undone. A displacement costs three issue slots.
 
-B pool and held reads
-~~~~~~~~~~~~~~~~~~~~~
+A check can read an entry's strobe row in the cycle that a masked write fills
+the other half of it. The check uses only its own half, and the behavioural
+model of the two-port returns it unchanged. The macro's views don't state
+what a read returns during a write to the same row, so this is an assumption.
 
-Every tapped B goes into a 12-place pool with the read sequence number at its
-tap (S_B). A B with ``bresp`` other than OKAY gives ``WRITE_ERROR`` at once,
-and a B for an ID with no open burst gives ``PROTOCOL``.
+B pool and free check
+---------------------
+
+A B for an ID with no open burst gives ``PROTOCOL`` and is otherwise ignored.
+Every other B goes into a 12-place pool with S_B, the read sequence number at
+its tap. An AR in the same cycle as the B counts before it. A B with ``bresp``
+other than OKAY also gives ``WRITE_ERROR`` at once, and its write stays in the
+shadow.
 
 - Each cycle one B is applied, the oldest pooled B of an ID whose head burst
-  has all its beats committed.
-- Applying closes the burst's entries by tag and stores S_B in them.
-- The held count of each closed entry is the number of outstanding in-window
-  reads tapped before S_B whose line range covers the entry's line. Counts
-  are formed one entry a cycle, and an entry is not freed before its count is
-  known.
-- A read end decrements the count of every closed entry that it covers and
-  whose S_B is after the read.
-- An entry is freed when it is closed and its count is zero.
+  has committed all its beats. Beats commit in AW order, so a counter per ID
+  tells when a burst is complete.
+- In the next cycle the burst's entries are closed by tag and take S_B. An
+  entry that is already closed keeps its own S_B, since a tag can come back
+  while an old entry of it is still held.
+- A closed entry is freed when none of the 64 tracker slots holds a read that
+  covers its line and was tapped before S_B. The query compares the line
+  ranges and sequence numbers kept in flops and answers two cycles later.
+- Newly closed entries are checked first. Held entries are checked again in
+  turn by a scan of the table in cycles with no new entry.
 
-Read sequence numbers are 10 bits and compared modulo 1024. The comparisons
-hold while no read stays outstanding across 512 later ARs.
+An entry that no read holds is freed about 7 cycles after its B. A held entry
+can take one pass of the scan, about WRITE_TABLE_DEPTH cycles, after its read
+ends, which matters only outside the throughput conditions. This free check
+replaces the held-read counts of the first plan.
+
+Read sequence numbers are 10 bits and compared modulo 1024. The comparison
+holds while no read stays outstanding across 512 later ARs, which the
+interface states as a rule (case C7).
 
 Read tracker
-~~~~~~~~~~~~
+------------
 
-The tracker has 64 slots. Its 64x64 store holds, per read, ``addr[35:0]``,
-``len``, ``burst``, the sequence number and the supported and in-window flags
-(58 bits). Flops hold per slot the valid bit, the line range in the window, the
-sequence number and the next slot of its ID, and per ID the head, tail and
-beat counter. An AR is written from its tap register, so an R beat one cycle
-after its AR finds it. The sequence counter advances on every AR. An R beat for
-an ID with no outstanding read gives ``PROTOCOL``.
+The tracker has 64 slots. Its 64x64 store holds, per read, the first beat,
+the low address bits, the WRAP mask and flag, the checkable flag and the
+sequence number (32 of the 64 bits). Flops hold per slot the valid bit, the
+line range in the window, the sequence number and the next slot of its ID, and
+per ID the head, tail and beat counter. The free slot for the next AR is
+chosen a cycle ahead. An AR is written from its tap register, so an R beat
+one cycle after its AR finds it. A read ends when its last beat passes c5, and
+the outstanding-read level counts it until then. An R beat for an ID with no
+outstanding read gives ``PROTOCOL``.
 
 Throttle
-~~~~~~~~
+--------
 
 ``throttle`` is a register at its pin. It is set during core reset, and
 otherwise set when in the cycle before the W skid level was at least 8, the AW
-queue at least 5 or the outstanding reads at least 60.
+queue at least 5 or the outstanding reads at least 60. The W skid level counts
+the beat in the tap register too.
 
 Memories
 --------
@@ -249,9 +284,9 @@ Fail log                       ``fakeregfile_128x64``        1      Write on ``c
 =============================  ============================  =====  ==========================
 
 The macros add up to 26,333 um2. Their timing views are typical only (TT,
-0.7 V, 25 C), so every setup or hold figure on a macro path is an estimate
-and is timed with a 10% derate. The views give 218 ps from clock to data and
-50 ps of setup and hold on every input.
+0.7 V, 25 C), so every setup or hold figure on a macro path is an estimate.
+The constraints derate the macros' own arcs by 10% each way. The views give
+218 ps from clock to data and 50 ps of setup and hold on every input.
 
 Clocks and modes
 ----------------
@@ -261,34 +296,52 @@ Clock         Period        Uncertainty   Source and tree
                             setup, hold
 ============  ============  ============  ============================================
 ``core_clk``  1.25 ns       40, 10 ps     Subchannel PLL (DRAM clock divided by four),
-                                          pin on the notch's south side next to the
-                                          inside corner. Skew 80 ps, insertion at
-                                          most 350 ps at SS.
+                                          pin on the notch's south side by the inside
+                                          corner. Skew 80 ps, insertion at most
+                                          350 ps at SS.
 ``ring_clk``  5 ns, async   150, 10 ps    West edge, tree in the southwest. Skew
                                           80 ps.
 ``scan_clk``  10 ns, shift  300, 10 ps    West edge, drives both trees through their
                                           muxes
 ============  ============  ============  ============================================
 
-Each tree starts at an ``rsb_clock_mux`` next to its pin, which selects
-``scan_clk`` when ``test_mode`` is high. The modes are set by case analysis on
-the two test inputs, which are static in each mode.
+Each tree starts at an ``rsb_clock_mux``, which selects ``scan_clk`` when
+``test_mode`` is high. The placement stage moves both muxes to their clock
+pins after global placement. The modes are set by case analysis on the two
+test inputs, and the clock that a mode does not use is held low.
 
 =========  =============  ===========  ============================  ========================
 Mode       ``test_mode``  ``scan_en``  Clocks                        Timed
 =========  =============  ===========  ============================  ========================
 ``func``   0              0            ``core_clk``, ``ring_clk``    Functional paths, ports,
                                                                      crossings
-``shift``  1              1            ``scan_clk``                  Chains, lockup latches,
+``shift``  1              1            ``scan_clk``                  Chains, lockup latch,
                                                                      macro inputs
 =========  =============  ===========  ============================  ========================
 
-The core tree is rooted at the inside corner. The far ends of the L (west end
-of the long leg, northwest corner, east end of the long leg) all lie about
-300 um from it, so the tree is balanced in shape. Macro clock pins are placed
-at the early end of the 80 ps window, about 30 ps early (an estimate by
-reading), because their inputs are launched from registers beside them and
-hold at FF would otherwise need many buffers.
+The SRAM clock pins are taken off the tree builder and each hangs on its own
+buffer of the register tree. The shadow banks' clocks arrive 50 to 90 ps before
+the mean register arrival at SS, because their inputs come from registers
+beside them and need 50 ps of hold. The prior, strobe, tracker and log macros
+arrive 15 to 50 ps early, since the prior store's write data is the
+setup-critical end at global route. A tree is also built on ``scan_clk`` in
+shift mode.
+
+=====================================  =========================  =============
+Clock tree figure                      Value                      Run
+=====================================  =========================  =============
+Core insertion at SS (late, derated)   268 to 326 ps              route-1
+Core register spread at SS             57 ps                      route-1
+Mean core insertion at the tree stage  348 ps                     route-2
+Port registers against the mean        -28 to +9 ps               route-2
+Shadow macro clocks before the mean    51 to 88 ps                route-2
+Hold buffers at the tree stage         3,243 (1.9% of cell area)  route-2
+Hold buffers after routing             6.2% of cell area          route-1
+=====================================  =========================  =============
+
+Run route-1 used the first netlist (65,049 cells) and route-2 the netlist at
+depth 64. No clock tree of the depth-48 netlist is recorded yet. The mean
+insertion of route-2 is 2 ps inside the limit, so it is watched in every run.
 
 Every crossing between the domains, in both directions, and every reset input
 is bounded by ``set_max_delay -ignore_clock_latency`` of one core period with
@@ -307,17 +360,13 @@ both          The log macro itself, written on ``core_clk`` and read on
 ============  ==============================================================
 
 The one-period bound keeps every Gray pointer bit within one destination cycle
-of the others.
+of the others. The sign-off crossings check passed 8 of 8 items on a placed
+DEF of the depth-48 netlist (run record *Placement of the frozen RTL*).
 
 Large enabled register groups sit behind ``rsb_clock_gate``, with its test
-enable on ``scan_en``: each W skid entry, each bank's row and merge
-registers, the check row registers and the tracker counters.
-
-Hold must be met in both modes at SS, TT and FF, with hold buffers under 10%
-of the standard-cell area. SLVT cells may be at most 25% of cells. In ``shift`` the
-small, early ring tree meets the core tree at chain hops and at the log
-macro, in the same region as setup-critical logic, so hold repair in
-``shift`` must keep a setup margin in ``func``.
+enable on ``scan_en``: the channel tap registers, each W skid entry, each
+bank's row and data registers, the checker's data and row registers and the
+tracker's slots and counters. Synthesis keeps 372 clock gates.
 
 Resets
 ------
@@ -330,12 +379,13 @@ effects seen at the ports are in *Mocoa-RSB interface*, section Resets.
 ====================  ========================================================
 Reset                 In the block
 ====================  ========================================================
-``core_rst_n`` alone  Clears the tables, tracker, queues, W skid, B pool and
-                      fail FIFO, clears ``STARTED`` and ``ARMED``, sets
-                      ``throttle``. During it the core's acknowledge follows
-                      the synchronized request, so a command in flight is
-                      dropped and the last command is not applied again when
-                      the reset ends. The log write pointer is kept.
+``core_rst_n`` alone  Clears the tables, tracker, queues, W skid, B pool, fail
+                      FIFO and counters, clears ``STARTED`` and ``ARMED``,
+                      sets ``throttle``. During it the core's acknowledge
+                      follows the synchronized request, so a command in
+                      flight is dropped and the last command is not applied
+                      again when the reset ends. The log write pointer is
+                      kept.
 ``ring_rst_n`` alone  Clears the ring node, ``CONTROL`` and ``WINDOW``. When it
                       ends the ring side raises one command with the cleared
                       values, which stops and disarms the core. The log read
@@ -343,6 +393,12 @@ Reset                 In the block
 Both together         Each side sees the other's reset through a synchronizer
                       and clears its log pointer while both are asserted.
 ====================  ========================================================
+
+While ``STARTED`` is low, the core holds all transaction state in clear as a
+core reset does, because the transfers that would complete it are no longer
+tapped. The fail output, the log and the counters keep their contents. Without
+this, half-done transactions from before a ring reset blocked the port after
+the restart.
 
 The log pointers and their synchronizers are never cleared by a reset of one
 domain alone, because a Gray pointer that jumps to zero changes several bits
@@ -352,81 +408,139 @@ and the settling of the pointers on the far side.
 Scan
 ----
 
-Every flip-flop becomes a scan flop after floorplanning. Sixteen chains are
-stitched by placement after the first global placement and balanced in length.
+Every flip-flop becomes a scan flop at the end of the floorplan stage. Sixteen
+chains are stitched by location after the first global placement and balanced
+in length. In run place-5 the 19,402 flops form chains of 1,212 and 1,213.
 
-- The ring domain starts the sixteenth chain, which continues into core flops
-  near the southwest until its length matches the others. The hop from the
-  ring tree to the core tree passes a lockup latch, as does any other chain
-  that crosses between trees.
-- The first stage of a synchronizer is stitched straight into its second
-  stage, so its output drives one short net. No chain ends on a first stage.
+- The 320 ring flops start chain 0, which continues into core flops. The hop
+  from the ring tree to the core tree passes the one lockup latch.
+- No chain ends on the first stage of a synchronizer.
+- After the clock tree is built, each chain is reordered so that the flops of
+  one clock leaf follow each other. The chain ends and the lockup latch stay
+  in place. On the depth-64 placement this cut hops between leaves from
+  14,132 to 1,360 and hold buffers at the tree stage from 7,818 to 3,243
+  (route-2).
 - Until stitching, the RTL carries ``scan_in`` unused and ``scan_out`` tied
   low. These ports are listed as inserted in the sign-off configuration.
+
+Most chains end on a flop without reset, so after a functional reset
+``scan_out`` is unknown until those flops are loaded. The reset simulation of
+the placed netlist found this. It is open (case C11).
 
 Floorplan
 ---------
 
-No layout run has been made yet. The sizes below come from the budgets and
-the kit's macro abstracts, and figures marked planned will be replaced by
-those of the run that measures them.
+The outline is an L, a bounding box of width W and height H with the northeast
+quarter cut away for the controller. The long leg runs along the south. The
+floorplan stage sizes it from the synthesized netlist:
 
-The outline is an L, a bounding box of width W and height H, about 1.6 to 1,
-with the northeast quarter cut away for the controller. The long leg runs
-along the south. The starting utilization of 52% counts macros and cells, so
-the L has the area A_L = (26,333 um2 + A_cells) / 0.52, the box is
-W x H = 4/3 A_L, and W = 1.6 H.
+- The L area is A_L = (macro area + cell area) / 0.52, the box is
+  W x H = 4/3 A_L, and W = 1.6 H.
+- W must hold the shadow row, a 30 um pin strip and the core margins, and H/2
+  must hold the two prior macros with their margins.
+- W is rounded up to two sites and H to four rows.
 
-With the planned 8,000 um2 of synthesized cells, A_L is about 66,000 um2 and
-the box about 375 by 235 um. We round to 380 by 235 um (L 66,975 um2, 51.3%).
-These are planned figures until the first synthesis gives the cell area.
+The core stands 2.16 um inside every edge of the die, the notch included, so
+that the outer rails keep their vias (run record *Floorplan: rails along the
+notch*).
+
+=================================  ========================  ===================
+Figure                             Planned                   Run place-5
+=================================  ========================  ===================
+Cell area from synthesis           8,000 um2                 9,471 um2 (LEF)
+Box                                380 x 235 um              383.29 x 239.76 um
+L area                             66,975 um2                68,924 um2
+Starting utilization               51.3%                     51.9%
+Notch corner (x, y)                (190, 117.5) um           (191.65, 119.88) um
+Shadow row length                  347.5 um                  347.76 um
+Pin strip west of the row          32.5 um                   31.2 um
+=================================  ========================  ===================
 
 ==========================  ==================================================
 Region                      Contents
 ==========================  ==================================================
 South edge of the long leg  The sixteen shadow macros in one row of eight bank
-                            pairs. The low macro of each pair is mirrored (MY)
-                            so that both pin edges face a 10 um channel
-                            holding that bank's registers and merge. Pairs
-                            abut back to back. The row is 16 x 16.72 + 8 x 10
-                            = 347.5 um long and 84 um high, and leaves a
-                            32.5 um strip at the west end for the south pins.
+                            pairs from x = 33.37 to 381.13 um, flush with the
+                            south and east core edges. The low macro of each
+                            pair is mirrored (MY) so that both pin edges face a
+                            10 um channel holding that bank's registers and
+                            merge. Pairs abut back to back.
 Inside corner               The hub (write table, checker, arbiter, tracker
                             control), above the middle of the bank row and
-                            beside both tap groups
-Northwest                   Prior store, strobe store and tracker store,
-                            mirrored so that their pin edges face the hub
-Southwest                   Ring node, log and fail output, between the west
-                            and south pins. ``fail_valid`` and ``fail_data``
-                            registers stand at their pins.
+                            beside both tap groups. A soft blockage of 16 um
+                            keeps the corner at low cell density.
+Northwest                   Both prior macros at x = 8.16 um, the strobe and
+                            tracker stores at x = 61.45 um, all mirrored so
+                            that their pins face the hub
+Southwest                   Log macro at (14.04, 45.36) um, ring node and fail
+                            output between the west and south pins
 ==========================  ==================================================
 
-=======================  =====================================  =====  ============
-Edge                     Pins                                   Count  Tracks a pin
-=======================  =====================================  =====  ============
-Notch, south side        AW, W and B taps, ``core_clk``,        356    11.1 (M5)
-                         ``core_rst_n``
-Notch, west side         AR and R taps                          320    7.6 (M4)
-North                    ``throttle``                           1
-South, west end          ``fail_*``, ``ring_out_*``             99     6.8 (M5)
-West                     ``ring_in_*``, ``ring_clk``,           70     70 (M4)
+=======================  =====================================  =====  =====  ===============
+Edge                     Pins                                   Count  Layer  Span (um)
+=======================  =====================================  =====  =====  ===============
+Notch, south side        ``core_clk``, ``core_rst_n``, AW, B    356    M5     x 194.9 to 380.0
+                         and W taps
+Notch, west side         AR and R taps                          320    M4     y 123.0 to 236.6
+North                    ``throttle``                           1      M5     x 175.2
+South, west end          ``fail_*``, ``ring_out_*``             99     M5     x 3.1 to 30.3
+West                     ``ring_in_*``, ``ring_clk``,           70     M4     y 3.8 to 116.1
                          ``ring_rst_n``, ``scan_clk``,
-                         ``scan_en``, ``test_mode``,
+                         ``test_mode``, ``scan_en``,
                          ``scan_in``, ``scan_out``
-=======================  =====================================  =====  ============
+=======================  =====================================  =====  =====  ===============
 
-The notch's south side lies on y = H/2 in the east half and its west side on
-x = W/2 in the north half. The track counts use one layer at its pitch (M4 and
-M5 at 48 nm). The ``throttle`` register stands at its north pin.
+Pins lie on the tracks of their layer, wholly inside the die, at most one on
+every second track. ``core_clk`` and ``core_rst_n`` sit nearest the inside
+corner. The ``throttle`` register and the fail-stream registers stand at their
+pins. Macros keep orientations R0 and MY only, since their pins are on M4.
 
-The 256-bit buses (W broadcast with strobes, the pre-merge row to the prior
-store, the check return) run along the top of the bank row and over the macros
-on M5 to M7, since the macros block only M1 to M4. Over the 84 um row, M6 alone
-gives 1,312 tracks for about 800 bus wires, provided that each return bus is
-one bus chained through the banks. The buses turn the inside corner, where
-tracks are scarce, so a partial placement blockage keeps the corner at low
-cell density. A register stage at the corner is allowed where timing needs it.
-Macros keep orientations R0 and MY only, since their pins are on M4.
+The 256-bit buses (W data with strobes, the pre-merge row, the check row) run
+along the top of the bank row and over the macros on M5 to M7, since the
+macros block only M1 to M4. The congestion found so far is not over the row
+but in the lower part of the bank channels. In route-2, global route found
+1,222 nets crossing 1,023 tracks at the mouth of bank 3's channel, and after
+the repairs the congestion spread over the lower 40 um of the channels of
+banks 2 to 5. The fix lies in the floorplan or the placement (wider channels
+for the middle banks, or fewer cells in their lower part) and is not made yet.
+The depth-48 netlist is being routed now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - place-5 (depth 48)
+     - place-3 (depth 64)
+     - route-2 (depth 64)
+   * - Setup WNS, func SS
+     - +116.9 ps
+     - +138.0 ps
+     - +26 ps
+   * - Setup TNS
+     - 0
+     - 0
+     - 0
+   * - Hold WNS
+     - +17.8 ps
+     - +17.7 ps
+     - +11 ps
+   * - Std-cell area after repair
+     - 12,181 um2
+     - 12,543 um2
+     - 13,396 um2
+   * - Router violations
+     - not routed
+     - not routed
+     - 1,881
+
+The placement figures are at ideal clocks. Route-2's are the last it reported
+before it was stopped in detailed routing, when the depth-48 netlist replaced
+it.
+
+The worst core path at placement runs through the per-ID burst list update of
+the write table, from ``complete_count`` to ``list_head`` (32 cells at
+depth 48).
 
 Power
 -----
@@ -435,16 +549,17 @@ Power
 Layer    Use
 =======  ================================================================
 M1, M2   Standard-cell rails
-M4       Macro supply pins, joined to the straps above by the macro grids
-M5, M6   Straps over the cells, wider spaced over the macro row to leave
-         bus tracks
-M8       Upper straps carrying the block's VDD and VSS pins (planned)
+M4       Macro supply pins, joined to the M5 straps by the macro grids
+M5, M6   Straps over the whole block, 5.4 um pitch
+M7       Straps, 21.6 um pitch
+M8       Straps carrying the block's VDD and VSS pins, 21.6 um pitch
 =======  ================================================================
 
-Signals stay on M1 to M7. Static drop is at most 3% on each rail. The
-analysis takes 1.5 mW for each 256x128 and 64x256 macro and 0.6 mW for each
-two-port, 28.8 mW for the 21 macros, and the standard cells at the activity of
-the sustained workload run (not yet measured).
+M9 is left free for the chip grid. Signals stay on M2 to M7 and the clock
+trees on M4 to M7. Static drop is at most 3% on each rail. The analysis takes
+1.5 mW for each 256x128 and 64x256 macro and 0.6 mW for each two-port, 28.8 mW
+for the 21 macros, and the standard cells at the activity of the sustained
+workload run. Neither the cell power nor the drop has been computed yet.
 
 The 3% is the block's own share, measured from its supply pins. In a
 hierarchy the drops of the levels add, so the chip grid's drop to the block
@@ -467,19 +582,21 @@ W skid buffer      12     8          A beat counts from its tap register to its
                                      costs three issue slots.
 AW queue           9      5          With five AWs queued, the four-AW rule means
                                      the oldest has all its beats and leaves once
-                                     allocated.
+                                     allocated. The threshold must exceed the
+                                     W lead of four (case C9).
 Outstanding reads  64     60         The 64-deep tracker store
 =================  =====  =========  ==============================================
 
 The B pool needs no threshold. A B waits only for beats of its burst that are
-still in the W skid, so at most 12 Bs wait at once.
+still in the W skid, so at most 12 Bs wait at once. The fail FIFO holds 8
+records and the output register one more.
 
-At one beat a cycle of whole-line bursts, a line opens every two cycles and
-stays open until its B is applied. An entry lives from a few cycles after its
-AW to a few cycles after its B, so a table of depth D carries B latencies up
-to about 2D cycles. The throughput run at the stated B latency checks this.
-
-The fail record takes nine cycles (c0 to c9) of the ten allowed.
+At one beat a cycle of whole-line bursts, a line opens every two cycles. An
+entry lives from shortly before its first beat to about 7 cycles after its B,
+so a table of depth D carries B latencies up to about 2D cycles. At exactly
+2D a stream of writes alone can run slightly below one beat a cycle (about
+0.98 worked out for 64 entries and 128 cycles). The interface states this edge
+(case C10).
 
 ==========================  =================  ======================================
 Ports (clock)               Delay outside      Left inside the block
@@ -501,22 +618,139 @@ about 50 um of wire and a few gates of the neighbouring block.
 Write table depth
 -----------------
 
-WRITE_TABLE_DEPTH is the parameter that moves the size most. Depths of 48 to
-96 are acceptable after trial synthesis, and we use 48 to 64, because the prior and strobe
-stores are 64-deep macros and a deeper table would need macros outside the
-21. It is planned at 64 and is set after the first synthesis to the depth
-whose cell count comes nearest 47,000. No logic is added to reach that size.
-The B latency condition of *Mocoa-RSB interface* (128 cycles) belongs to depth
-64 and moves with it.
+WRITE_TABLE_DEPTH moves the size most. We use 48 to 64, because the prior and
+strobe stores are 64-deep macros and a deeper table would need macros outside
+the 21. The requirements planned 64 entries and estimated about 47,000 cells.
+The depth was to be set after the first synthesis to the one whose cell count
+comes nearest that estimate.
 
-=============================  ==================================  ================================
-Figure                         Value                               Run
-=============================  ==================================  ================================
-Synthesized cells at depth 64  not yet measured                    first synthesis, to be recorded
-Synthesized cell area          not yet measured (planned 8,000     first synthesis, to be recorded
-                               um2)
-Chosen WRITE_TABLE_DEPTH       not yet set (planned 64)            set from the run above
-=============================  ==================================  ================================
+=============================  ===========  ===========  ==========================
+Synthesis                      Cells        Registers    Run
+=============================  ===========  ===========  ==========================
+Depth 64                       56,191       20,026       commit 8fb869c, also the
+                                                         netlist of place-2
+Depth 48                       53,672       19,402       commit 8fb869c
+Depth 48, final constraints    53,713       19,402       commit 1b12451, netlist of
+                                                         place-4 and place-5
+=============================  ===========  ===========  ==========================
+
+Both depths lie above 47,000, and 48 comes nearest, so WRITE_TABLE_DEPTH is 48.
+The planned size is corrected to about 54,000 cells, since the 47,000 of the
+requirements was an estimate made before any synthesis. No logic was added to
+reach it. The B latency condition of *Mocoa-RSB interface* is
+2 x 48 = 96 cycles.
+
+The testbench figures in *Mocoa-RSB design review* were taken at depth 64.
+The runs at depth 48 are not yet recorded.
+
+Protocol models
+---------------
+
+The ordering rules were model-checked in Murphi with two small models. ``make model`` runs them outside CI. Each run is limited to 300 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 12 8 16
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``messages``
+     - 3 writes, 2 one-beat reads, 2 lines, 2 IDs, 2 entries
+     - 5,964,160
+     - 69 s
+     - no error
+   * - ``messages_long_reads``
+     - 2 writes, 2 reads of up to 2 beats
+     - 4,839,460
+     - 36 s
+     - no error
+   * - ``pipeline``
+     - 2 one-beat writes, 1 read of up to 2 beats, 2 banks of 2 rows,
+       2 entries
+     - 7,437,012
+     - 163 s
+     - no error
+
+The times come from a shared machine and are upper bounds. Data is one bit,
+and IDs and entries are symmetric.
+
+The message model holds the engine, the controller and the scoreboard at
+transaction level. It checks that a legal byte never fails and an illegal one
+always fails (except under the listed weakness), that each line has at most
+one entry, that Bs pair with the right write, that no buffer overflows, and
+that everything drains once the engine goes quiet. It leaves out the two
+halves of a line, WRAP and unsupported bursts, errors, records, resets and
+arming, late AWs and ARs after ``throttle``, sequence-number wrap, and the
+cycle timing of the block.
+
+The pipeline model runs one rule a core cycle through the W tap, skid, issue,
+commit and replay, and the check path to the compare. It checks the compare
+against an independent set of legal values, every merge and prior, and that
+each beat commits once, in W order. It leaves out 2-beat write bursts (the run
+did not finish in 300 s with them), two reads in flight, IDs, ``throttle``,
+allocation one line a cycle, the prior and strobe read one cycle after the
+flag, the strobe store read during a write of the other half, and the stages
+after the compare.
+
+The models forced these decisions:
+
+- The controller must apply writes to one address in AW order, whatever their
+  IDs, since the shadow merges in AW order. Together with the rule that no
+  read waits for W beats not yet transferred, it stands in the engine
+  contract, and chip integration must confirm both.
+- S_B is taken at the B's tap, not when the B is applied, and a read whose AR
+  is in the same cycle as a B counts as tapped before it.
+- The merged flag is read with the check's bank read, not in the line
+  lookup. The RTL reads the prior and strobe stores a cycle later, and
+  displacement keeps the three consistent.
+- An entry freed between lookup and compare must give no prior, so the flag
+  read is qualified by the entry's valid bit.
+- The one-cycle bypass is unreachable under the allocation rule, so it was
+  left out of the banks.
+
+``make model-variants`` runs the variants below, each of which must end on its
+error. They show the checks failing without the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 18 22
+
+   * - Variant
+     - Change
+     - Result
+     - Bench test
+   * - ``messages_held_reads``
+     - Controller holds a read for W beats not yet sent
+     - deadlock
+     - ``conflicts``, ``mixed``
+   * - ``messages_any_prior``
+     - Prior accepted for any read
+     - missed fail
+     - ``conflicts``
+   * - ``messages_strict``
+     - Old bytes illegal after a B even while its beats wait
+     - missed fail
+     - none, the listed weakness
+   * - ``messages_queue_at_lead``
+     - AW queue threshold equal to the W lead
+     - deadlock
+     - ``throttle``
+   * - ``pipeline_lookup_flag``
+     - Merged flag read at the lookup
+     - false fail
+     - ``conflicts``
+   * - ``pipeline_overlap``
+     - Second writes to a line may overlap
+     - no error, bypass taken
+     - none, bypass left out
+
+A B that waits in the pool while a read tapped after it reaches the lookup
+would let that read take the prior. Neither model reaches a pool backlog. In
+the RTL a B waits in the pool only while beats of its burst are uncommitted,
+which is the listed weakness.
 
 Timing across levels
 --------------------
