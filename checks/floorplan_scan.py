@@ -419,7 +419,7 @@ def check_chains(layout, cells, settings):
                 return source
             if SCAN_FLOP.match(master(inst)) or LATCH.match(master(inst)):
                 return source
-            inputs = inputs_of(inst)
+            inputs = ["A"] if inst.startswith("scan_out_gate_") else inputs_of(inst)
             if len(inputs) != 1:
                 return None
             net = net_of.get((inst, inputs[0]))

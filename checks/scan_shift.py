@@ -11,6 +11,7 @@ from common import CannotRun, cannot_run, log_tail, need_file, run, verdict  # n
 CHECK = "scan-shift"
 SCAN_FLOP = re.compile(r"^SDFH")
 LATCH = re.compile(r"^(DLL|DHL)")
+OUTPUT_GATE = re.compile(r"^AND2x")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 RESULT = re.compile(r"^chain (\d+) length (\d+) inverted ([01]) compared (\d+) mismatches (\d+) unknown (\d+) "
@@ -37,8 +38,9 @@ def read_chain_report(path):
 
 
 # TRACING
-# A chain is followed backwards from its scan output, through buffers, inverters and lockup latches, to its scan
-# input. Every net has one driver, so the walk is unique. Any other cell on the way is a fault of the chain.
+# A chain is followed backwards from its scan output, through buffers, inverters, lockup latches and the output
+# gate on test_mode, to its scan input. Every net has one driver, so the walk is unique. Any other cell on the
+# way is a fault of the chain.
 def trace_chains(design, outputs):
     drivers = {}
     for cell, name, pins in design.instances:
@@ -86,6 +88,8 @@ def trace_chains(design, outputs):
                 latches += 1
                 source = "D"
             elif BUFFER.match(cell):
+                source = "A"
+            elif OUTPUT_GATE.match(cell) and name.startswith("scan_out_gate_"):
                 source = "A"
             elif INVERTER.match(cell):
                 inversions += 1

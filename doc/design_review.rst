@@ -279,13 +279,14 @@ runs at depth 48 are not yet recorded.
        functional mode ``scan_out`` follows that flop, so it is unknown
        after reset until the flop is loaded.
      - medium
-     - Open. Either each chain ends on a reset flop, or ``scan_out`` is
-       gated with ``test_mode``. Neither is in the RTL or the scan stitch
-       yet.
+     - The scan stitch puts an AND with ``test_mode`` between each chain's
+       last flop and its ``scan_out``, so the port is low in functional
+       mode.
      - Found by the project's reset simulation of a placed netlist at
-       depth 64 (``scan_out`` unknown in 63 of 63 samples after reset). The
-       same simulation of the synthesized netlist passes. It fails until
-       the fix is made.
+       depth 64 (``scan_out`` unknown in 63 of 63 samples after reset).
+       After the fix the same simulation of the depth-48 placement passes
+       (``make reset-x`` on ``3_place.odb``), and ``make scan-shift``
+       still shifts all sixteen chains.
 
 The first review also recomputed the budgets by reading. The runs have since
 replaced its figures.

@@ -423,9 +423,9 @@ in length. In run place-5 the 19,402 flops form chains of 1,212 and 1,213.
 - Until stitching, the RTL carries ``scan_in`` unused and ``scan_out`` tied
   low. These ports are listed as inserted in the sign-off configuration.
 
-Most chains end on a flop without reset, so after a functional reset
-``scan_out`` is unknown until those flops are loaded. The reset simulation of
-the placed netlist found this. It is open (case C11).
+Most chains end on a flop without reset, so each ``scan_out`` takes its last
+flop through an AND with ``test_mode``. Without that gate the port was unknown
+after a functional reset (case C11, found by the reset simulation).
 
 Floorplan
 ---------

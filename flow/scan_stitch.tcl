@@ -118,7 +118,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set previous $inst
     }
 
-    # The scan output port leaves its tie-off and joins the last flop's output net.
+    # The scan output port leaves its tie-off and takes the last flop through an AND with test_mode. The last
+    # flop may have no reset, so without the gate scan_out would be unknown in functional mode after reset.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+    set net [odb::dbNet_create $block scan_out_gate_${chain}_y]
+    [$gate findITerm Y] connect $net
+    $gate setLocation {*}[flop_location [lindex $members end]]
+    $gate setPlacementStatus PLACED
     set old_net [$scan_out_port getNet]
     $scan_out_port connect $net
     while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] <= 1} {

@@ -50,6 +50,7 @@ set place_density 0.62
 set scan_chain_count 16
 set scan_flop_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 set asynchronous_inputs {core_rst_n ring_rst_n}
 set setup_margin 0
 set max_slvt_share 0.25
