@@ -20,6 +20,8 @@ module mocoa_rsb_tb;
   localparam bit [31:0] LOG_CLEAR = 32'd4;
 
   localparam int READS_THRESHOLD = 60;
+  localparam int TABLE_DEPTH = 48;               // write table entries
+  localparam int B_LIMIT = 2 * TABLE_DEPTH;      // AW to B under the throughput conditions
 
   // PLUSARGS
   string test_name;
@@ -113,6 +115,7 @@ module mocoa_rsb_tb;
     engine = new(rng);
     ctrl = new(rng);
     traffic = new(rng, engine, ctrl);
+    traffic.b_limit = B_LIMIT;
     model = new();
   end
 
@@ -1005,7 +1008,7 @@ module mocoa_rsb_tb;
     traffic.reads_queued = 3;
     traffic.writes_queued = 3;
     traffic.inject_percent = 1;
-    ctrl.b_deadline = 120;
+    ctrl.b_deadline = B_LIMIT;
     engine.max_w_open = 2;
     shared_bus = 1;
     traffic.enabled = 1;
@@ -1023,6 +1026,8 @@ module mocoa_rsb_tb;
     note($sformatf("%0d beats in %0d cycles, %0d empty cycles with throttle, %0d without, %0d reads and %0d writes",
                    measure_beats, measure_cycles, measure_throttled, measure_idle, traffic.made_reads,
                    traffic.made_writes));
+    note($sformatf("B at most %0d cycles after its AW, %0d over the limit of %0d", traffic.worst_b, traffic.late_b,
+                   B_LIMIT));
     $display("FIGURE throughput_gbps %.3f", gbps);
     if (high_cycles > 0)
       fail($sformatf("throttle was high for %0d cycles under the throughput conditions", high_cycles));
@@ -1305,18 +1310,22 @@ module mocoa_rsb_tb;
     bit [255:0] old_data[$];
     bit [255:0] stale_prior;
     bit [35:0] region;
-    int walk_entries[$] = '{0, 1, 22, 23, 62};
+    rsb_burst probe;
+    int walk_lines = TABLE_DEPTH - 1;
+    int walk_b_delay;
     counters_t baseline;
     int high_cycles;
     int beats_before;
     int cycles_before;
+    int b_cycles;
     limit_cycles = 80000;
     setup(pick_window());
     read_counters(baseline);
     quiet_profile();
 
-    // R6: a slow read of 64 lines holds every entry that its writes open
-    slow = make_read(0, line_addr(256), 128);
+    // R6: a slow read over as many lines as the table has entries holds
+    // every entry that its writes open
+    slow = make_read(0, line_addr(256), 2 * TABLE_DEPTH);
     slow.fetch_delay = 0;
     slow.r_delay = 900;
     slow.gapless = 1;
@@ -1324,8 +1333,9 @@ module mocoa_rsb_tb;
     issue(slow);
     wait_issued(slow);
     high_cycles = throttle_cycles;
-    for (int index = 0; index < 96; index++) begin
-      burst = make_write(4'(1 + index % 15), line_addr(index < 72 ? 256 + index % 64 : 320 + index), 2);
+    for (int index = 0; index < TABLE_DEPTH + 32; index++) begin
+      burst = make_write(4'(1 + index % 15),
+                         line_addr(index < TABLE_DEPTH + 8 ? 256 + index % TABLE_DEPTH : 320 + index), 2);
       burst.b_delay = rng.span(1, 8);
       issue(burst);
     end
@@ -1342,9 +1352,11 @@ module mocoa_rsb_tb;
     drain();
     verify_lines(line_addr(256), 128, 10);
 
-    // R5 and R11: B at 120 cycles of its AW, all writes, slow reads elsewhere.
-    // Bursts start on 512-byte boundaries so that the bank order carries on
-    // from one burst to the next.
+    // R5 and R11: all writes, each B a fixed time after its AW, slow reads
+    // elsewhere. Bursts start on 512-byte boundaries so that the bank order
+    // carries on from one burst to the next. An entry lives a few cycles past
+    // its B, so at the limit itself the stream may run slightly below one
+    // beat a cycle. Throttle must stay low eight cycles inside it.
     traffic.keep_conditions = 1;
     traffic.start_align = 512;
     traffic.read_percent = 0;
@@ -1358,27 +1370,37 @@ module mocoa_rsb_tb;
     traffic.slow_first = 960;
     traffic.slow_count = 64;
     traffic.slow_delay = 400;
-    ctrl.b_deadline = 120;
-    traffic.enabled = 1;
-    cycles(800);
-    high_cycles = throttle_cycles;
-    beats_before = ctrl.w_beats;
-    cycles_before = now;
-    cycles(3000);
-    high_cycles = throttle_cycles - high_cycles;
-    note($sformatf("writes alone with B at 120 cycles: %0d beats in %0d cycles, throttle high for %0d",
-                   ctrl.w_beats - beats_before, now - cycles_before, high_cycles));
-    if (high_cycles > 0)
-      fail($sformatf("throttle was high for %0d cycles for writes alone under the throughput conditions", high_cycles));
-    drain();
+    for (int margin = 0; margin <= 8; margin += 8) begin
+      b_cycles = B_LIMIT - margin;
+      ctrl.b_deadline = b_cycles;
+      traffic.enabled = 1;
+      cycles(800);
+      high_cycles = throttle_cycles;
+      beats_before = ctrl.w_beats;
+      cycles_before = now;
+      cycles(3000);
+      high_cycles = throttle_cycles - high_cycles;
+      note($sformatf("writes alone with B at %0d cycles: %0d beats in %0d cycles (%.3f a cycle), throttle high for %0d",
+                     b_cycles, ctrl.w_beats - beats_before, now - cycles_before,
+                     real'(ctrl.w_beats - beats_before) / real'(now - cycles_before), high_cycles));
+      if (margin > 0 && high_cycles > 0)
+        fail($sformatf("throttle was high for %0d cycles for writes alone with B at %0d cycles", high_cycles,
+                       b_cycles));
+      drain();
+    end
+    if (traffic.late_b > 0)
+      fail($sformatf("bench: %0d Bs came more than %0d cycles after their AW", traffic.late_b, B_LIMIT));
     traffic.keep_conditions = 0;
     traffic.slow_count = 0;
     ctrl.b_deadline = 0;
 
-    // R11 outside the conditions: one-beat writes at a 64-byte stride, B at 100 cycles
+    // R11 outside the conditions: one-beat writes at a 64-byte stride open an
+    // entry a beat, so the table fills although each B comes within the limit
+    b_cycles = B_LIMIT - 16;
+    ctrl.b_deadline = b_cycles;
     for (int index = 0; index < 1200; index++) begin
       burst = make_write(4'(index), line_addr(384 + index % 512), 1);
-      burst.b_delay = 100;
+      burst.b_delay = B_LIMIT;
       issue(burst);
     end
     cycles(600);
@@ -1386,9 +1408,14 @@ module mocoa_rsb_tb;
     cycles_before = now;
     high_cycles = throttle_cycles;
     cycles(1000);
-    note($sformatf("one-beat writes with B at 100 cycles: %0d beats in %0d cycles, throttle high for %0d",
-                   ctrl.w_beats - beats_before, now - cycles_before, throttle_cycles - high_cycles));
+    high_cycles = throttle_cycles - high_cycles;
+    note($sformatf("one-beat writes with B at %0d cycles: %0d beats in %0d cycles (%.3f a cycle), throttle high for %0d",
+                   b_cycles, ctrl.w_beats - beats_before, now - cycles_before,
+                   real'(ctrl.w_beats - beats_before) / real'(now - cycles_before), high_cycles));
+    if (high_cycles == 0)
+      fail("throttle never rose for one-beat writes that fill the table");
     drain();
+    ctrl.b_deadline = 0;
     verify_lines(line_addr(384), 512, 3);
 
     // long reads with an R beat every cycle while writes go on
@@ -1414,42 +1441,58 @@ module mocoa_rsb_tb;
 
     // ENTRY WALK
     // From an empty table the lines of a region take the entries in AW
-    // order, so line k of the region sits in entry k. The B of every write
-    // comes late, so each read below meets an open write. The second pass
-    // finds the priors and strobes of the first still in their stores.
+    // order, so line k of the region sits in entry k, and a write outside
+    // the window takes the last entry. The B of every write comes late, so
+    // each read below meets an open write. The second pass starts one line
+    // higher and sends one line at a time, so each of its lines sits one
+    // entry below the freed entry that the first pass left with that line.
+    // It also finds the priors and strobes of the first pass still in their
+    // stores.
     for (int pass = 0; pass < 2; pass++) begin
       cycles(200);
-      region = line_addr(640 + 64 * pass);
-      snapshot(region, 126, old_data);
+      region = line_addr(640 + pass);
+      walk_b_delay = pass == 0 ? 400 : 1400;
+      snapshot(region, 2 * walk_lines, old_data);
       writes.delete();
-      for (int line = 0; line < 63; line += 8) begin
-        burst = make_write(4'(line / 8), region + 36'(line) * 36'd64, line + 8 <= 63 ? 16 : 2 * (63 - line));
-        burst.b_delay = 400;
-        burst.w_lag = 0;
-        if (pass == 1 && line == 16)
-          burst.w_lag = 80;
-        issue(burst);
-        writes.push_back(burst);
+      if (pass == 0) begin
+        for (int line = 0; line < walk_lines; line += 8) begin
+          burst = make_write(4'(line / 8), region + 36'(line) * 36'd64,
+                             line + 8 <= walk_lines ? 16 : 2 * (walk_lines - line));
+          burst.b_delay = walk_b_delay;
+          burst.w_lag = 0;
+          issue(burst);
+          writes.push_back(burst);
+        end
+      end else begin
+        for (int line = 0; line < walk_lines; line++) begin
+          burst = make_write(4'(line), region + 36'(line) * 36'd64, 2);
+          burst.b_delay = walk_b_delay;
+          burst.w_lag = line == 23 ? 80 : 0;
+          issue(burst);
+          writes.push_back(burst);
+
+          // entry 23 is open and its beats are not yet sent, so only the old
+          // bytes pass, not the prior that the first pass left in its entry
+          if (line == 23) begin
+            wait_issued(burst);
+            cycles(8);
+            probe = make_read(12, region + 36'(23 * 64 + 32), 1);
+            probe.override[0] = stale_prior;
+            probe.has_override[0] = 1;
+            probe.r_delay = 4;
+            issue(probe);
+            wait_done(probe);
+            if (burst.beats_done > 0)
+              fail("bench: the beats of entry 23 were sent before the stale-prior read returned");
+          end
+          while (burst.beats_done < burst.beats())
+            cycles(1);
+          cycles(16);
+        end
       end
 
-      // entry 23 is open and its beats are not yet sent, so only the old
-      // bytes pass, not the prior that the first pass left in its entry
-      if (pass == 1) begin
-        while (writes[1].beats_done < writes[1].beats())
-          cycles(1);
-        burst = make_read(12, region + 36'(23 * 64 + 32), 1);
-        burst.override[0] = stale_prior;
-        burst.has_override[0] = 1;
-        burst.r_delay = 4;
-        issue(burst);
-        wait_done(burst);
-        if (writes[2].beats_done > 0)
-          fail("bench: the beats of entry 23 were sent before the stale-prior read returned");
-      end
-
-      // a write outside the window takes the last entry
       outside = make_write(9, (base ^ 36'h0_0001_0000) + 36'(900 * 64), 2);
-      outside.b_delay = 400;
+      outside.b_delay = walk_b_delay;
       issue(outside);
       while (!engine.idle())
         cycles(1);
@@ -1457,10 +1500,10 @@ module mocoa_rsb_tb;
 
       // reads tapped after the merges and before the Bs return the old bytes
       reads.delete();
-      foreach (walk_entries[index]) begin
-        burst = make_read(4'(10 + index), region + 36'(walk_entries[index] * 64), 2);
+      for (int entry = 0; entry < walk_lines; entry++) begin
+        burst = make_read(4'(entry), region + 36'(entry * 64), 2);
         for (int beat = 0; beat < 2; beat++) begin
-          burst.override[beat] = old_data[2 * walk_entries[index] + beat];
+          burst.override[beat] = old_data[2 * entry + beat];
           burst.has_override[beat] = 1;
           burst.has_expect[beat] = 1;
           burst.expect_bad[beat] = 32'd0;
@@ -1482,9 +1525,10 @@ module mocoa_rsb_tb;
 
     // A write outside the window in entry 15 has the line number of the
     // next writes inside it, and must not hold them back. All bursts keep
-    // the throughput conditions, so throttle stays low.
+    // the throughput conditions and the 48 lines fit the table, so throttle
+    // stays low.
     cycles(200);
-    ctrl.b_deadline = 120;
+    ctrl.b_deadline = B_LIMIT;
     engine.max_w_open = 2;
     high_cycles = throttle_cycles;
     burst = make_write(1, line_addr(780), 16);
@@ -1507,7 +1551,7 @@ module mocoa_rsb_tb;
     if (throttle_cycles != high_cycles)
       fail($sformatf("throttle was high for %0d cycles behind a write outside the window",
                      throttle_cycles - high_cycles));
-    if (outside.b_cycle - outside.issue_cycle < 100)
+    if (outside.b_cycle - outside.issue_cycle < B_LIMIT - 20)
       fail("bench: the B outside the window came too early to matter");
     ctrl.b_deadline = 0;
     engine.max_w_open = 4;

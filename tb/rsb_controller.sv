@@ -147,13 +147,19 @@ class rsb_controller;
   endfunction
 
   // B CHANNEL
+  // Under a deadline the B of the oldest AW goes first among those due, so
+  // that a B that is due early never pushes another past its deadline.
+  function int b_rank(rsb_burst burst);
+    return b_deadline > 0 ? burst.issue_cycle : burst.b_due;
+  endfunction
+
   function rsb_burst pick_b(int cyc);
     rsb_burst chosen;
     int last;
     chosen = null;
     for (int id = 0; id < 16; id++)
       if (b_wait[id].size() > 0 && b_wait[id][0].b_due >= 0 && b_wait[id][0].b_due <= cyc)
-        if (chosen == null || b_wait[id][0].b_due < chosen.b_due)
+        if (chosen == null || b_rank(b_wait[id][0]) < b_rank(chosen))
           chosen = b_wait[id][0];
     if (chosen == null)
       return null;

@@ -37,6 +37,7 @@ class rsb_traffic;
   int reads_queued = 2;
   int reads_target = 16;             // reads issued and not yet finished
   bit keep_conditions = 0;           // the throughput conditions of the interface
+  int b_limit = 0;                   // cycles from AW to B under those conditions
   int slow_first = -1;               // lines read slowly and never written
   int slow_count = 0;
   int slow_delay = 300;
@@ -50,6 +51,8 @@ class rsb_traffic;
   int made_reads = 0;
   int made_writes = 0;
   int condition_misses = 0;
+  int late_b = 0;
+  int worst_b = 0;
 
   function new(rsb_random generator, rsb_engine engine_model, rsb_controller controller);
     rng = generator;
@@ -205,8 +208,14 @@ class rsb_traffic;
       if (live[index].done) begin
         if (keep_conditions)
           count_lines(live[index], -1, cyc);
-        if (keep_conditions && live[index].write && live[index].b_cycle - live[index].issue_cycle > 128)
-          condition_misses++;
+        if (keep_conditions && live[index].write) begin
+          if (live[index].b_cycle - live[index].issue_cycle > worst_b)
+            worst_b = live[index].b_cycle - live[index].issue_cycle;
+          if (b_limit > 0 && live[index].b_cycle - live[index].issue_cycle > b_limit) begin
+            late_b++;
+            condition_misses++;
+          end
+        end
         live.delete(index);
       end
   endfunction
