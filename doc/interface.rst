@@ -176,8 +176,6 @@ at 800 MHz), with ``throttle`` low, when all of these hold:
   entries).
 - No read of a written line is still outstanding when that write's B returns.
 
-A write's entry lives a few cycles longer than its AW-to-B time, so at exactly
-96 cycles a stream of writes alone runs slightly below one beat a cycle.
 Outside these conditions ``throttle`` rises and no beat is lost. Two cases are
 known and tested. Single-beat writes at a 256-byte stride all land in one bank
 and are limited to one beat every two cycles by the single-port macros.
