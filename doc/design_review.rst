@@ -140,7 +140,8 @@ runs at depth 48 are not yet recorded.
        not yet available.
    * - R11
      - Single-beat writes at a 64-byte stride open one entry a cycle. With
-       B at 100 cycles, inside 2 x 64, the table fills at 0.64 beat a cycle.
+       B at 100 cycles, inside 2 x 64, the table fills at 0.64 beat a cycle
+       (the plan's figure at 64 entries).
      - high
      - The throughput condition is stated exactly in *Mocoa-RSB interface*:
        whole-line INCR bursts, B within twice the depth of its AW, no read
@@ -148,8 +149,8 @@ runs at depth 48 are not yet recorded.
        the 64-deep macros.
      - ``bench: test=workload`` (conditions met, 25.6 GB/s, 12,000 beats in
        12,000 cycles). ``bench: test=table`` (one-beat writes at a 64-byte
-       stride: ``throttle`` rises, no loss, read-back, 0.50 beat a cycle
-       measured).
+       stride with B at 80 cycles: ``throttle`` rises, no loss, read-back,
+       0.58 beat a cycle measured at 48 entries).
    * - R12
      - Single-beat writes at a 256-byte stride all land in one bank pair.
        Each needs a read and a write-back, so at most half a beat a cycle
@@ -267,13 +268,14 @@ runs at depth 48 are not yet recorded.
        (four 16-beat AWs ahead of their data).
    * - C10
      - With every B at exactly twice the table depth in cycles, a stream of
-       writes alone runs slightly below one beat a cycle (about 0.98 worked
-       out for 64 entries and 128 cycles), because an entry lives about 7
-       cycles past its B.
+       writes alone was worked out to run slightly below one beat a cycle
+       (about 0.98 for 64 entries and 128 cycles), because an entry lives
+       about 7 cycles past its B.
      - low
-     - None. *Mocoa-RSB interface* states the edge.
-     - Listed as a miss at the edge. ``bench: test=table`` checks the rate
-       only inside the bound.
+     - None needed. Entries are taken shortly before their first beat, not
+       at the AW, which covers the 7 cycles at 48 entries.
+     - ``bench: test=table`` measures writes alone at B = 96 and at B = 88
+       cycles: 3,000 beats in 3,000 cycles at both, ``throttle`` never high.
    * - C11
      - After stitching, most chains end on a flop without reset. In
        functional mode ``scan_out`` follows that flop, so it is unknown

@@ -593,10 +593,10 @@ records and the output register one more.
 
 At one beat a cycle of whole-line bursts, a line opens every two cycles. An
 entry lives from shortly before its first beat to about 7 cycles after its B,
-so a table of depth D carries B latencies up to about 2D cycles. At exactly
-2D a stream of writes alone can run slightly below one beat a cycle (about
-0.98 worked out for 64 entries and 128 cycles). The interface states this edge
-(case C10).
+so a table of depth D carries B latencies up to about 2D cycles. Because the
+entry is taken shortly before the first beat and not at the AW, writes alone
+run at one beat a cycle with every B at exactly 96 cycles at 48 entries
+(``bench: test=table``, case C10).
 
 ==========================  =================  ======================================
 Ports (clock)               Delay outside      Left inside the block
