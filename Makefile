@@ -33,7 +33,7 @@ include tools/tools.mk
 -include model/model.mk
 include checks/checks.mk
 
-.PHONY: all synth floorplan place image check check-cases equiv early bench lock-bench ci FORCE
+.PHONY: all synth floorplan place image check check-cases equiv early bench lock-bench function ci FORCE
 all: place
 
 # STAGE KEYS
@@ -101,14 +101,24 @@ lock-bench:
 early: $(FLOW)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW)/3_place.def --out $(BUILD)/signoff/early
 
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
 # CONTINUOUS INTEGRATION
-CI_STEPS := lock-bench place equiv early check check-cases
+# The function checks (bench, coverage, mutants) need only the sources, so they run beside the flow.
+CI_STEPS := place equiv early check check-cases
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory function > $(BUILD)/ci_function.log 2>&1 & function_pid=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	echo "== function"; \
+	if wait $$function_pid; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: function failed"; fi; \
+	cat $(BUILD)/ci_function.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
