@@ -338,9 +338,9 @@ module rsb_write_path (
   // of from the AW, which keeps the table from filling when AWs run ahead.
   // The next AW is loaded in the cycle that allocates the last line of the
   // current one, so a one-line AW takes a single cycle.
-  function automatic logic within_lead(input logic [5:0] sequence_number);
+  function automatic logic within_lead(input logic [5:0] sequence_number, input logic [5:0] done_sequence);
     logic [5:0] lead;
-    lead = sequence_number - w_done_sequence;
+    lead = sequence_number - done_sequence;
     return lead <= 6'd2 || lead[5];
   endfunction
 
@@ -349,8 +349,8 @@ module rsb_write_path (
   assign alloc_step = allocating & alloc_ready;
   assign alloc_finish = alloc_step & (alloc_left == 4'd1);
   assign alloc_next_slot = queue_next(alloc_slot);
-  assign alloc_idle_ready = queue_valid[alloc_slot] & ~queue_allocated[alloc_slot] & within_lead(alloc_sequence);
-  assign alloc_next_ready = queue_valid[alloc_next_slot] & ~queue_allocated[alloc_next_slot] & within_lead(alloc_sequence + 6'd1);
+  assign alloc_idle_ready = queue_valid[alloc_slot] & ~queue_allocated[alloc_slot] & within_lead(alloc_sequence, w_done_sequence);
+  assign alloc_next_ready = queue_valid[alloc_next_slot] & ~queue_allocated[alloc_next_slot] & within_lead(alloc_sequence + 6'd1, w_done_sequence);
   assign alloc_load = allocating ? (alloc_finish & alloc_next_ready) : alloc_idle_ready;
   assign alloc_load_slot = allocating ? alloc_next_slot : alloc_slot;
 
