@@ -107,3 +107,9 @@ mode = "func"
 
 [routing]
 top_supply_layer = "M8"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the ring tree to the core tree; transparent while its clock is low, so the hop keeps half a cycle of hold in shift"
