@@ -2,9 +2,14 @@ source flow/settings.tcl
 source checks/corner_libraries.tcl
 
 read_db $::env(CHECK_DB)
-read_sdc $::env(CHECK_SDC)
 set_thread_count 4
 source checks/parasitics.tcl
+
+# With a tree built, the SDC counts port delays from the mean register arrival, as the sign-off reads it.
+if {$::env(CHECK_CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(CHECK_SDC)
 if {$::env(CHECK_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 } elseif {$::env(CHECK_CLOCKS) ne "ideal"} {
