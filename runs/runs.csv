@@ -7,3 +7,4 @@ place-4,"complete RTL, write table depth 48",placement,0.096,0.000,0.017,0.098,,
 route-1,first netlist (65049 cells),finish with GDS (router violations left),0.031,0.000,0.003,,878,14336,backend_01_first_route.rst
 route-2,"complete RTL, write table depth 64",detailed route stopped (global route overflow after repairs),0.026,0.000,0.011,,1881,13396,backend_02_channel_overflow.rst
 place-5,"complete RTL, depth 48, pins wholly inside the die",placement,0.117,0.000,0.018,0.099,,12181,place_complete_rtl.rst
+route-4,"complete RTL, depth 48 (placement of place-4)",finish with GDS; first complete sign-off run,0.085,0.000,0.014,0,843,12443,signoff_route4.rst
