@@ -32,6 +32,7 @@ export DESIGN_TOP SDC_FUNC SDC_SHIFT SYNTH_NETLIST SYNTH_DIR WRITE_TABLE_DEPTH R
 include tools/tools.mk
 -include model/model.mk
 include checks/checks.mk
+include flow/backend.mk
 
 .PHONY: all synth floorplan place image check check-cases equiv early bench lock-bench function ci FORCE
 all: place

@@ -7,7 +7,7 @@ MACRO_MODELS := $(foreach macro,$(MACROS),sim/macros/$(macro).sv)
 # neither, so it takes CHECK_PARASITICS=placement CHECK_CLOCKS=ideal.
 CHECK_DB ?= $(FLOW)/6_final.odb
 CHECK_NAME = $(basename $(notdir $(CHECK_DB)))
-CHECK_PARASITICS ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics/{corner}.spef
+CHECK_PARASITICS ?= $(BUILD)/signoff/full/parasitics/{corner}.spef
 CHECK_CLOCKS ?= propagated
 
 # LIMITS OF THE SPECIFICATION

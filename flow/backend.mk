@@ -1,0 +1,54 @@
+CTS_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/route.tcl
+FINISH_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/finish.tcl
+VIEW_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/views.tcl
+VIEW_CORNERS := ss tt ff
+VIEWS := $(FLOW)/views
+
+.PHONY: cts route finish views signoff
+
+# STAGE KEYS
+KEY_cts := $(FLOW)/3_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)
+KEY_route := $(FLOW)/4_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(ROUTE_SCRIPTS)
+KEY_finish := $(FLOW)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FINISH_SCRIPTS)
+KEY_views := $(FLOW)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_SCRIPTS)
+
+$(FLOW)/keys/cts.key: $(FLOW)/3_place.odb
+$(FLOW)/keys/route.key: $(FLOW)/4_cts.odb
+$(FLOW)/keys/finish.key: $(FLOW)/5_route.odb
+$(FLOW)/keys/views.key: $(FLOW)/6_final.odb
+
+# CLOCK TREE
+cts: $(FLOW)/4_cts.odb
+$(FLOW)/4_cts.odb: $(FLOW)/keys/cts.key
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(FLOW)/4_cts.log
+
+# ROUTING
+route: $(FLOW)/5_route.odb
+$(FLOW)/5_route.odb: $(FLOW)/keys/route.key
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW)/5_route.log
+
+# FILL, FINAL DATABASE AND GDS
+finish: $(FLOW)/6_final.gds
+$(FLOW)/6_final.def $(FLOW)/6_final.odb: $(FLOW)/6_final.gds
+$(FLOW)/6_final.gds: $(FLOW)/keys/finish.key
+	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(FLOW)/6_final.log
+
+# HAND-OFF VIEWS
+# Each corner's timing models are written in a session of their own.
+views: $(VIEWS)/$(DESIGN_TOP).lef
+$(VIEWS)/$(DESIGN_TOP).lef: $(FLOW)/keys/views.key
+	@mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS)/views_$$corner.log; \
+	  VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	@ls $(VIEWS)
+
+# SIGN-OFF
+# The own checks run even when the sign-off command fails, so that every figure comes out of one call.
+signoff: $(FLOW)/6_final.gds $(VIEWS)/$(DESIGN_TOP).lef
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

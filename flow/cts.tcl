@@ -1,0 +1,349 @@
+source flow/settings.tcl
+source flow/stage_checks.tcl
+source flow/scenes.tcl
+
+read_db $build_dir/3_place.odb
+define_mode func $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_thread_count $thread_count
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK ROOTS
+# Each clock pin feeds only its mux, and the tree starts at the mux output.
+set root_clocks {}
+foreach port {core_clk ring_clk} {
+    set mux [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} { dict set root_clocks [[$iterm getNet] getName] $port }
+    }
+}
+
+# MACRO CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well before the registers. Their clock pins are
+# taken off here and hung on the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+        lappend macro_clock_pins $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off the tree"
+
+proc is_buffer {inst} {
+    get_property [sta::find_instance [$inst getName]] is_buffer
+}
+
+# CLOCK TREE
+# The platform prices clock wire at 51 ohm/um. The tree is routed on M4 to M7, so M5's figures are used.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -max_skew 60 -max_slew 50
+
+# The builder also buffers the short net from each clock pin to its mux, as a tree of its own. Those buffers only add
+# latency, so they are taken out again.
+set port_buffers {}
+foreach port {core_clk ring_clk} {
+    set net [[$block findBTerm $port] getNet]
+    while {[llength [$net getITerms]] == 1 && [is_buffer [[lindex [$net getITerms] 0] getInst]]} {
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        lappend port_buffers [$buffer getName]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+        }
+    }
+}
+if {[llength $port_buffers]} {
+    remove_buffers {*}$port_buffers
+}
+puts "cts: removed [llength $port_buffers] buffers between clock pins and muxes"
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# Each macro clock pin gets a buffer of its own beside it, fed from an ungated net of its own tree. Nets are tried
+# nearest first until the pin arrives early enough against the mean register at SS. The shadow banks are written from
+# registers beside them and need 50 ps of hold, so they are clocked 50 to 90 ps early. The prior, strobe, tracker and
+# log stores take their inputs from logic that is short of setup, so they are clocked only 15 to 50 ps early.
+set macro_windows [dict create $shadow_master {50 90}]
+set other_window {15 50}
+proc tree_nets {root_name} {
+    set found {}
+    set queue [list [[ord::get_db_block] findNet $root_name]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc box_center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc mean_latency {clock} {
+    set latencies {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![[$inst getMaster] isBlock]} { lappend latencies [get_property $pin arrival_max_rise] }
+    }
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+foreach root_name [dict keys $root_clocks] {
+    set mean($root_name) [mean_latency [dict get $root_clocks $root_name]]
+}
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set count 0
+foreach {iterm root_name} $macro_clock_pins {
+    set master [[[$iterm getInst] getMaster] getName]
+    set window [expr {[dict exists $macro_windows $master] ? [dict get $macro_windows $master] : $other_window}]
+    set target [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+    lassign [box_center [$iterm getBBox]] pin_x pin_y
+    set candidates {}
+    foreach net [tree_nets $root_name] {
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set lead [expr {$mean($root_name) - [get_property [sta_pin $driver] arrival_max_rise]}]
+        if {$lead < [lindex $window 0] + 15} continue
+        lassign [box_center [[$driver getInst] getBBox]] x y
+        lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    }
+
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set best ""
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 7] {
+        [$buffer findITerm A] connect [lindex $candidate 1]
+        estimate_parasitics -placement
+        set lead [expr {$mean($root_name) - [get_property [sta_pin $iterm] arrival_max_rise]}]
+        if {$best eq "" || abs($lead - $target) < abs([lindex $best 2] - $target)} {
+            set best [list [lindex $candidate 0] [lindex $candidate 1] $lead]
+        }
+        if {$lead >= [lindex $window 0] && $lead <= [lindex $window 1]} break
+    }
+    if {$best eq ""} {
+        error "cts: no net of the tree below $root_name can feed [[$iterm getInst] getName]"
+    }
+    [$buffer findITerm A] connect [lindex $best 1]
+    puts [format "cts: %s/%s fed from %.0f um away, %.0f ps before the mean of %.0f ps" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [expr {[lindex $best 0] / double($dbu)}] [lindex $best 2] $mean($root_name)]
+    incr count
+}
+detailed_placement
+estimate_parasitics -placement
+# SCAN ORDER
+# The chains were stitched by location before the tree existed, so neighbours in a chain often hang on different
+# leaves, and every such hop needs hold buffers in shift. Within each stretch of a chain between its ends and its lockup
+# latch, the flops of one leaf net are now taken together, leaves in the order in which the chain first reached them.
+# The last flop of each chain stays last, since it was chosen to be no synchronizer's first stage. Each moved link
+# joins QN to SI directly, and a repair buffer that served only the old link is removed.
+proc is_repeater {inst} {
+    expr {[is_buffer $inst] || [get_property [sta::find_instance [$inst getName]] is_inverter]}
+}
+
+# The next SI pin, or lockup latch input, that a scan net reaches, and the repair buffers and inverters on the way.
+proc chain_next {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name eq "SI" || ($name eq "D" && [string match scan_lockup_* [[$iterm getInst] getName]])} {
+            return [list $iterm {}]
+        }
+    }
+    if {$depth >= 6} { return "" }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_repeater $inst]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set found [chain_next [$output getNet] [expr {$depth + 1}]]
+            if {$found ne ""} {
+                return [list [lindex $found 0] [concat [list [$inst getName]] [lindex $found 1]]]
+            }
+        }
+    }
+    return ""
+}
+
+proc leaf_of {inst} {
+    [[$inst findITerm CLK] getNet] getName
+}
+
+proc leaf_hops {members} {
+    set hops 0
+    foreach previous [lrange $members 0 end-1] next [lrange $members 1 end] {
+        if {[leaf_of $previous] ne [leaf_of $next]} { incr hops }
+    }
+    return $hops
+}
+
+set hops_before 0
+set hops_after 0
+set link_buffers {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set segments {}
+    set input $net
+    set members {}
+    while {[set found [chain_next $net]] ne ""} {
+        lassign $found iterm repeaters
+        lappend link_buffers {*}$repeaters
+        set inst [$iterm getInst]
+        if {[string match scan_lockup_* [$inst getName]]} {
+            lappend segments [list $input $members $inst]
+            set net [[$inst findITerm Q] getNet]
+            set input $net
+            set members {}
+        } else {
+            lappend members $inst
+            set net [[$inst findITerm QN] getNet]
+        }
+    }
+    lappend segments [list $input $members ""]
+    if {[llength [join [lmap segment $segments { lindex $segment 1 }]]] < 2} {
+        error "cts: scan chain $chain could not be traced from scan_in\[$chain\]"
+    }
+
+    foreach segment $segments {
+        lassign $segment input members latch
+        set fixed [expr {$latch eq "" ? [list [lindex $members end]] : {}}]
+        set movable [expr {$latch eq "" ? [lrange $members 0 end-1] : $members}]
+        set groups {}
+        foreach inst $movable { dict lappend groups [leaf_of $inst] $inst }
+        set order [concat {*}[dict values $groups] $fixed]
+        incr hops_before [leaf_hops $members]
+        incr hops_after [leaf_hops $order]
+        set old_previous {}
+        foreach inst $members previous [concat [list ""] [lrange $members 0 end-1]] {
+            dict set old_previous [$inst getName] $previous
+        }
+        set net $input
+        set previous ""
+        foreach inst $order {
+            if {[dict get $old_previous [$inst getName]] ne $previous} {
+                set scan_input [$inst findITerm SI]
+                $scan_input disconnect
+                $scan_input connect $net
+            }
+            set net [[$inst findITerm QN] getNet]
+            set previous $inst
+        }
+        if {$latch ne ""} {
+            set latch_input [$latch findITerm D]
+            $latch_input disconnect
+            $latch_input connect $net
+        }
+    }
+}
+
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach name [lsort -unique $link_buffers] {
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL"} continue
+        foreach output [$buffer getITerms] {
+            if {![$output isOutputSignal]} continue
+            set net [$output getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                incr removed
+                set again 1
+            }
+        }
+    }
+}
+puts "cts: scan hops between leaves $hops_before before reordering, $hops_after after; $removed link buffers removed"
+
+# PORT BUDGETS
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+define_mode shift $::env(SDC_SHIFT)
+
+# SCAN CLOCK
+# In shift, scan_clk reaches the ring mux beside its pin and the core mux 200 um away, through a bare wire that the
+# repairs leave to the tree builder. A tree of its own is built on it, with the trees below the muxes kept.
+clock_tree_synthesis -clk_nets scan_clk -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -max_slew 50
+set_mode func
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# HOLD
+# Hold is repaired in both modes and at every corner in one pass, so that a shift-mode buffer is never paid for with
+# func-mode setup. Every instance that the pass adds is counted as a hold buffer.
+set hold_margin 10
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin $hold_margin
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr hold_count
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_macros
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "cts: hold repair added %d cells, %.1f um2, %.2f%% of %.0f um2 of standard cells" \
+    $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+report_design_area
+foreach scene [sta::scenes] {
+    report_clock_latency -scenes $scene
+    report_checks -path_delay min_max -scenes $scene -format end -group_path_count 3
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $build_dir/4_cts_paths.rpt
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
