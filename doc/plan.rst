@@ -361,7 +361,7 @@ both          The log macro itself, written on ``core_clk`` and read on
 
 The one-period bound keeps every Gray pointer bit within one destination cycle
 of the others. The sign-off crossings check passed 8 of 8 items on a placed
-DEF of the depth-48 netlist (run record *Placement of the frozen RTL*).
+DEF of the depth-48 netlist (run record *Placement of the complete RTL*).
 
 Large enabled register groups sit behind ``rsb_clock_gate``, with its test
 enable on ``scan_en``: the channel tap registers, each W skid entry, each

@@ -52,7 +52,7 @@ legalization.
      - Setup WNS
      - Hold WNS
      - Std-cell area after repair
-   * - Before the freeze
+   * - First RTL (place-1)
      - +129.8 ps
      - +17.6 ps
      - 13,720 um2
