@@ -34,6 +34,18 @@ pins were moved inside the die and before the scan outputs were gated.
        ``rebuffer21847/A``), and 40 input ports that meet logic with no buffer
    * - drc
      - fail: 24 spacing markers on M4, M5, M6, V5 and V6
+   * - routing
+     - fail: the open net and end-of-line, cut and corner spacing markers on
+       M4 to M6 and V4 to V6, most at x 136 to 149 um
+   * - record
+     - error: runs/signoff.csv has no row yet
+   * - goals
+     - pass: throughput 25.6 GB/s, fail latency 10 cycles
+
+The verdict was SIGNOFF FAIL, with 22 checks passed and structure, routing,
+drc, lvs, parasitics, electrical and record failed. The run's figures include
+setup slack +87.7 ps, hold slack +13.3 ps, 53,692 synthesized cells, 12,443 um2
+of cells and 99.3 mW on the workload.
 
 Some lines from the report::
 

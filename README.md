@@ -18,9 +18,10 @@ prior and strobe stores in the northwest, the notch in the northeast.
 
 The block is **not signed off**. The first complete sign-off run (route-4, on
 the routed GDS, both modes) passes function, logic, timing, power and IR drop,
-and fails on router leftovers (DRC, LVS shorts and one open), slew on one
-repair chain, unbuffered input ports and the core clock skew with the macros
-included. Each open item stands in `signoff/pending` with its figure;
+and fails on router leftovers (routing and DRC markers, LVS shorts and one
+open net), slew on one repair chain, unbuffered input ports, the unrecorded
+figures file, and, by the project's own check, the core clock skew with the
+macros included. Each open item stands in `signoff/pending` with its figure;
 `tb/pending` is empty. The RTL is not frozen yet.
 
 ## Targets and results
