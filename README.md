@@ -21,13 +21,16 @@ the routed GDS, both modes) passes function, logic, timing, power and IR drop,
 and fails on router leftovers (routing and DRC markers, LVS shorts and one
 open net), slew on one repair chain, unbuffered input ports, the unrecorded
 figures file, and, by the project's own check, the core clock skew with the
-macros included. Each open item stands in `signoff/pending` with its figure;
-`tb/pending` is empty. The RTL is not frozen yet.
+macros included. Each open item stands in `signoff/pending` with its figure; the testbench has
+no open item. The RTL is not frozen yet.
 
 ## Targets and results
 
-Figures name the run that gave them (see `runs/`). Macro timing and power rest
-on the macros' typical-only views and are estimates.
+Figures name the run that gave them (see `runs/runs.csv`). Run route-4 is the
+48-entry netlist of commit 1b12451 through GDS, place-5 the placement of commit
+bbca807; bench figures come from the sign-off bench run at commit f76107f, and
+coverage and mutants from commit 0f2750a. Macro timing and power rest on the
+macros' typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
