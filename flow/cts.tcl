@@ -22,6 +22,35 @@ foreach port {core_clk ring_clk} {
     }
 }
 
+proc is_buffer {inst} {
+    get_property [sta::find_instance [$inst getName]] is_buffer
+}
+
+proc box_center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# PORT BUFFERS
+# Sign-off wants nothing but a buffer behind every switching input, so each input whose loads are not all buffers
+# gets one beside its pin. The tap valid and ready inputs reach gates ahead of their registers. Setup repair may take
+# a few out again (20 ports in one run). Keeping them with set_dont_touch cost 40 ps of setup at global route in
+# another.
+set buffered_inputs 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] in {core_clk ring_clk scan_clk}} continue
+    set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $loads] && [lsearch -exact [lmap inst $loads { is_buffer $inst }] 0] < 0} continue
+    lassign [box_center [$bterm getBBox]] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_buffer_$buffered_inputs -net_name port_net_$buffered_inputs
+    incr buffered_inputs
+}
+detailed_placement
+puts "cts: $buffered_inputs input ports buffered"
+
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well before the registers. Their clock pins are
 # taken off here and hung on the register tree once it is built.
@@ -37,10 +66,6 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off the tree"
 
-proc is_buffer {inst} {
-    get_property [sta::find_instance [$inst getName]] is_buffer
-}
-
 # CLOCK TREE
 # The platform prices clock wire at 51 ohm/um. The tree is routed on M4 to M7, so M5's figures are used.
 set_wire_rc -clock -layer M5
@@ -48,30 +73,30 @@ clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 
 # The builder also buffers the short net from each clock pin to its mux, as a tree of its own. Those buffers only add
 # latency, so they are taken out again.
-set port_buffers {}
+set root_buffers {}
 foreach port {core_clk ring_clk} {
     set net [[$block findBTerm $port] getNet]
     while {[llength [$net getITerms]] == 1 && [is_buffer [[lindex [$net getITerms] 0] getInst]]} {
         set buffer [[lindex [$net getITerms] 0] getInst]
-        lappend port_buffers [$buffer getName]
+        lappend root_buffers [$buffer getName]
         foreach iterm [$buffer getITerms] {
             if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
         }
     }
 }
-if {[llength $port_buffers]} {
-    remove_buffers {*}$port_buffers
+if {[llength $root_buffers]} {
+    remove_buffers {*}$root_buffers
 }
-puts "cts: removed [llength $port_buffers] buffers between clock pins and muxes"
+puts "cts: removed [llength $root_buffers] buffers between clock pins and muxes"
 estimate_parasitics -placement
 
-# MACRO CLOCK PINS
+# MACRO CLOCK FEEDS
 # Each macro clock pin gets a buffer of its own beside it, fed from an ungated net of its own tree. Nets are tried
-# nearest first until the pin arrives early enough against the mean register at SS. The shadow banks are written from
-# registers beside them and need 50 ps of hold, so they are clocked 50 to 90 ps early. The prior, strobe, tracker and
-# log stores take their inputs from logic that is short of setup, so they are clocked only 15 to 50 ps early.
-set macro_windows [dict create $shadow_master {50 90}]
-set other_window {15 50}
+# nearest first until the pin arrives 20 to 45 ps before the mean register at SS, as estimated here. That puts the
+# macros at the early end of the 80 ps window, where hold into them, from registers beside them, needs fewer
+# buffers. A window of 50 to 90 ps saved more buffers but took the skew to 111 ps, and one of 5 to 30 ps filled the
+# bank channels with hold buffers.
+set macro_window {20 45}
 proc tree_nets {root_name} {
     set found {}
     set queue [list [[ord::get_db_block] findNet $root_name]]
@@ -99,10 +124,6 @@ proc sta_pin {iterm} {
     sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-proc box_center {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc mean_latency {clock} {
     set latencies {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
@@ -116,18 +137,16 @@ foreach root_name [dict keys $root_clocks] {
     set mean($root_name) [mean_latency [dict get $root_clocks $root_name]]
 }
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set target [expr {([lindex $macro_window 0] + [lindex $macro_window 1]) / 2.0}]
 set count 0
 foreach {iterm root_name} $macro_clock_pins {
-    set master [[[$iterm getInst] getMaster] getName]
-    set window [expr {[dict exists $macro_windows $master] ? [dict get $macro_windows $master] : $other_window}]
-    set target [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
     lassign [box_center [$iterm getBBox]] pin_x pin_y
     set candidates {}
     foreach net [tree_nets $root_name] {
         set driver [driver_of $net]
         if {$driver eq ""} continue
         set lead [expr {$mean($root_name) - [get_property [sta_pin $driver] arrival_max_rise]}]
-        if {$lead < [lindex $window 0] + 15} continue
+        if {$lead < [lindex $macro_window 0] + 15} continue
         lassign [box_center [[$driver getInst] getBBox]] x y
         lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
     }
@@ -147,7 +166,7 @@ foreach {iterm root_name} $macro_clock_pins {
         if {$best eq "" || abs($lead - $target) < abs([lindex $best 2] - $target)} {
             set best [list [lindex $candidate 0] [lindex $candidate 1] $lead]
         }
-        if {$lead >= [lindex $window 0] && $lead <= [lindex $window 1]} break
+        if {$lead >= [lindex $macro_window 0] && $lead <= [lindex $macro_window 1]} break
     }
     if {$best eq ""} {
         error "cts: no net of the tree below $root_name can feed [[$iterm getInst] getName]"
@@ -159,12 +178,14 @@ foreach {iterm root_name} $macro_clock_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
 # SCAN ORDER
 # The chains were stitched by location before the tree existed, so neighbours in a chain often hang on different
 # leaves, and every such hop needs hold buffers in shift. Within each stretch of a chain between its ends and its lockup
 # latch, the flops of one leaf net are now taken together, leaves in the order in which the chain first reached them.
 # The last flop of each chain stays last, since it was chosen to be no synchronizer's first stage. Each moved link
-# joins QN to SI directly, and a repair buffer that served only the old link is removed.
+# joins QN to SI directly, and a repair buffer that served only the old link is removed. The chains as they now
+# stand go to their own report, since their first flops change.
 proc is_repeater {inst} {
     expr {[is_buffer $inst] || [get_property [sta::find_instance [$inst getName]] is_inverter]}
 }
@@ -207,6 +228,8 @@ proc leaf_hops {members} {
 set hops_before 0
 set hops_after 0
 set link_buffers {}
+set report [open $build_dir/scan_chains_cts.rpt w]
+puts $report [format "%-6s %6s %6s  %-40s %-40s" chain flops hops first last]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set segments {}
@@ -231,6 +254,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         error "cts: scan chain $chain could not be traced from scan_in\[$chain\]"
     }
 
+    set chain_order {}
     foreach segment $segments {
         lassign $segment input members latch
         set fixed [expr {$latch eq "" ? [list [lindex $members end]] : {}}]
@@ -260,8 +284,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             $latch_input disconnect
             $latch_input connect $net
         }
+        lappend chain_order {*}$order
     }
+    puts $report [format "%-6d %6d %6d  %-40s %-40s" $chain [llength $chain_order] [expr {[llength $segments] - 1}] \
+                      [[lindex $chain_order 0] getName] [[lindex $chain_order end] getName]]
 }
+close $report
 
 set removed 0
 set again 1

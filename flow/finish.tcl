@@ -6,12 +6,10 @@ read_db $build_dir/5_route.odb
 define_modes
 source $platform_dir/setRC.tcl
 set_thread_count $thread_count
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # FILL
-# Every gap in every row is filled, since the deck checks the wells and implants row by row. Decap cells are left out
-# because their metal can break spacing to wires that are already routed.
+# Every gap in every row is filled, as the kit's deck expects of a block. Decap cells are left out because their metal
+# can break spacing to wires that are already routed.
 filler_placement [lmap vt $cell_vts { string cat FILLER*_ASAP7_75t_$vt }]
 global_connect
 check_placement -verbose

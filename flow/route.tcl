@@ -72,7 +72,6 @@ if {$antenna_faults > 0} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/5_route_drc.rpt -verbose 1
-set faults [detailed_route -check_only -output_drc $build_dir/5_route_drc.rpt -verbose 0]
 check_antennas -report_file $build_dir/5_antenna.rpt
 
 write_db $build_dir/5_route.odb

@@ -1,3 +1,4 @@
+# CORNERS
 # Setup is closed at SS and hold at SS, TT and FF, in both modes. Each corner reads the cell views that sign-off reads,
 # and the macros' single views serve all three. The database must be read before the modes.
 set lib_dir $platform_dir/lib/NLDM
@@ -18,11 +19,14 @@ foreach file $macro_libraries {
     read_liberty $file
 }
 
-# Placement bars the same cells. The HB delay cells are freed again for hold repair, since they give more delay for
-# their area than any buffer.
+# CELLS
+# Placement bars the same cells. The HB delay cells are freed, since they give more delay for their area than any
+# buffer. Sizing then also takes them, and one ended up driving a net of 100 um (0.87 ns of slew at SS). With them
+# barred outside hold repair, the router left 812 markers in the bank channels where it had left 58.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFF* ASYNC*}
 set hold_cells {HB*xp67_ASAP7*}
 
+# MODES
 proc define_mode {mode sdc_file} {
     set_mode $mode
     foreach corner $::corners {
@@ -100,6 +104,7 @@ proc report_scenes {file} {
         puts $out [format "%-10s %10s %10.1f %10s %10.1f" $name $setup_wns $setup_tns $hold_wns $hold_tns]
     }
     close $out
-    puts [string trim [read [set in [open $file]]]]
+    set in [open $file]
+    puts [string trim [read $in]]
     close $in
 }

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/stage_checks.tcl
 
+# LIBRARIES
 # One corner a session, since with several loaded the fast model takes the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 set views_dir $build_dir/views
@@ -22,6 +23,8 @@ foreach file $libraries {
 read_db $build_dir/6_final.odb
 source $platform_dir/setRC.tcl
 set_thread_count $thread_count
+
+# PARASITICS
 # Shorts that the router left would stop the extraction. They are counted at the finish and judged by sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
@@ -49,6 +52,8 @@ foreach {mode sdc_file} $modes {
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $views_dir/${design_top}_$corner.spef
 }
+# Port delays count from the mean register arrival, so the constraints are read again behind the tree. Timing is
+# brought up to date first, since its warnings about kit arcs would be taken for faults of the SDC.
 report_tns
 set ::clock_tree_built 1
 foreach {mode sdc_file} $modes {
@@ -65,9 +70,8 @@ foreach {mode sdc_file} $modes {
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
 # These do not depend on the corner, so only the slow session writes them. The abstract blocks every layer up to M7
-# over the die. The writer blocks the bounding box, which would take the
-# controller's notch too, so each box becomes the L. M8 carries only the supply pins, and M9 stays free for the top's
-# grid.
+# over the die. The writer blocks the bounding box, which would take the controller's notch too, so each box becomes
+# the L. M8 carries only the supply pins, and M9 stays free for the top's grid.
 proc l_outline {box_file lef_file} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set points [join [lmap point [die_points] { lmap value $point { expr {$value / double($dbu)} } }]]
