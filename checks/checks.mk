@@ -32,7 +32,7 @@ RUN_scan-shift = $(SCAN_SHIFT) --db $(CHECK_DB) --layout "$(LAYOUT)" --netlist $
 RUN_reset-x = $(RESET_X) --netlist synthesis=$(SYNTH_NETLIST) --db $(CHECK_NAME)=$(CHECK_DB) --layout "$(LAYOUT)" \
   --out $(CHECKS_BUILD)/reset_x
 RUN_clock-tree = $(CLOCK_TREE) --db $(CHECK_DB) --sdc $(SDC_FUNC) --parasitics '$(CHECK_PARASITICS)' \
-  --layout "$(LAYOUT)" --out $(CHECKS_BUILD)/clock_tree/$(CHECK_NAME)
+  --clocks $(CHECK_CLOCKS) --layout "$(LAYOUT)" --out $(CHECKS_BUILD)/clock_tree/$(CHECK_NAME)
 RUN_slvt-share = $(SLVT_SHARE) --db $(CHECK_DB) --layout "$(LAYOUT)" --netlist $(CHECKS_BUILD)/$(CHECK_NAME).v
 RUN_hold-budget = $(HOLD_BUDGET) --db $(CHECK_DB) --sdc $(SDC_FUNC) $(SDC_SHIFT) --parasitics '$(CHECK_PARASITICS)' \
   --clocks $(CHECK_CLOCKS) --layout "$(LAYOUT)" --out $(CHECKS_BUILD)/hold_budget/$(CHECK_NAME)

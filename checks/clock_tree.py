@@ -25,7 +25,8 @@ def measure(arguments):
         if parasitics != "placement":
             need_file(parasitics, f"{corner} parasitics")
         environment = {"CHECK_DB": arguments.db, "CHECK_CORNER": corner, "CHECK_SDC": arguments.sdc,
-                       "CHECK_PARASITICS": parasitics, "CHECK_REPORT": report}
+                       "CHECK_PARASITICS": parasitics, "CHECK_REPORT": report,
+                       "CHECK_CLOCKS": arguments.clocks}
         code = run(arguments.layout, [os.path.join(os.path.dirname(__file__), "clock_tree.tcl")], log,
                    arguments.timeout, environment)
         if code != 0:
@@ -78,6 +79,7 @@ def main():
     parser.add_argument("--db")
     parser.add_argument("--sdc")
     parser.add_argument("--parasitics", help="SPEF path with {corner} for the corner name, or 'placement'")
+    parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")
     parser.add_argument("--layout", help="command line of the layout tool")
     parser.add_argument("--out")
     parser.add_argument("--timeout", type=int, default=1800)
