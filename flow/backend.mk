@@ -1,21 +1,24 @@
 CTS_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/route.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/eco_extract.tcl flow/eco.tcl
 FINISH_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/finish.tcl
 VIEW_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/views.tcl
 VIEW_CORNERS := ss tt ff
 VIEWS := $(FLOW)/views
 
-.PHONY: cts route finish views signoff
+.PHONY: cts route eco finish views signoff
 
 # STAGE KEYS
 KEY_cts := $(FLOW)/3_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)
 KEY_route := $(FLOW)/4_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(ROUTE_SCRIPTS)
-KEY_finish := $(FLOW)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FINISH_SCRIPTS)
+KEY_eco := $(FLOW)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS)
+KEY_finish := $(FLOW)/5_eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(FINISH_SCRIPTS)
 KEY_views := $(FLOW)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_SCRIPTS)
 
 $(FLOW)/keys/cts.key: $(FLOW)/3_place.odb
 $(FLOW)/keys/route.key: $(FLOW)/4_cts.odb
-$(FLOW)/keys/finish.key: $(FLOW)/5_route.odb
+$(FLOW)/keys/eco.key: $(FLOW)/5_route.odb
+$(FLOW)/keys/finish.key: $(FLOW)/5_eco.odb
 $(FLOW)/keys/views.key: $(FLOW)/6_final.odb
 
 # CLOCK TREE
@@ -27,6 +30,13 @@ $(FLOW)/4_cts.odb: $(FLOW)/keys/cts.key
 route: $(FLOW)/5_route.odb
 $(FLOW)/5_route.odb: $(FLOW)/keys/route.key
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW)/5_route.log
+
+# ECO ON THE ROUTED DATABASE
+eco: $(FLOW)/5_eco.odb
+$(FLOW)/5_eco.def: $(FLOW)/5_eco.odb
+$(FLOW)/5_eco.odb: $(FLOW)/keys/eco.key
+	$(LAYOUT) flow/eco_extract.tcl 2>&1 | tee $(FLOW)/5_route_extract.log
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/5_eco.log
 
 # FILL, FINAL DATABASE AND GDS
 finish: $(FLOW)/6_final.gds
@@ -47,8 +57,10 @@ $(VIEWS)/$(DESIGN_TOP).lef: $(FLOW)/keys/views.key
 
 # SIGN-OFF
 # The own checks run even when the sign-off command fails, so that every figure comes out of one call.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/6_final.gds $(VIEWS)/$(DESIGN_TOP).lef
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -92,11 +92,11 @@ estimate_parasitics -placement
 
 # MACRO CLOCK FEEDS
 # Each macro clock pin gets a buffer of its own beside it, fed from an ungated net of its own tree. Nets are tried
-# nearest first until the pin arrives 20 to 45 ps before the mean register at SS, as estimated here. That puts the
-# macros at the early end of the 80 ps window, where hold into them, from registers beside them, needs fewer
-# buffers. A window of 50 to 90 ps saved more buffers but took the skew to 111 ps, and one of 5 to 30 ps filled the
-# bank channels with hold buffers.
-set macro_window {20 45}
+# nearest first until the pin arrives 15 to 40 ps before the mean register at SS, as estimated here. Where the best
+# net still leads by more, buffers are put in front of the pin's own buffer until it falls in the window. That puts the macros at the early end of the 80 ps window, where hold into them,
+# from registers beside them, needs fewer buffers. A window of 50 to 90 ps saved more buffers but took the skew to 111 ps. With 20 to 45 ps, the extracted
+# arrivals reached 54 ps ahead of the mean and 87 ps ahead of the latest register.
+set macro_window {15 40}
 proc tree_nets {root_name} {
     set found {}
     set queue [list [[ord::get_db_block] findNet $root_name]]
@@ -137,6 +137,7 @@ foreach root_name [dict keys $root_clocks] {
     set mean($root_name) [mean_latency [dict get $root_clocks $root_name]]
 }
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set target [expr {([lindex $macro_window 0] + [lindex $macro_window 1]) / 2.0}]
 set count 0
 foreach {iterm root_name} $macro_clock_pins {
@@ -172,8 +173,27 @@ foreach {iterm root_name} $macro_clock_pins {
         error "cts: no net of the tree below $root_name can feed [[$iterm getInst] getName]"
     }
     [$buffer findITerm A] connect [lindex $best 1]
-    puts [format "cts: %s/%s fed from %.0f um away, %.0f ps before the mean of %.0f ps" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [expr {[lindex $best 0] / double($dbu)}] [lindex $best 2] $mean($root_name)]
+    estimate_parasitics -placement
+    set lead [expr {$mean($root_name) - [get_property [sta_pin $iterm] arrival_max_rise]}]
+    set stages 0
+    while {$lead > [lindex $macro_window 1] && $stages < 8} {
+        set delay [odb::dbInst_create $block $delay_buffer clkbuf_macro_${count}_delay_$stages]
+        set delay_net [odb::dbNet_create $block clknet_macro_${count}_delay_$stages]
+        $delay_net setSigType CLOCK
+        set source [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$delay findITerm A] connect $source
+        [$delay findITerm Y] connect $delay_net
+        [$buffer findITerm A] connect $delay_net
+        $delay setLocation $pin_x $pin_y
+        $delay setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set lead [expr {$mean($root_name) - [get_property [sta_pin $iterm] arrival_max_rise]}]
+        incr stages
+    }
+    puts [format "cts: %s/%s fed from %.0f um away through %d delay buffers, %.0f ps before the mean of %.0f ps" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {[lindex $best 0] / double($dbu)}] $stages \
+        $lead $mean($root_name)]
     incr count
 }
 detailed_placement
@@ -325,7 +345,9 @@ set_mode func
 
 # REPAIR
 estimate_parasitics -placement
+lift_test_cases
 repair_design
+follow_tree
 repair_timing -setup -setup_margin $setup_margin
 
 # HOLD

@@ -142,6 +142,18 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# Global placement put the bank read multiplexer, whose inputs come from all eight banks, at their centre of gravity,
+# which is the bottom of the middle bank channels. Its wires then ran across the macros on the few horizontal tracks
+# above them, and global routing overflowed there. Soft blockages keep global placement out of the channels, so the
+# banks' registers and logic stand above their channel mouths, and only repair buffers enter the channels.
+foreach {low high} $shadows {
+    set low_box [$low getBBox]
+    set high_box [$high getBBox]
+    set channel [odb::dbBlockage_create $block [expr {[$low_box xMax] + $halo}] [$low_box yMin] \
+        [expr {[$high_box xMin] - $halo}] [$low_box yMax]]
+    $channel setSoft
+}
+
 # The buses turn the inside corner over M5 to M7, so global placement leaves the cells below them to repair and legalization.
 set corner [expr {round($corner_keepout * $dbu)}]
 set corner_x [expr {round(($notch_x - $core_margin) * $dbu)}]

@@ -11,7 +11,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFF* ASYNC*}
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# Routability-driven placement spreads cells out of spots that global routing would crowd.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # The clock muxes at the roots of the core and ring trees go to their clock pins, where the trees start.
 foreach clock_port {core_clk ring_clk} {

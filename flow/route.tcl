@@ -31,12 +31,16 @@ report_worst_slack -min
 # are mended again after it.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+lift_test_cases
 repair_design -slew_margin 20 -cap_margin 20
+follow_tree
 repair_timing -setup -setup_margin $setup_margin
 # The tree stage kept 10 ps of hold in hand. Here only ends that now miss are mended, because a margin pads thousands
 # of near ends with buffers, many of them in the crowded bank channels.
 repair_timing -hold -hold_margin 0
+lift_test_cases
 repair_design -slew_margin 20 -cap_margin 20
+follow_tree
 detailed_placement
 
 # GLOBAL ROUTE AGAIN

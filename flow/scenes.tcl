@@ -54,6 +54,17 @@ proc follow_tree {} {
     set_mode func
 }
 
+# The scan enable and test mode are constants in both modes, so the timer gives their nets no slew and repairs pass
+# them by. Sign-off judges their slew all the same, so the case values are lifted while slew is mended, and follow_tree
+# sets them again.
+proc lift_test_cases {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    set_mode func
+}
+
 # SCENE REPORTS
 proc captured {command} {
     utl::redirectStringBegin

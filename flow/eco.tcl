@@ -1,0 +1,259 @@
+source flow/settings.tcl
+source flow/stage_checks.tcl
+source flow/scenes.tcl
+
+read_db $build_dir/5_route.odb
+define_modes
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_thread_count $thread_count
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_buffer {inst} {
+    get_property [sta::find_instance [$inst getName]] is_buffer
+}
+
+# Router markers from a report, split into those between wires or cells and those where a pin on the die's edge
+# meets the edge's own obstruction. Sign-off's checker reports only the first kind.
+proc read_markers {file} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set inner 0
+    set edge 0
+    set nets {}
+    foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+        if {[regexp {^net:\S+ obstruction:$} [string trim $sources]]} {
+            incr edge
+            continue
+        }
+        incr inner
+        foreach source $sources {
+            if {[regexp {^net:(\S+)$} $source -> net] && $net ni {VDD VSS}} { dict set nets $net 1 }
+        }
+    }
+    list $inner $edge [dict keys $nets]
+}
+
+proc check_routes {file} {
+    detailed_route -check_only -output_drc $file -verbose 0
+    read_markers $file
+}
+
+# One SPEF annotates every scene. Extraction drops the router's patches from the database, so it runs here only
+# once the database is written.
+define_process_corner -ext_model_index 0 X
+proc annotate {file} {
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $file
+    }
+    follow_tree
+}
+
+proc extract {file} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
+    write_spef $file
+    annotate $file
+}
+
+proc slew_counts {} {
+    lift_test_cases
+    set counts {}
+    foreach corner $::corners {
+        set text [captured [list report_check_types -max_slew -violators -scenes func_$corner]]
+        lappend counts $corner [regexp -all -line {VIOLATED} $text]
+    }
+    follow_tree
+    return $counts
+}
+
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getName] in {core_clk ring_clk scan_clk}} continue
+        set logic [lmap iterm [$net getITerms] { if {[is_buffer [$iterm getInst]]} continue; set iterm }]
+        if {[llength $logic]} { lappend ports $bterm $logic }
+    }
+    return $ports
+}
+
+proc report_state {label markers} {
+    lassign $markers inner edge
+    puts "eco: $label: $inner router markers, $edge at port pins on the die edge"
+    puts "eco: $label: slew violations [slew_counts]"
+    puts "eco: $label: [expr {[llength [unbuffered_ports]] / 2}] unbuffered input ports"
+    report_scenes $::build_dir/5_eco_[string map {" " _} $label]_timing.rpt
+}
+
+# STARTING POINT
+set markers [check_routes $build_dir/5_eco_drc_start.rpt]
+annotate $build_dir/5_route.spef
+report_state start $markers
+set marker_nets [lindex $markers 2]
+
+# CELLS BEFORE THE EDITS
+set before {}
+foreach inst [$block getInsts] {
+    set nets [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        $net getName
+    }]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+global_route -start_incremental
+
+# SLEW
+# Only a layout that misses the limit is repaired, since every repaired net has to be routed again.
+if {[tcl::mathop::+ {*}[dict values [slew_counts]]] > 0} {
+    lift_test_cases
+    repair_design -slew_margin 20 -cap_margin 20
+    follow_tree
+}
+
+# PORT BUFFERS
+# Repairs take out or bypass port buffers, so each input whose loads are not all buffers gets one again here, in
+# front of its other loads. Every buffer on an input is then kept with set_dont_touch, so that the timing repairs
+# below leave it in place.
+set port_buffers 0
+foreach {bterm logic} [unbuffered_ports] {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set pins [lmap iterm $logic { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+    incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered again"
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+    foreach iterm [$net getITerms] {
+        if {[is_buffer [$iterm getInst]]} { set_dont_touch [[$iterm getInst] getName] }
+    }
+}
+
+# TIMING
+# New wires are estimated until they are routed, so setup is mended with 10 ps in hand.
+set eco_setup_margin 10
+lassign [scene_slack func_ss max] setup_wns
+if {$setup_wns eq "" || $setup_wns < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+set hold_missed 0
+foreach scene [sta::scenes] {
+    lassign [scene_slack [$scene name] min] hold_wns
+    if {$hold_wns eq "" || $hold_wns < 0} { set hold_missed 1 }
+}
+if {$hold_missed} {
+    repair_timing -hold -hold_margin 0
+}
+
+# LEGAL PLACEMENT
+# Cells that kept their master and place are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [dict get $before $name] master location
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed {}
+set kept 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+            incr kept
+            continue
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
+    }
+}
+set inst_names [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
+dict for {name record} $before {
+    if {[dict exists $inst_names $name]} continue
+    foreach net [lindex $record 2] { dict set changed $net 1 }
+}
+puts "eco: [expr {[dict size $before] - $kept}] cells changed, moved or removed, [dict size $changed] nets touched"
+
+# ROUTING
+# The wires of the changed nets and of the nets at the router's markers are destroyed and routed again.
+proc destroy_wires {names} {
+    set count 0
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+set destroyed [destroy_wires [lsort -unique [concat [dict keys $changed] $marker_nets]]]
+puts "eco: wires of $destroyed nets destroyed"
+global_route -end_incremental
+if {$destroyed > 0} {
+    detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1
+    set markers [read_markers $build_dir/5_eco_drc.rpt]
+}
+
+# A second round takes the nets of the markers that are left.
+if {[lindex $markers 0] > 0} {
+    puts "eco: [lindex $markers 0] markers after the first route, routing their nets again"
+    global_route -start_incremental
+    destroy_wires [lindex $markers 2]
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1
+}
+set markers [check_routes $build_dir/5_eco_drc.rpt]
+
+# DATABASE
+write_db $build_dir/5_eco.odb
+write_def $build_dir/5_eco.def
+
+# RESULT
+extract $build_dir/5_eco.spef
+report_state end $markers
+set faults {}
+set unbuffered [unbuffered_ports]
+if {[llength $unbuffered]} {
+    lappend faults "[expr {[llength $unbuffered] / 2}] input ports without a buffer"
+}
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    lassign [scene_slack $name min] hold_wns
+    if {$hold_wns eq "" || $hold_wns < 0} { lappend faults "hold in $name at '$hold_wns'" }
+    if {[string match *_ss $name]} {
+        lassign [scene_slack $name max] setup_wns
+        if {$setup_wns eq "" || $setup_wns < 0} { lappend faults "setup in $name at '$setup_wns'" }
+    }
+}
+if {[llength $faults]} {
+    error "eco: [join $faults {, }]"
+}

@@ -1,0 +1,9 @@
+source flow/settings.tcl
+
+# The ECO reads the routed database's parasitics from a session of their own, because extraction drops the router's
+# patches from the database that it runs on.
+read_db $build_dir/5_route.odb
+set_thread_count $thread_count
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+write_spef $build_dir/5_route.spef
