@@ -26,15 +26,20 @@ proc is_buffer {inst} {
     get_property [sta::find_instance [$inst getName]] is_buffer
 }
 
+proc is_repeater {inst} {
+    expr {[is_buffer $inst] || [get_property [sta::find_instance [$inst getName]] is_inverter]}
+}
+
 proc box_center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # PORT BUFFERS
-# Sign-off wants nothing but a buffer behind every switching input, so each input whose loads are not all buffers
-# gets one beside its pin. The tap valid and ready inputs reach gates ahead of their registers. Setup repair may take
-# a few out again (20 ports in one run). Keeping them with set_dont_touch cost 40 ps of setup at global route in
-# another.
+# Sign-off wants nothing but a buffer behind every switching input and ahead of every output, so each input whose
+# loads are not all buffers gets one beside its pin, and so does each output driven by logic (the scan_out gates).
+# The tap valid and ready inputs reach gates ahead of their registers. Setup repair may take a few out again (20 ports
+# in one run), and the ECO stage puts them back. Keeping them with set_dont_touch here cost 40 ps of setup at global
+# route in another run.
 set buffered_inputs 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -48,8 +53,20 @@ foreach bterm [$block getBTerms] {
         -buffer_name port_buffer_$buffered_inputs -net_name port_net_$buffered_inputs
     incr buffered_inputs
 }
+set buffered_outputs 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}} continue
+    set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }]
+    if {[llength $drivers] != 1 || [is_repeater [lindex $drivers 0]]} continue
+    lassign [box_center [$bterm getBBox]] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_output_buffer_$buffered_outputs -net_name port_output_net_$buffered_outputs
+    incr buffered_outputs
+}
 detailed_placement
-puts "cts: $buffered_inputs input ports buffered"
+puts "cts: $buffered_inputs input ports and $buffered_outputs output ports buffered"
 
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well before the registers. Their clock pins are
@@ -92,11 +109,13 @@ estimate_parasitics -placement
 
 # MACRO CLOCK FEEDS
 # Each macro clock pin gets a buffer of its own beside it, fed from an ungated net of its own tree. Nets are tried
-# nearest first until the pin arrives 15 to 40 ps before the mean register at SS, as estimated here. Where the best
-# net still leads by more, buffers are put in front of the pin's own buffer until it falls in the window. That puts the macros at the early end of the 80 ps window, where hold into them,
-# from registers beside them, needs fewer buffers. A window of 50 to 90 ps saved more buffers but took the skew to 111 ps. With 20 to 45 ps, the extracted
-# arrivals reached 54 ps ahead of the mean and 87 ps ahead of the latest register.
-set macro_window {15 40}
+# nearest first until the pin arrives 15 to 35 ps before the mean register at SS, as estimated here. Where the best
+# net still leads by more, buffers are put in front of the pin's own buffer until it falls in the window. That puts
+# the macros at the early end of the 80 ps window, where hold into them, from registers beside them, needs fewer
+# buffers. A window of 50 to 90 ps saved more buffers but took the skew to 111 ps. With 20 to 45 ps, the extracted
+# arrivals reached 54 ps ahead of the mean and 87 ps ahead of the latest register, and with 15 to 40 ps the log's
+# write clock still came 2 ps too early for the 80 ps window.
+set macro_window {15 35}
 proc tree_nets {root_name} {
     set found {}
     set queue [list [[ord::get_db_block] findNet $root_name]]
@@ -206,9 +225,6 @@ estimate_parasitics -placement
 # The last flop of each chain stays last, since it was chosen to be no synchronizer's first stage. Each moved link
 # joins QN to SI directly, and a repair buffer that served only the old link is removed. The chains as they now
 # stand go to their own report, since their first flops change.
-proc is_repeater {inst} {
-    expr {[is_buffer $inst] || [get_property [sta::find_instance [$inst getName]] is_inverter]}
-}
 
 # The next SI pin, or lockup latch input, that a scan net reaches, and the repair buffers and inverters on the way.
 proc chain_next {net {depth 0}} {

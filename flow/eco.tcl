@@ -83,11 +83,27 @@ proc unbuffered_ports {} {
     return $ports
 }
 
+# Outputs driven by logic rather than a buffer or an inverter.
+proc unbuffered_outputs {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [sta::find_instance [[$iterm getInst] getName]]
+            if {![get_property $driver is_buffer] && ![get_property $driver is_inverter]} { lappend ports $bterm }
+        }
+    }
+    return $ports
+}
+
 proc report_state {label markers} {
     lassign $markers inner edge
     puts "eco: $label: $inner router markers, $edge at port pins on the die edge"
     puts "eco: $label: slew violations [slew_counts]"
-    puts "eco: $label: [expr {[llength [unbuffered_ports]] / 2}] unbuffered input ports"
+    puts "eco: $label: [expr {[llength [unbuffered_ports]] / 2}] unbuffered input ports,\
+        [llength [unbuffered_outputs]] unbuffered output ports"
     report_scenes $::build_dir/5_eco_[string map {" " _} $label]_timing.rpt
 }
 
@@ -120,8 +136,8 @@ if {[tcl::mathop::+ {*}[dict values [slew_counts]]] > 0} {
 
 # PORT BUFFERS
 # Repairs take out or bypass port buffers, so each input whose loads are not all buffers gets one again here, in
-# front of its other loads. Every buffer on an input is then kept with set_dont_touch, so that the timing repairs
-# below leave it in place.
+# front of its other loads, and so does each output driven by logic. Every buffer on a port is then kept with
+# set_dont_touch, so that the timing repairs below leave it in place.
 set port_buffers 0
 foreach {bterm logic} [unbuffered_ports] {
     set box [$bterm getBBox]
@@ -132,10 +148,18 @@ foreach {bterm logic} [unbuffered_ports] {
         -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
     incr port_buffers
 }
-puts "eco: $port_buffers input ports buffered again"
+foreach bterm [unbuffered_outputs] {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list $x $y] \
+        -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+    incr port_buffers
+}
+puts "eco: $port_buffers ports buffered again"
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+    if {$net eq "NULL" || [$bterm getIoType] ni {INPUT OUTPUT}} continue
     foreach iterm [$net getITerms] {
         if {[is_buffer [$iterm getInst]]} { set_dont_touch [[$iterm getInst] getName] }
     }
@@ -200,7 +224,10 @@ dict for {name record} $before {
 puts "eco: [expr {[dict size $before] - $kept}] cells changed, moved or removed, [dict size $changed] nets touched"
 
 # ROUTING
-# The wires of the changed nets and of the nets at the router's markers are destroyed and routed again.
+# The wires of the changed nets and of the nets at the router's markers are destroyed and routed again. The router
+# once went on for 20 minutes over one marker at a pin of the log macro, so each call has a time limit, and what is
+# left is counted below.
+set route_time_limit 600
 proc destroy_wires {names} {
     set count 0
     foreach name $names {
@@ -219,7 +246,7 @@ set destroyed [destroy_wires [lsort -unique [concat [dict keys $changed] $marker
 puts "eco: wires of $destroyed nets destroyed"
 global_route -end_incremental
 if {$destroyed > 0} {
-    detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
     set markers [read_markers $build_dir/5_eco_drc.rpt]
 }
 
@@ -229,7 +256,7 @@ if {[lindex $markers 0] > 0} {
     global_route -start_incremental
     destroy_wires [lindex $markers 2]
     global_route -end_incremental
-    detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
 }
 set markers [check_routes $build_dir/5_eco_drc.rpt]
 
@@ -244,6 +271,10 @@ set faults {}
 set unbuffered [unbuffered_ports]
 if {[llength $unbuffered]} {
     lappend faults "[expr {[llength $unbuffered] / 2}] input ports without a buffer"
+}
+set unbuffered [unbuffered_outputs]
+if {[llength $unbuffered]} {
+    lappend faults "[llength $unbuffered] output ports without a buffer"
 }
 foreach scene [sta::scenes] {
     set name [$scene name]

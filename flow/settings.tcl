@@ -27,7 +27,8 @@ set macro_grid_y 2.16
 set nw_macro_margin 6.0
 set nw_macro_gap 4.0
 set nw_column_gap 20.0
-set log_location {14.0 45.0}
+# The log's west edge stands midway between two M5 strap pairs, so that its pins there can be reached from M5.
+set log_location {16.2 45.0}
 set corner_keepout 16.0
 set pin_corner_margin 3.0
 set pin_depth 0.192
