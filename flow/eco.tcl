@@ -127,10 +127,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # SLEW
-# Only a layout that misses the limit is repaired, since every repaired net has to be routed again.
+# Only a layout that misses the limit is repaired, and with a small margin, since every repaired net has to be routed
+# again and may detour.
 if {[tcl::mathop::+ {*}[dict values [slew_counts]]] > 0} {
     lift_test_cases
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin 10 -cap_margin 10
     follow_tree
 }
 

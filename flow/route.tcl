@@ -26,20 +26,20 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
-# Wires on global routes still come out longer once extracted, and sign-off found 70 pins over the slew limit where
-# no margin was kept, so a fifth of each limit is kept in hand. Setup repair adds buffers of its own, so the limits
-# are mended again after it.
+# Wires on global routes still come out longer once extracted, most of all where the router detours below the notch,
+# so 35% of each slew and load limit is kept in hand (with a fifth, 9 pins at SS were over the limit once extracted in
+# route-14). Setup repair adds buffers of its own, so the limits are mended again after it.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 lift_test_cases
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 35
 follow_tree
 repair_timing -setup -setup_margin $setup_margin
 # The tree stage kept 10 ps of hold in hand. Here only ends that now miss are mended, because a margin pads thousands
 # of near ends with buffers, many of them in the crowded bank channels.
 repair_timing -hold -hold_margin 0
 lift_test_cases
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 35
 follow_tree
 detailed_placement
 
