@@ -5,15 +5,18 @@ The plan was reviewed against the requirements by reading, first before any
 design work (R1 to R12) and again after the changes to the micro-architecture
 (C1 to C5). Each finding was shown with a failing case worked through the
 plan. C6 to C11 were found later, while the RTL, the models and the layout
-were built, and are kept in the same form. The fixes below are those now
-built.
+were built, and C12 to C14 in a review of the late changes to the floorplan
+and the clock mux, and all are kept in the same form. The fixes below are
+those now built.
 
 In the last column, ``bench: test=NAME`` is a run of the self-checking
 testbench and ``model: NAME`` a run of the protocol models (*Mocoa-RSB plan*,
 section Protocol models). The testbench runs were made at WRITE_TABLE_DEPTH 64
 on the RTL of commit 8fb869c. All 12 runs passed, and after the survivor tests
-29 of 30 mutants were killed. The coverage check passed on the same RTL. The
-runs at depth 48 are not yet recorded.
+29 of 30 mutants were killed. The coverage check passed on the same RTL. At
+depth 48, on the frozen RTL of commit 8b3e45c, the sign-off run of route-15
+passed the same 12 runs, caught 29 of 30 mutants and 19 of 20 control
+mutants, and measured 100% of lines and 99.5% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +292,41 @@ runs at depth 48 are not yet recorded.
        After the fix the same simulation of the depth-48 placement passes
        (``make reset-x`` on ``3_place.odb``), and ``make scan-shift``
        still shifts all sixteen chains.
+   * - C12
+     - The macro clock window is judged once, on placement estimates, and a
+       pin that trails it is accepted. In route-15 four shadow macros are
+       clocked after the mean register at SS (bank 2 high 28 ps after), and
+       bank 2 high 11 ps after it at FF. Hold into the macros is then met
+       only by repair: 1,546 of the 2,048 shadow ``wd_in`` pins are driven
+       by hold cells, and the worst FF hold into a macro is +10.2 ps.
+     - medium
+     - Open. The fix is to reject a trailing pin at the tree stage, put the
+       delay buffers at the tap rather than at the pin, and measure every
+       macro clock against the mean again after routing. Skew is not at
+       risk: a macro may trail the mean by about 37 ps before the 80 ps
+       window breaks.
+     - Found by reading the route-15 database. The clock tree check
+       passes on route-14 (71.5 ps at SS), and hold passes at every corner
+       in the sign-off run of route-15.
+   * - C13
+     - The clock mux built from an AO22 and an inverter (commit 8b3e45c)
+       has no consensus term. If ``test_mode`` falls while ``core_clk`` and
+       ``scan_clk`` are both high, both trees see a low pulse about one
+       inverter delay wide. The synthesized OA222 had the term.
+     - low
+     - *Mocoa-RSB integration notes* require that ``test_mode`` changes
+       only while ``core_clk``, ``ring_clk`` and ``scan_clk`` are low. With
+       both data inputs low, the output stays low whatever the select does.
+     - Found by reading. No simulation of the pulse was run.
+   * - C14
+     - With the bank registers kept out of the channels, each read bit runs
+       50 to 85 um from the macro to its row register above the channel
+       mouth, so the read path is no longer registered beside the macros.
+     - low
+     - None needed. The worst setup out of a shadow macro at SS is +743 ps
+       and the lowest FF hold +145 ps (route-15, flow extraction, typical
+       macro views derated 10%).
+     - Found by reading the route-15 database.
 
 The first review also recomputed the budgets by reading. The runs have since
 replaced its figures.
@@ -312,15 +350,16 @@ replaced its figures.
      - M6 gives 1,312 tracks for about 800 bus wires, if each return bus is
        one chained bus
      - Return buses built as two chains. Global route overflowed at the
-       mouths of the middle bank channels instead (route-2, open).
+       bottom of the middle bank channels (route-2, route-10) until soft
+       blockages kept placement out of the channels (route-11 on).
    * - Heaviest core stage
      - About 0.85 ns of 1.25 ns at SS, in the read path
      - The write table's per-ID burst list update, 1,070 ps of arrival at
        placement (place-4)
    * - Hold into the macros at FF
      - Macro clocks about 30 ps early, or 3.5% of cell area in buffers
-     - Shadow macro clocks 51 to 88 ps early, hold buffers 1.9% at the tree
-       stage (route-2)
+     - Shadow macro clocks 23 ps early to 28 ps late, hold buffers 1.4%
+       at the tree stage (route-15, see C12)
    * - Fail-stream outputs
      - Close only with their registers at the pins
      - Registers at the pins, met at placement (place-5)

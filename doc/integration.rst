@@ -8,9 +8,9 @@ block's L outline, and taps the AXI4 port between the pattern engine and that
 controller. The ports and their behaviour are specified in *Mocoa-RSB
 interface*. The floorplan, clocks and budgets are derived in *Mocoa-RSB plan*.
 
-The block is not signed off yet. The outline and pins below come from the
-depth-48 netlist in run place-5. Routing of that netlist is in progress, and
-no hand-off view has been written from it.
+The block is not signed off yet. The RTL and the outline are frozen (commit
+8b3e45c). The last full sign-off run, route-15, fails on one item (see Open
+items), and its hand-off views are described below.
 
 Outline and pins
 ----------------
@@ -19,7 +19,7 @@ The outline is an L, given here in the block's own coordinates with the origin
 at the southwest corner.
 
 ===========================  =====================================
-Figure                       Value (run place-5)
+Figure                       Value (run route-15)
 ===========================  =====================================
 Bounding box                 383.292 x 239.760 um
 Notch (controller)           x 191.646 to 383.292, y 119.880 to
@@ -71,9 +71,9 @@ ratio, and the block receives that divided clock itself at its pin. The core
 tree's insertion is at most 350 ps at SS, to match the controller's tree that
 launches the tapped signals. The tap budgets count from the mean clock arrival
 at the block's port registers, so the controller's launch clock must be
-balanced to that arrival. The last recorded tree (route-2, at depth 64) has a
-mean core insertion of 348 ps at SS, with the port registers within -28 to
-+9 ps of the mean.
+balanced to that arrival. In route-15, the layout of the last full sign-off run, the mean core
+arrival at SS is 245 ps, the port registers lie within 22.5 ps of it, and the
+insertion is at most 281.8 ps over all core sinks without derates.
 
 ``ring_clk`` is asynchronous to ``core_clk``. Every crossing is inside the
 block and bounded there. The eight copies can share one ring, since each node
@@ -81,7 +81,10 @@ passes words on and a frame's ``HOP`` field picks its target.
 
 ``scan_clk`` is used only with ``test_mode`` high, when it drives both trees.
 ``scan_clk`` must be held low in functional mode, and ``core_clk`` and
-``ring_clk`` low in shift mode, as the constraints assume.
+``ring_clk`` low in shift mode, as the constraints assume. ``test_mode`` must
+change only while ``core_clk``, ``ring_clk`` and ``scan_clk`` are all low.
+Each clock mux is an AO22 behind an inverter on the select, and a change of
+the select with both of its clocks high gives the tree a short low pulse.
 
 Resets and sequencing
 ---------------------
@@ -174,12 +177,10 @@ Scan
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``. They shift at
 100 MHz with ``test_mode`` and ``scan_en`` high. Chain 0 starts with the ring
 flops and passes the block's one lockup latch. Chain lengths and order are in
-the layout's scan report (1,212 or 1,213 flops in run place-5).
+the layout's scan report (1,212 or 1,213 flops in run route-15).
 
-In functional mode ``scan_out`` follows the last flop of each chain and is
-unknown after reset until that flop is loaded (case C11, open). Until this is
-fixed, chip-level simulation must not depend on ``scan_out`` in functional
-mode.
+Each ``scan_out`` passes an AND with ``test_mode``, so it is low in functional
+mode (case C11), and a buffer drives the pin.
 
 Hand-off
 --------
@@ -209,15 +210,16 @@ SDC                ``func`` and ``shift`` as used by the layout, with a
                    written reason for every exception
 =================  ==============================================================
 
-The view script was tried on the database of run route-1 at SS only. The
-hand-off views of the current netlist have not been written.
+The views were written from route-15's final database by ``make views``, one
+session a corner (run record *Sign-off of route-15 from a clean checkout*).
+No top level has read them back yet.
 
 Open items
 ----------
 
 - The two controller rules above must be confirmed for the controller.
-- ``scan_out`` is unknown in functional mode after reset (case C11).
-- Global route overflows in the lower part of the middle bank channels
-  (route-2). The outline and pins may still move with that fix.
-- Static drop, cell power and routed timing of the depth-48 netlist are not
-  yet measured.
+- ``ring_clk`` meets eleven copies of its clock mux with no buffer between
+  (route-15). The fix is in the clock tree stage and does not move the
+  outline or the pins.
+- The macro clocks are not held to their window after routing (case C12).
+  Hold passes, with repair.

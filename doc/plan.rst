@@ -306,8 +306,11 @@ Clock         Period        Uncertainty   Source and tree
 ============  ============  ============  ============================================
 
 Each tree starts at an ``rsb_clock_mux``, which selects ``scan_clk`` when
-``test_mode`` is high. The placement stage moves both muxes to their clock
-pins after global placement. The modes are set by case analysis on the two
+``test_mode`` is high. The mux is an AO22 and an inverter from the library,
+so that each clock enters on one pin. A synthesized mux (one OA222 with
+``core_clk`` on two pins) put 16 to 28 ps between the early and late arrival
+of every core sink at SS through its two arcs. The placement stage moves both
+muxes to their clock pins after global placement. The modes are set by case analysis on the two
 test inputs, and the clock that a mode does not use is held low.
 
 =========  =============  ===========  ============================  ========================
@@ -320,28 +323,31 @@ Mode       ``test_mode``  ``scan_en``  Clocks                        Timed
 =========  =============  ===========  ============================  ========================
 
 The SRAM clock pins are taken off the tree builder and each hangs on its own
-buffer of the register tree. The shadow banks' clocks arrive 50 to 90 ps before
-the mean register arrival at SS, because their inputs come from registers
-beside them and need 50 ps of hold. The prior, strobe, tracker and log macros
-arrive 15 to 50 ps early, since the prior store's write data is the
-setup-critical end at global route. A tree is also built on ``scan_clk`` in
-shift mode.
+buffer of the register tree, chosen so that the pin arrives 15 to 35 ps before
+the mean register arrival at SS as estimated at the tree stage, with delay
+buffers in front where the nearest suitable net leads by more. The macro
+inputs come from registers and need 50 ps of hold, so the macros are meant to
+stand at the early end of the 80 ps window. The estimate does not hold after
+routing: in route-15 the shadow macros' clocks lie between 23 ps before and
+28 ps after the mean at SS, and hold into them is met by repair (see
+*Mocoa-RSB design review*, C12). A tree is also built on ``scan_clk`` in shift
+mode.
 
 =====================================  =========================  =============
 Clock tree figure                      Value                      Run
 =====================================  =========================  =============
-Core insertion at SS (late, derated)   268 to 326 ps              route-1
-Core register spread at SS             57 ps                      route-1
-Mean core insertion at the tree stage  348 ps                     route-2
-Port registers against the mean        -28 to +9 ps               route-2
-Shadow macro clocks before the mean    51 to 88 ps                route-2
-Hold buffers at the tree stage         3,243 (1.9% of cell area)  route-2
-Hold buffers after routing             6.2% of cell area          route-1
+Core register arrivals at SS (late,    235.0 to 289.1 ps,         route-15
+derated)                               mean 263.4 ps
+Core register spread at SS             54.1 ps                    route-15
+Core skew and insertion at SS, all     71.5 ps and 292.5 ps       route-14
+sinks, no derates (own check)
+Shadow macro clocks against the mean   23 ps before to 28 ps      route-15
+                                       after
+Hold buffers at the tree stage         2,383 (1.4% of cell area)  route-15
 =====================================  =========================  =============
 
-Run route-1 used the first netlist (65,049 cells) and route-2 the netlist at
-depth 64. No clock tree of the depth-48 netlist is recorded yet. The mean
-insertion of route-2 is 2 ps inside the limit, so it is watched in every run.
+Route-14 and route-15 share their clock tree. The skew and insertion figures
+come from the clock tree check with the flow's own SPEF.
 
 Every crossing between the domains, in both directions, and every reset input
 is bounded by ``set_max_delay -ignore_clock_latency`` of one core period with
@@ -440,6 +446,15 @@ floorplan stage sizes it from the synthesized netlist:
   must hold the two prior macros with their margins.
 - W is rounded up to two sites and H to four rows.
 
+The RTL is frozen at commit 8b3e45c, and the outline with it. The netlist of
+that RTL has 9,459 um2 of cells (LEF areas, scan flops included) beside
+26,333 um2 of macros, so A_L = 35,792 / 0.52 = 68,831 um2. With W = 1.6 H
+this gives H = 239.50 um and W = 383.20 um, rounded up to 239.76 um (four
+rows of 0.27 um) and 383.292 um (two sites of 0.054 um). The L then covers
+0.75 x 383.292 x 239.76 = 68,924 um2, and the starting utilization is 51.9%
+(runs place-8 and place-9). Later RTL changes need a reason from a report, a
+review or a failing test.
+
 The core stands 2.16 um inside every edge of the die, the notch included, so
 that the outer rails keep their vias (run record *Floorplan: rails along the
 notch*).
@@ -463,8 +478,11 @@ South edge of the long leg  The sixteen shadow macros in one row of eight bank
                             pairs from x = 33.37 to 381.13 um, flush with the
                             south and east core edges. The low macro of each
                             pair is mirrored (MY) so that both pin edges face a
-                            10 um channel holding that bank's registers and
-                            merge. Pairs abut back to back.
+                            10 um channel. Pairs abut back to back. Soft
+                            blockages keep global placement out of the
+                            channels, so each bank's registers and merge
+                            stand above its channel mouth, and the channels
+                            hold mostly repair and hold buffers.
 Inside corner               The hub (write table, checker, arbiter, tracker
                             control), above the middle of the bank row and
                             beside both tap groups. A soft blockage of 16 um
@@ -472,7 +490,7 @@ Inside corner               The hub (write table, checker, arbiter, tracker
 Northwest                   Both prior macros at x = 8.16 um, the strobe and
                             tracker stores at x = 61.45 um, all mirrored so
                             that their pins face the hub
-Southwest                   Log macro at (14.04, 45.36) um, ring node and fail
+Southwest                   Log macro at (16.2, 45.36) um, ring node and fail
                             output between the west and south pins
 ==========================  ==================================================
 
@@ -497,13 +515,13 @@ pins. Macros keep orientations R0 and MY only, since their pins are on M4.
 
 The 256-bit buses (W data with strobes, the pre-merge row, the check row) run
 along the top of the bank row and over the macros on M5 to M7, since the
-macros block only M1 to M4. The congestion found so far is not over the row
-but in the lower part of the bank channels. In route-2, global route found
-1,222 nets crossing 1,023 tracks at the mouth of bank 3's channel, and after
-the repairs the congestion spread over the lower 40 um of the channels of
-banks 2 to 5. The fix lies in the floorplan or the placement (wider channels
-for the middle banks, or fewer cells in their lower part) and is not made yet.
-The depth-48 netlist is being routed now.
+macros block only M1 to M4. Up to route-10 global routing overflowed in the
+lower part of the channels of banks 2 and 3, because global placement had put
+the bank read multiplexer, fed from all eight banks, at their centre of
+gravity there. Soft blockages now keep global placement out of the channels.
+Legalization and repair still put cells there, mostly repair and hold buffers
+and a few hundred gates, and detailed routing ends with no marker in the macro
+row (run record *Bank channels, test-pin slew and the clock mux*).
 
 .. list-table::
    :header-rows: 1
@@ -640,8 +658,8 @@ requirements was an estimate made before any synthesis. No logic was added to
 reach it. The B latency condition of *Mocoa-RSB interface* is
 2 x 48 = 96 cycles.
 
-The testbench figures in *Mocoa-RSB design review* were taken at depth 64.
-The runs at depth 48 are not yet recorded.
+The testbench figures in *Mocoa-RSB design review* were first taken at
+depth 64, and again at depth 48 in the sign-off run of route-15.
 
 Protocol models
 ---------------

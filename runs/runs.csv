@@ -13,3 +13,14 @@ route-6,"complete RTL, depth 48 (placement of place-5)",finish with GDS; partial
 route-7,"complete RTL, depth 48 (placement of place-5)",finish with GDS; partial sign-off,0.032,0.000,0.014,0,2164,12747,backend_03_slew_ports_macro_window.rst
 route-8,"complete RTL, depth 48 (placement of place-5)",detailed route stopped (global route overflow after repairs),-0.034,,0.011,,,,backend_03_slew_ports_macro_window.rst
 route-9,"complete RTL, depth 48 (placement of place-5)",finish with GDS,0.061,0.000,0.012,0,2452,12736,backend_03_slew_ports_macro_window.rst
+place-6,"RTL 8b3e45c, clock mux from library cells",placement (routability-driven),0.062,0.000,0.017,,,12147,backend_04_bank_channels.rst
+route-10,"RTL 8b3e45c (placement of place-6)",global route stopped (overflow after repairs at bank 2),,,,,,,backend_04_bank_channels.rst
+place-7,"RTL 8b3e45c, a region per bank channel",placement (dropped),-1.054,-59.498,0.023,,,12332,backend_04_bank_channels.rst
+place-8,"RTL 8b3e45c, soft blockages over the bank channels",placement,0.104,0.000,0.015,,,,backend_04_bank_channels.rst
+route-11,"RTL 8b3e45c (placement of place-8)",detailed route (macro clock feeds late),0.043,,0.002,,0,,backend_04_bank_channels.rst
+route-12,"RTL 8b3e45c (placement of place-8)",finish with GDS,0.134,0.000,0.011,,0,,backend_04_bank_channels.rst
+route-13,"RTL 8b3e45c (placement of place-8)",ECO stopped (router held at one log macro pin),,,,,3,,backend_04_bank_channels.rst
+place-9,"RTL 8b3e45c, log macro moved 2.2 um east",placement,0.085,0.000,0.022,,,12500,backend_04_bank_channels.rst
+route-14,"RTL 8b3e45c (placement of place-9)",finish with GDS,0.059,0.000,0.009,,0,,backend_04_bank_channels.rst
+route-15,"RTL 8b3e45c (placement of place-9), clean checkout of a397cd8",full sign-off (FAIL: ring_clk port buffer; other fails were stale open-item rows),0.050,0.000,0.010,,0,12638,signoff_route15.rst
+route-16,"RTL 8b3e45c (placement of place-9), tree without gate copies",finish with GDS (not kept),0.044,0.000,0.009,,3,,backend_04_bank_channels.rst

@@ -12,47 +12,56 @@ hardened once and placed eight times beside the subchannel controllers.
 
 ![Routed layout](doc/images/mocoa_rsb.png)
 
-The picture is drawn by `flow/image.tcl` from the DEF of run route-4 (signal
+The picture is drawn by `flow/image.tcl` from the DEF of run route-15 (signal
 wires shown, supply grid hidden): the shadow bank row along the south, the
 prior and strobe stores in the northwest, the notch in the northeast.
 
-The block is **not signed off**. The first complete sign-off run (route-4, on
-the routed GDS, both modes) passes function, logic, timing, power and IR drop,
-and fails on router leftovers (routing and DRC markers, LVS shorts and one
-open net), slew on one repair chain, unbuffered input ports, the unrecorded
-figures file, and, by the project's own check, the core clock skew with the
-macros included. Each open item stands in `signoff/pending` with its figure; the testbench has
-no open item. The RTL is not frozen yet.
+The block is **not signed off**. The last complete sign-off run (route-15,
+`make signoff` from a clean checkout of commit a397cd8, both modes) passes
+function, logic, timing at SS, TT and FF, clocks, slew and load, routing, DRC,
+LVS, parasitics, power and IR drop. It fails on one item: `ring_clk` meets the
+eleven copies of its clock mux that the clock tree builder made, with no
+buffer between. The run also flagged the rows of `signoff/pending` that were
+left from route-4 and no longer had anything under them; those rows are gone.
+The open item and the lock's cell count stand in `signoff/pending`. All five
+own checks pass on route-15. The testbench has no open item.
+
+The RTL is frozen at commit 8b3e45c. The outline is the box of 383.292 x
+239.76 um less its northeast quarter, 68,924 um2, which gives 51.9% starting
+utilization (derived in *Mocoa-RSB plan*, Floorplan). Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures name the run that gave them (see `runs/runs.csv`). Run route-4 is the
-48-entry netlist of commit 1b12451 through GDS, place-5 the placement of commit
-bbca807; bench figures come from the sign-off bench run at commit f76107f, and
-coverage and mutants from commit 0f2750a. Macro timing and power rest on the
-macros' typical-only views and are estimates.
+Figures name the run that gave them (see `runs/runs.csv` and
+`runs/signoff.csv`). Run route-15 is the RTL of commit 8b3e45c through GDS with
+the flow of commit a397cd8, signed off from a clean checkout (record
+`runs/signoff_route15.rst`). Macro timing and power rest on the macros'
+typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | met, setup slack +84.8 ps extracted; sign-off slack passes 36 of 36 items | route-4 |
-| Hold, both modes, SS, TT and FF | >= 0 | met; TT +28.4 ps in func and shift (`make hold-budget`) | route-4 |
-| Hold buffers per corner | < 10% of cell area | 4.33% placed; 0.75 / 0.99 / 1.52% needed at SS / TT / FF | route-4 |
-| Core tree skew / insertion at SS | 80 ps / 350 ps | **110.8 ps** / 308 ps, macro clock pins included (open) | route-4 |
-| Ring tree skew | 80 ps | 32.4 ps at SS | route-4 |
-| SLVT share | <= 25% | 2.4% | route-4 |
-| Static IR drop per rail | <= 3% | 1.62% VDD, 1.53% VSS (estimate: macro power as stated) | route-4 sign-off |
-| Starting utilization of the L | 52% | 51.9% (box 383.29 x 239.76 um) | place-5 |
-| Signal layers | M1 to M7 | M1 to M7; supply pins on M8 | route-4 |
-| Throughput, stated conditions | 25.6 GB/s | 25.6 GB/s | bench `test=workload` |
-| Fail record after the beat | <= 10 cycles | 10 cycles | bench `test=latency` |
-| Synthesized cells (planned about 47,000) | estimate | 53,713 at 48 entries | place-5 synthesis |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.5% | `make function` |
-| Mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | `make function` |
-| Equivalence, placed netlist to RTL | proved | proved | `make equiv` |
-| Sign-off equivalence, RTL match, gate simulation, crossings | pass | pass | route-4 sign-off |
-| DRC (kit deck, rules stock blocks keep) | no marker | **24 spacing markers** (open) | route-4 sign-off |
-| LVS trace | clean | **63 shorts, 1 open** (open) | route-4 sign-off |
-| Slew, port buffers | clean | **70 pins over at SS; 40 input ports unbuffered** (open) | route-4 sign-off |
+| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | met, +49.7 ps in func; shift +975.9 ps; sign-off slack passes 36 of 36 items | route-15 sign-off |
+| Hold, both modes, SS, TT and FF | >= 0 | met; +30.1 / +18.3 / +9.9 ps at SS / TT / FF; TT +18.3 ps in func and shift (`make hold-budget`) | route-15 |
+| Hold buffers per corner | < 10% of cell area | 3.61% placed (6,957 cells); 0.44 / 0.52 / 1.12% needed at SS / TT / FF | route-15 |
+| Core tree skew / insertion at SS, all sinks | 80 ps / 350 ps | 73.7 ps / 281.8 ps (64.9 / 220.2 ps at TT, 61.0 / 188.4 ps at FF) | route-15 |
+| Ring tree skew | 80 ps | 36.8 ps at SS | route-15 |
+| Port registers against the mean arrival | sign-off limit 62.5 ps | 22.5 ps at SS | route-15 sign-off |
+| SLVT share | <= 25% | 3.1% | route-15 |
+| Static IR drop per rail | <= 3% | 1.62% VDD, 1.53% VSS (estimate: macro power as stated) | route-15 sign-off |
+| Starting utilization of the L | 52% | 51.9% (box 383.292 x 239.76 um) | place-9 |
+| Signal layers | M1 to M7 | M1 to M7; supply pins on M8 | route-15 |
+| Throughput, stated conditions | 25.6 GB/s | 25.6 GB/s | bench `test=workload`, route-15 sign-off |
+| Fail record after the beat | <= 10 cycles | 10 cycles | bench `test=latency`, route-15 sign-off |
+| Synthesized cells (planned about 47,000) | estimate | 53,507 at 48 entries | route-15 sign-off |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.5% | route-15 sign-off |
+| Mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | route-15 sign-off |
+| Equivalence, RTL match, gate simulation, crossings | pass | pass | route-15 sign-off |
+| Routing, DRC (kit deck, rules stock blocks keep), LVS trace | clean | 0 markers, 0 markers, 0 shorts and 0 opens | route-15 sign-off |
+| Slew and load, both modes, three corners | clean | 0 pins over; worst slew 279.6 ps at SS | route-15 sign-off |
+| A buffer at every switching port | every port | **`ring_clk` meets 11 copies of its clock mux** (open) | route-15 sign-off |
+| Scan shift through every chain, four-state reset | pass | 16 chains shift; no control output unknown after reset | route-15 |
+| Power at TT | figure | 99.0 mW (macros 82.0 mW, estimate) | route-15 sign-off |
 
 ## Use
 
@@ -65,8 +74,8 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants, the flow through placement, equivalence, the early sign-off run, and the floorplan and scan check. `.ci/run` installs what is missing and calls it. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/` |
-| `make cts route finish views` | Clock trees, routing, GDS and the hand-off views |
-| `make signoff` | Every stage from a clean checkout, the sign-off command and the own checks |
+| `make cts route eco finish views` | Clock trees, routing, the ECO repairs on the routed database, GDS and the hand-off views |
+| `make signoff` | Every stage from a clean checkout, the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | Scan shift through every chain, four-state reset, clock skew and insertion, SLVT share, hold budget and TT hold |
 | `make model` | The Murphi models of the messages and of the write and check pipeline (needs Debian's rumur) |
 
