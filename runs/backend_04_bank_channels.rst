@@ -62,7 +62,9 @@ timer gives no slew because the pin is a constant in both modes, while
 sign-off judges it all the same (``rebuffer1528``, an HB1xp67 on 138 um of wire
 with nine loads, 0.83 ns at SS). The new ECO stage (``flow/eco.tcl``) found
 nothing to mend on route-12: no marker, no slew miss at any corner and no
-unbuffered input.
+unbuffered input. Its closing check was seen to fail once, on a trial of the
+stage on route-6's routed database, where its repairs ended at -0.73 ps of
+setup at SS and the stage stopped with an error.
 
 ``make clock-tree`` on route-12 with the flow's SPEF read 82.2 ps of core skew
 at SS: the log's write clock arrived 2.2 ps before the 80 ps window, and
