@@ -31,7 +31,11 @@ are gone now. One item failed on its own:
 
 The clock tree builder had made eleven copies of the ring clock mux
 (CTS-0908), each with ``ring_clk`` on its A1 pin. It stands in
-``signoff/pending``. Run route-16 barred the copies, but its routing was
+``signoff/pending``. With the cleaned list, ``signoff run --only electrical``
+on the same build reads the check as open::
+
+    OPEN  electrical   12 of 13 items passed, 1074 s
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_clk [open: ...] Run route-16 barred the copies, but its routing was
 worse, so the change was not kept (run record *Bank channels, test-pin slew
 and the clock mux*).
 
