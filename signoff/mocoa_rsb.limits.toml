@@ -64,3 +64,8 @@ min = 25.6
 [[goal]]
 figure = "bench_fail_latency_cycles"
 max = 10
+
+# Outline: the box of the L, 383.292 x 239.76 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 91900

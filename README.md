@@ -23,7 +23,8 @@ LVS, parasitics, power and IR drop. It fails on one item: `ring_clk` meets the
 eleven copies of its clock mux that the clock tree builder made, with no
 buffer between. The run also flagged the rows of `signoff/pending` that were
 left from route-4 and no longer had anything under them; those rows are gone.
-The open item and the lock's cell count stand in `signoff/pending`. All five
+The open item stands in `signoff/pending`. The limit of 94,000 cells is a
+ceiling, twice the first estimate; the planned size is in doc/plan.rst. All five
 own checks pass on route-15. The testbench has no open item.
 
 The RTL is frozen at commit 8b3e45c. The outline is the box of 383.292 x
