@@ -34,7 +34,7 @@ include tools/tools.mk
 include checks/checks.mk
 include flow/backend.mk
 
-.PHONY: all synth floorplan place image check check-cases equiv early bench lock-bench function ci FORCE
+.PHONY: all synth floorplan place image image-final check check-cases equiv early bench lock-bench function ci FORCE
 all: place
 
 # STAGE KEYS
@@ -71,9 +71,12 @@ $(FLOW)/3_place.odb: $(FLOW)/keys/place.key
 
 # PICTURE
 image: $(FLOW)/3_place.png
-$(FLOW)/3_place.png: $(FLOW)/3_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=800 \
-	  openroad -exit flow/image.tcl > $(FLOW)/image.log 2>&1 < /dev/null
+$(FLOW)/3_place.png: $(FLOW)/3_place.odb flow/image.py
+	python3 flow/image.py --def $(FLOW)/3_place.def --png $@ --width 800 2>&1 | tee $(FLOW)/3_place_image.log
+
+image-final: $(FLOW)/6_final.png
+$(FLOW)/6_final.png: $(FLOW)/6_final.def flow/image.py
+	python3 flow/image.py --def $(FLOW)/6_final.def --png $@ --width 800 2>&1 | tee $(FLOW)/6_final_image.log
 
 # FLOORPLAN AND SCAN TARGETS
 check: $(FLOW)/3_place.odb
