@@ -40,7 +40,8 @@ def measure(arguments):
 
 
 def read_reports(paths):
-    """Sections of 'corner C parasitics ...' followed by 'sink CLOCK PIN EARLY LATE' lines, in ps."""
+    """Sections of 'corner C parasitics ...' followed by 'sink CLOCK PIN EARLY LATE' lines for registers and
+    'macro CLOCK PIN EARLY LATE' lines for macro clock pins, in ps."""
     corners = {}
     for path in paths:
         need_file(path, "latency report")
@@ -55,7 +56,7 @@ def read_reports(paths):
                     raise CannotRun(f"{path}:{number}: corner {corner} appears twice")
                 corners[corner] = {"parasitics": " ".join(words[3:]), "sinks": {clock: [] for clock in CLOCKS}}
                 continue
-            if corner is None or words[0] != "sink" or len(words) != 5 or words[1] not in CLOCKS:
+            if corner is None or words[0] not in ("sink", "macro") or len(words) != 5 or words[1] not in CLOCKS:
                 raise CannotRun(f"{path}:{number}: can't read '{line.strip()}'")
             try:
                 early, late = float(words[3]), float(words[4])
@@ -63,13 +64,15 @@ def read_reports(paths):
                 raise CannotRun(f"{path}:{number}: no arrival in '{line.strip()}'") from None
             if not (abs(early) < 1e6 and abs(late) < 1e6):
                 raise CannotRun(f"{path}:{number}: {words[2]} has no clock arrival")
-            corners[corner]["sinks"][words[1]].append((words[2], early, late))
+            corners[corner]["sinks"][words[1]].append((words[2], early, late, words[0] == "macro"))
     if sorted(corners) != sorted(CORNERS):
         raise CannotRun(f"the reports hold corners {sorted(corners)}, not {CORNERS}")
     for corner, data in corners.items():
         for clock in CLOCKS:
-            if not data["sinks"][clock]:
-                raise CannotRun(f"corner {corner} has no sinks of {clock}")
+            if not [sink for sink in data["sinks"][clock] if not sink[3]]:
+                raise CannotRun(f"corner {corner} has no register sinks of {clock}")
+            if not [sink for sink in data["sinks"][clock] if sink[3]]:
+                raise CannotRun(f"corner {corner} has no macro clock pins of {clock}")
     return corners
 
 
@@ -102,12 +105,23 @@ def main():
         cannot_run(CHECK, error)
 
     # FIGURES
-    # Skew is the latest late arrival less the earliest early one over all sinks of a clock, derates removed.
+    # Skew is the latest late arrival less the earliest early one over all sinks of a clock, macros included, derates
+    # removed. A macro clock pin must not arrive after the mean late arrival of its clock's registers.
     faults = []
     figures = {}
+    leads = {}
     for corner in CORNERS:
         for clock in CLOCKS:
             sinks = corners[corner]["sinks"][clock]
+            registers = [sink[2] for sink in sinks if not sink[3]]
+            mean = sum(registers) / len(registers)
+            lead, pin = min((mean - sink[2], sink[0]) for sink in sinks if sink[3])
+            leads[corner, clock] = lead
+            print(f"  {corner} {clock}: register mean {mean:.1f} ps, macro pins lead it by {lead:.1f} ps or more "
+                  f"(least {pin})")
+            for sink in sinks:
+                if sink[3] and sink[2] > mean:
+                    faults.append(f"{sink[0]} trails the mean {clock} register by {sink[2] - mean:.1f} ps at {corner}")
             earliest = min(sinks, key=lambda sink: sink[1])
             latest = max(sinks, key=lambda sink: sink[2])
             skew = latest[2] - earliest[1]
@@ -125,8 +139,10 @@ def main():
         return "/".join(f"{figures[corner, clock][index]:.1f}" for corner in CORNERS)
 
     parasitics = sorted({corners[corner]["parasitics"] for corner in CORNERS})
+    least_lead = "/".join(f"{min(leads[corner, clock] for clock in CLOCKS):.1f}" for corner in CORNERS)
     text = (f"core skew {row('core_clk', 0)} ps, core insertion {row('core_clk', 1)} ps, "
-            f"ring skew {row('ring_clk', 0)} ps at SS/TT/FF (limits {arguments.core_skew:g}, "
+            f"ring skew {row('ring_clk', 0)} ps, macro clock pins at least {least_lead} ps before the mean "
+            f"register at SS/TT/FF (limits {arguments.core_skew:g}, "
             f"{arguments.core_insertion:g} at SS, {arguments.ring_skew:g}); {source}, parasitics "
             f"{'; '.join(parasitics)}")
     for fault in faults:

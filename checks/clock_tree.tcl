@@ -42,7 +42,8 @@ foreach pin $sinks {
             error "clock tree: [get_full_name $pin] is clocked by $clock"
         }
         dict incr counts $clock
-        puts $report [format "sink %s %s %s %s" $clock [get_full_name $pin] \
+        set kind [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? "macro" : "sink"}]
+        puts $report [format "%s %s %s %s %s" $kind $clock [get_full_name $pin] \
                           [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
     }
 }
