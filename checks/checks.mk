@@ -79,6 +79,44 @@ own-check-cases: $(LOST_RESET)/synth/$(DESIGN_TOP).v
 	$(call expect_failure,$(SCAN_SHIFT) --netlist $(SWAPPED) --out $(CASES_BUILD)/scan_shift,scan_shift_swapped_inputs)
 	$(call expect_failure,$(RESET_X) --netlist lost_reset=$< --out $(CASES_BUILD)/reset_x,reset_x_lost_reset)
 	$(call expect_failure,$(CLOCK_TREE) --reports tests/cases/clock_tree_late_sink/latency.rpt,clock_tree_late_sink)
+	$(call expect_failure,$(CLOCK_TREE) --reports tests/cases/clock_tree_trailing_macro/latency.rpt,clock_tree_trailing_macro)
 	$(call expect_failure,$(SLVT_SHARE) --netlist tests/cases/slvt_share_over/netlist.v,slvt_share_over)
 	$(call expect_failure,$(HOLD_BUDGET) --reports tests/cases/hold_budget_negative_tt/hold.rpt,hold_budget_negative_tt)
 	$(call expect_failure,$(HOLD_BUDGET) --reports tests/cases/hold_budget_buffer_area/hold.rpt,hold_budget_buffer_area)
+	$(MAKE) --no-print-directory views-check-cases
+
+# HAND-OFF VIEWS READ BACK
+# A top holding the block's abstract and timing model is timed against the routed database, port by port, in both
+# modes at every corner. It reads the views that make views wrote.
+VIEW_CHECK_BUILD := $(BUILD)/view_readback
+MAX_VIEW_DIFFERENCE_PS := 5
+MAX_VIEW_DIFFERENCE_SHARE := 0.03
+VIEW_READBACK = python3 checks/view_readback.py --views $(VIEWS) --design $(DESIGN_TOP) --db $(FLOW)/6_final.odb \
+  --sdc $(SDC_FUNC) $(SDC_SHIFT) --layout "$(LAYOUT)" --max-difference-ps $(MAX_VIEW_DIFFERENCE_PS) \
+  --max-difference-share $(MAX_VIEW_DIFFERENCE_SHARE)
+
+.PHONY: views-check views-check-cases
+
+views-check:
+	$(VIEW_READBACK) --out $(VIEW_CHECK_BUILD)
+
+# The case must end in a judged failure (exit 1) at the altered pin and at no other.
+ALTERED_ARC := $(VIEW_CHECK_BUILD)/cases/view_readback_altered_arc
+ALTERED_ARC_PIN := fail_data[7]
+
+views-check-cases:
+	@mkdir -p $(ALTERED_ARC)
+	python3 tests/cases/view_readback_altered_arc/scale_arc.py --pin '$(ALTERED_ARC_PIN)' \
+	  $(VIEWS)/$(DESIGN_TOP)_func_ss.lib $(ALTERED_ARC)/$(DESIGN_TOP)_func_ss.lib
+	@$(VIEW_READBACK) --out $(ALTERED_ARC) --pairs func_ss --liberty func_ss=$(ALTERED_ARC)/$(DESIGN_TOP)_func_ss.lib \
+	  > $(ALTERED_ARC).log 2>&1; code=$$?; \
+	grep '^  fails:' $(ALTERED_ARC).log > $(ALTERED_ARC).fails; cat $(ALTERED_ARC).fails; tail -1 $(ALTERED_ARC).log; \
+	at_pin=$$(grep -cF ' $(ALTERED_ARC_PIN) ' $(ALTERED_ARC).fails); \
+	elsewhere=$$(grep -cvF ' $(ALTERED_ARC_PIN) ' $(ALTERED_ARC).fails); \
+	if [ $$code -eq 1 ] && [ $$at_pin -gt 0 ] && [ $$elsewhere -eq 0 ]; then \
+	  echo "view_readback_altered_arc: rejected at $(ALTERED_ARC_PIN) as expected"; \
+	else \
+	  echo "view_readback_altered_arc: exit $$code, $$at_pin faults at $(ALTERED_ARC_PIN) and $$elsewhere elsewhere," \
+	    "expected a judged failure at $(ALTERED_ARC_PIN) alone"; \
+	  exit 1; \
+	fi
