@@ -10,6 +10,11 @@ LAYOUT = laypnr -exit
 # Four states from X and zero delay: the kit's cell models run without their specify blocks.
 GATE_SIMULATE = poppy sim --threads 4 --seed 1 -nospecify
 
+# TESTBENCH WITH ASSERTIONS
+# Takes Verilator's options and builds the bench in seconds. Verilator's own C++ compile of the bench's long
+# initial block takes about ten minutes at -O1, which CI can't afford.
+BENCH_VERILATE = poppy verilate
+
 # EQUIVALENCE
 # The check refuses inputs in its working folder and paths through a link, so it runs in the real build folder with its inputs one level down.
 EQUIV_DIR = $(realpath $(BUILD))/flow/equiv
@@ -44,7 +49,7 @@ equiv-run: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/job.yaml
 .PHONY: equiv-run
 
 check-tools:
-	@for tool in gatesyn laypnr eqcheck; do \
+	@for tool in gatesyn laypnr eqcheck poppy; do \
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
 
