@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by reading, first before any
 design work (R1 to R12) and again after the changes to the micro-architecture
 (C1 to C5). Each finding was shown with a failing case worked through the
 plan. C6 to C11 were found later, while the RTL, the models and the layout
-were built, and C12 to C14 in a review of the late changes to the floorplan
-and the clock mux, and all are kept in the same form. The fixes below are
+were built, C12 to C14 in a review of the late changes to the floorplan
+and the clock mux, and C15 while answering the review of C6 (section Review of
+the write bypass departure). All are kept in the same form. The fixes below are
 those now built.
 
 In the last column, ``bench: test=NAME`` is a run of the self-checking
@@ -328,6 +329,23 @@ mutants, and measured 100% of lines and 99.5% of branches.
        macro views derated 10%).
      - Found by reading the route-15 database.
 
+   * - C15
+     - The write path ends a burst on ``wlast`` and never counts its beats
+       against ``len``. A W burst with extra beats writes them into lines
+       that its AW did not allocate: with AW id0 INCR len 0 at 0x000, AW
+       id1 INCR len 0 at 0x040 and three W beats for id0, the third lands on
+       id1's entry and id1's own beat reads the same row one cycle later, so
+       16 bytes are lost from the shadow. A burst with too few beats leaves
+       an entry that no B closes, and allocation then waits for good.
+     - low
+     - None in the design, which is frozen. *Mocoa-RSB interface* puts the
+       AXI4 rule that every W burst has exactly ``len`` + 1 beats into the
+       engine contract. A bad burst is not reported as ``PROTOCOL``.
+     - Found by reading the RTL in answer to the review of C6 below, and
+       shown with a directed testbench of the write path, write table and
+       banks, outside the project's testbench. The write-path assertion
+       fires on the long burst. No test of the project sends such a burst.
+
 The first review also recomputed the budgets by reading. The runs have since
 replaced its figures.
 
@@ -363,3 +381,71 @@ replaced its figures.
    * - Fail-stream outputs
      - Close only with their registers at the pins
      - Registers at the pins, met at placement (place-5)
+
+Review of the write bypass departure
+------------------------------------
+
+The requirements fix a one-cycle write bypass in the banks, and the design
+leaves it out (C6). The departure was reviewed once more by a reviewer who was
+given only the requirements and *Mocoa-RSB plan*, and who worked the cases
+below through the plan. The gaps were then answered from the RTL, and the
+plan's section on the departure was rewritten from the answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Verdict from the plan
+   * - INCR burst across two lines, then a burst to one of them
+     - Holds if issue waits for the entry of its own burst (G1) and
+       allocation sees the previous cycle's entry (G2)
+   * - WRAP of 2 and 4 beats from mid-line, two one-beat writes to the two
+       halves of one line
+     - Holds if a WRAP allocates each line once (G7). The halves are
+       different rows.
+   * - Two AWs to one line in consecutive cycles, same and different IDs,
+       early and late Bs
+     - Holds with G1 to G3. An early or error B can't hasten a free.
+   * - Error B, unsupported write between two writes to a line,
+       out-of-window write
+     - Holds if a null marker counts and replays like a beat (G4). A burst
+       partly in the window was not covered by the plan (G6).
+   * - Core reset mid-burst, ring reset alone
+     - Holds, but the reason (the taps stay off until a restart) was not in
+       the plan (G5)
+   * - Displacement while a second write to the line waits
+     - Holds with G4
+   * - Reads holding entries, the 512-read limit
+     - Holds. Reads only delay a free.
+
+Every gap was a missing statement in the plan, not a fault of the RTL:
+
+- G1. Issue waits until allocation has passed the beat's line in its own AW
+  (the beat carries its AW's sequence number). The CAM at issue only finds
+  the index, and an assertion in the write table checks that it hits one
+  entry.
+- G2. The allocation compare reads entry registers written at the end of the
+  allocating cycle, so it sees the previous cycle's allocation.
+- G3. A tag is the index of the burst's first entry and is not given out
+  again before that entry is freed. A close matches open entries only.
+- G4. A null marker is counted in its commit slot and is cancelled and
+  replayed like any beat.
+- G5. A stop or core reset clears the issue stages with the tables, and the
+  taps stay off until a ring command restarts the core.
+- G6. The line key, the bank and the row all come from the same
+  window-relative beat index. A legal burst can't leave the window, since it
+  crosses no 4 KB boundary.
+- G7. A WRAP burst allocates each line of its wrap container once, from the
+  lowest.
+- G8. The plan claimed more than its evidence. The model leaves out the
+  parts where G1 to G5 sit, and the model section listed ``pipeline_overlap``
+  as a variant that must end on an error. Both are corrected.
+- G9. The issue rule's "next cycle" is the cycle of the row read.
+
+The answers rest on reading the RTL and on a directed testbench of the
+write path, write table and banks, built outside the project's testbench.
+With a first write's last beat committing in cycle c, its B is applied in
+c+1, its entry is freed in c+5 and the second write reads its row in c+8,
+where the bypass would matter only for a read in c+1. The same work found
+the W burst length hazard listed as C15.

@@ -128,6 +128,13 @@ correctness are guaranteed only under them.
 - The controller applies writes to one address in AW order, whatever their
   IDs. Chip integration must confirm this rule for the controller too.
 - Every burst crosses no 4 KB boundary, as AXI4 requires.
+- Every W burst has exactly ``len`` + 1 beats, with ``wlast`` on the last, as
+  AXI4 requires. The block ends a burst on ``wlast`` and does not count its
+  beats. A burst with extra beats writes them into lines that its AW did not
+  allocate, where they can read a bank row one cycle before a later write of
+  that row and lose it from the shadow. A burst with too few beats can leave
+  an entry open that no B closes, and allocation then waits until a stop or
+  a core reset.
 - ``fail_ready`` may be held low for any time. The fail FIFO holds eight
   records and the output register one more, so nine records wait while
   ``fail_ready`` is low. Records that find the FIFO full are dropped and
@@ -287,7 +294,8 @@ Meeting on one address or resource
      - The second reads the bank one cycle after the first at the earliest.
        They never share a row while the first is in flight, because a row
        holds one beat address and a second write to a line waits at
-       allocation.
+       allocation. This holds for W bursts of the length their AW gives
+       (see Engine contract).
    * - Check read and write-back in one bank or prior store in one cycle
      - The check read wins. The write beat and those behind it are replayed
        from the W skid. The R channel never waits.

@@ -175,9 +175,11 @@ An AW leaves the queue once it is allocated and all its beats have entered the
 skid. The queue level used for ``throttle`` leaves out the head AW in the
 cycle it leaves.
 
-Issue takes the oldest unissued skid beat, in order, once the entry of its own
-line exists, even while later lines of its AW are still being allocated. The
-entry is found by a line CAM at issue. Null beats leave without a bank access.
+Issue takes the oldest unissued skid beat, in order, once allocation has
+passed the beat's line in its own AW, even while later lines of that AW are
+still being allocated. Each skid beat carries the sequence number of its AW
+for this. A line CAM at issue then only finds the index of that entry, which
+is the only entry of the line. Null beats leave without a bank access.
 Other beats issue only when the next cycle has neither a check read nor a
 write-back in their bank.
 
@@ -196,13 +198,82 @@ macro of its half at the entry. It sets the half's merged flag, frees the skid
 entry and counts the burst's committed beats. The strobes are written a cycle
 earlier, and nothing reads them before the flag is set.
 
-There is no bypass from a merge to the next read of the same row. A bank row
-is one beat address, and allocation keeps one open write per line, so two
-writes to one row are never in flight a cycle apart. An assertion in the
-write path checks it, and the pipeline model shows that the bypass would only
-be needed if second writes to a line could overlap (case C6 of *Mocoa-RSB
-design review*). Leaving it out saves about 2,000 flops and 2,000
-multiplexers.
+Departure from the requirements: no write bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements fix a one-cycle write bypass, from a merged beat to the next
+write of its bank row. The banks have none, which is a departure from the
+requirements and needs the customer's acceptance. We keep its intent
+instead. A second write of a row never reads the bank before the first has
+written it back. This saves about 2,000 flops, 2,000 multiplexers and the
+merge path.
+
+A bypass is needed only when two writes of one row read it one cycle apart.
+Issue keeps a row read out of the cycle of a write-back in its bank, so a
+two-cycle gap can't occur in any row. The one-cycle gap is excluded by these
+rules of the design:
+
+1. A bank row holds one beat address of the window. The line key of the
+   write table is the same window-relative address (bits [15:6]), so two
+   writes of one row are writes of one line whatever ``WINDOW`` holds. A
+   burst is in the window or null by its AW address, and no legal burst
+   crosses the window edge, since none crosses 4 KB.
+2. The beats of a supported burst have distinct beat addresses. FIXED,
+   narrow and other unsupported bursts are null and never reach a bank.
+3. Allocation in ``rsb_write_path`` takes AWs in order, one line a cycle,
+   and the table gives a line an entry only while no valid entry holds it.
+   The compare sees an entry from the cycle after its allocation. A WRAP
+   burst allocates each line of its wrap container once, from the lowest.
+4. A skid beat carries the sequence number of its AW and issues only once
+   allocation has passed its line in that AW. The line CAM at issue then
+   only finds the entry index, which is that burst's entry.
+5. ``rsb_write_table`` frees an entry only after it is closed, and closes
+   entries only by the tag of the burst whose B is applied. A tag is the
+   index of the burst's first entry, so it is not given out again before that
+   entry is freed, and a close matches open entries only.
+6. A B is applied only after the head burst of its ID has committed its last
+   beat, and bursts commit in AW order. The marker of a null write counts in
+   its commit slot, and a displacement cancels and replays it with the other
+   beats. Early, spurious and error Bs wait for the same commits.
+7. A stop or core reset clears the issue, pending and commit stages with the
+   tables, and at most the commit of that cycle lands. The taps stay off
+   until a ring command restarts the core, and a new write reads its first
+   row no earlier than five cycles after its transfer.
+
+If the last beat of the first write commits in cycle c with its B pooled,
+the completion count of its ID shows it in c+1 and the B is applied. The
+burst's entries close in c+2. The free check takes a newly closed entry in
+c+3 and frees it in c+5. The second write's line is allocated in c+6, and its
+beat is granted in c+7 and reads its row in c+8. The bypass would matter only
+for a read in c+1, which leaves seven cycles of margin. A B that reaches the
+tap register in cycle b after the commits runs the same chain from b. A read
+that holds the entry only delays the free.
+
+The rules assume that every W burst ends with ``wlast`` on beat ``len`` + 1,
+as AXI requires, because the write path ends a burst on ``wlast``. Extra
+beats fall into lines their AW did not allocate and can read a row one cycle
+before a later AW's beat. A short burst can leave an entry open that no B
+closes. The engine contract in *Mocoa-RSB interface* must carry this rule.
+
+The saving rests on allocation. A change that lets a second write to a line
+take an entry before the first is freed, or lets a beat issue on any entry of
+its line, needs the bypass back. The cost is paid by second writes. A write
+to a line that still has an entry, even to its other half, reads its row no
+earlier than nine cycles after the first write's B is on the pins, and later
+while a read holds the entry. Every later AW waits behind it, so the W stream
+stops for the B latency plus about nine cycles and ``throttle`` rises through
+the skid level. Reads go on.
+
+Assertions watch the gap: two non-null beats of one beat address in
+adjacent issue stages (``rsb_write_path``), a commit meeting a read of its
+bank (``rsb_bank``), and an issue lookup that hits two entries
+(``rsb_write_table``). ``make bench-assert``, part of ``make ci``, builds the
+testbench with assertions enabled and runs all twelve tests.
+``bench: test=conflicts`` sends two AWs to one line in consecutive
+cycles, and a one-beat write to the last beat of an open burst on another ID
+with its B first. The pipeline model never reaches the bypass, and its variant
+``pipeline_overlap`` reaches it only when second writes to a line may overlap
+(case C6 of *Mocoa-RSB design review*).
 
 If in t+2 the check reads the same bank, or reads the prior macro of the same
 half, the commit is displaced. It is cancelled with every younger beat in
@@ -729,8 +800,12 @@ The models forced these decisions:
 - The one-cycle bypass is unreachable under the allocation rule, so it was
   left out of the banks.
 
-``make model-variants`` runs the variants below, each of which must end on its
-error. They show the checks failing without the fixes.
+``make model-variants`` runs the variants below. The first five show a check
+failing without its fix, and each must end on the error named. The last,
+``pipeline_overlap``, lets a second write to a line overlap the first, with
+reads off. It must end without an error and with its cover "one-cycle bypass
+taken" hit, since an unhit cover fails the run. It shows that the bypass is
+reached only then, and that a merge through it would be right.
 
 .. list-table::
    :header-rows: 1
@@ -762,8 +837,8 @@ error. They show the checks failing without the fixes.
      - ``conflicts``
    * - ``pipeline_overlap``
      - Second writes to a line may overlap
-     - no error, bypass taken
-     - none, bypass left out
+     - no error, bypass cover hit
+     - none, no bypass in the RTL
 
 A B that waits in the pool while a read tapped after it reaches the lookup
 would let that read take the prior. Neither model reaches a pool backlog. In
