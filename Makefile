@@ -108,9 +108,27 @@ early: $(FLOW)/3_place.odb
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# TESTBENCH WITH ASSERTIONS
+# The sign-off runs the bench without them, so the RTL's immediate assertions are checked here.
+BENCH_ASSERT := $(BUILD)/bench_assert
+BENCH_ASSERT_CASES := $(BUILD)/bench_assert_cases
+.PHONY: bench-assert bench-assert-cases
+
+bench-assert:
+	python3 checks/bench_assert.py --simulator "$(BENCH_VERILATE)" --out $(BENCH_ASSERT)
+
+# Each case patches a copy of the RTL and must fail on the message in its file expect.
+bench-assert-cases:
+	@for case in tests/cases/bench_assert_*; do \
+	  name=$$(basename $$case); out=$(BENCH_ASSERT_CASES)/$$name; \
+	  rm -rf $$out && mkdir -p $$out && cp --parents $(RTL_FILES) $$out && patch -s -d $$out -p1 < $$case/rtl.patch || exit 1; \
+	  python3 checks/bench_assert.py --simulator "$(BENCH_VERILATE)" --rtl-root $$out --out $$out \
+	    --expect "$$(cat $$case/expect)" --name $$name || exit 1; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The function checks (bench, coverage, mutants) need only the sources, so they run beside the flow.
-CI_STEPS := place equiv early check check-cases
+CI_STEPS := bench-assert bench-assert-cases place equiv early check check-cases
 ci:
 	@mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory function > $(BUILD)/ci_function.log 2>&1 & function_pid=$$!; \

@@ -5,10 +5,11 @@ The plan was reviewed against the requirements by reading, first before any
 design work (R1 to R12) and again after the changes to the micro-architecture
 (C1 to C5). Each finding was shown with a failing case worked through the
 plan. C6 to C11 were found later, while the RTL, the models and the layout
-were built, C12 to C14 in a review of the late changes to the floorplan
-and the clock mux, and C15 while answering the review of C6 (section Review of
-the write bypass departure). All are kept in the same form. The fixes below are
-those now built.
+were built, C12 to C14 in a review of the late changes to the floorplan and
+the clock mux, C15 while answering the review of C6 (section Review of the
+write bypass departure), and C16 and C17 while the bench was built with
+assertions. All are kept in the same form. The fixes below are those now
+built.
 
 In the last column, ``bench: test=NAME`` is a run of the self-checking
 testbench and ``model: NAME`` a run of the protocol models (*Mocoa-RSB plan*,
@@ -237,10 +238,17 @@ mutants, and measured 100% of lines and 99.5% of branches.
      - The bypass is left out of the banks, which saves about 2,000 flops
        and 2,000 multiplexers. An assertion in the write path checks that
        no two beats in flight a cycle apart share a beat address.
-     - The assertion held in the 12 testbench runs built with assertions
-       on (out folder build/tb2/runs_assert). ``model: pipeline`` (the same
-       assertion never fails). ``model: pipeline_overlap`` shows the bypass
-       taken only when second writes to a line may overlap.
+       *Mocoa-RSB plan* states the departure with its proof, which was
+       reviewed again (section Review of the write bypass departure).
+     - ``make bench-assert`` (part of ``make ci``) runs the 12 testbench
+       runs with assertions enabled, and none fires.
+       ``bench: test=conflicts`` sends pairs of one-beat writes to one beat
+       address with back-to-back W beats. ``make bench-assert-cases`` lets a
+       second write to an open line through allocation
+       (``tests/cases/bench_assert_second_write``), and the assertion then
+       fires 4 times in that test. ``model: pipeline`` never takes the
+       bypass, and ``model: pipeline_overlap`` takes it only when second
+       writes to a line may overlap.
    * - C7
      - Read sequence numbers are 10 bits and compared modulo 1024. A read
        that stays outstanding while 512 later reads are tapped looks younger
@@ -345,6 +353,28 @@ mutants, and measured 100% of lines and 99.5% of branches.
        shown with a directed testbench of the write path, write table and
        banks, outside the project's testbench. The write-path assertion
        fires on the long burst. No test of the project sends such a burst.
+
+   * - C16
+     - The testbench's ``drain()`` waits 40 quiet cycles, but freeing an
+       entry that a read holds can take about 53. Seeds of ``conflicts``
+       other than the one in the twelve runs then fail on the unchanged
+       RTL: a missing record for a stale read (seeds 4, 6, 24 and 36 of 1
+       to 80) and ``throttle`` high with the port idle (seeds 9, 17, 34, 37
+       and 77). *Mocoa-RSB interface* gives no bound on the free.
+     - low
+     - Listed. The twelve runs don't reach it. A longer drain, or a bounded
+       wait for ``throttle`` to fall, would mend the bench.
+     - Found by running ``conflicts`` with seeds 1 to 80 outside the
+       sign-off.
+   * - C17
+     - ``fail_data`` has no reset and reads unknown in four-state
+       simulation until the first record, also in scan shift. The bench's
+       check for unknown outputs in scan shift runs two-state, as the
+       sign-off builds it, so it can't fail.
+     - low
+     - None in the design: ``fail_data`` is qualified by ``fail_valid``.
+       The check is listed as one that can't fail.
+     - Found by running the bench four-state with the simulator.
 
 The first review also recomputed the budgets by reading. The runs have since
 replaced its figures.

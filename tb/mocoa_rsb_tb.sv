@@ -1116,6 +1116,27 @@ module mocoa_rsb_tb;
     drain();
     verify_lines(line_addr(64), 8, 40);
 
+    // One-beat writes to one beat address, W beats back to back. Were the
+    // second given an entry while the first holds the line, both would read
+    // one bank row in consecutive cycles. Rounds vary the ID, the beat of the
+    // line and a one-cycle lag of the first W beat.
+    for (int round = 0; round < 6; round++) begin
+      addr = line_addr(200 + 2 * round) + 36'(32 * (round / 3));
+      first = make_write(4'(round), addr, 1);
+      first.w_lag = round / 4;
+      second = make_write(4'(round % 2 == 0 ? round : round + 8), round % 3 == 2 ? addr ^ 36'd32 : addr, 1);
+      second.w_lag = 0;
+      second.wdata[0] = distinct_beat(first.wdata[0], ctrl.peek(second.addr));
+      second.wstrb[0] = 32'(rng.next()) | 32'h0000_0001;
+      probe = make_read(4'(round), addr & ~36'd63, 2);
+      probe.fetch_delay = 1;
+      issue(first);
+      issue(second);
+      issue(probe);
+      drain();
+    end
+    verify_lines(line_addr(200), 12, 20);
+
     // a read of its line, tapped before its W beat, returns around that beat
     for (int offset = 0; offset < 8; offset++) begin
       addr = line_addr(100 + 2 * offset);
