@@ -270,8 +270,11 @@ bank (``rsb_bank``), and an issue lookup that hits two entries
 (``rsb_write_table``). ``make bench-assert``, part of ``make ci``, builds the
 testbench with assertions enabled and runs all twelve tests.
 ``bench: test=conflicts`` sends two AWs to one line in consecutive
-cycles, and a one-beat write to the last beat of an open burst on another ID
-with its B first. The pipeline model never reaches the bypass, and its variant
+cycles, a one-beat write to the last beat of an open burst on another ID
+with its B first, and pairs of one-beat writes to one beat address with
+their W beats back to back. A patch that lets the second of such a pair
+through allocation makes the write-path assertion fire
+(``make bench-assert-cases``). The pipeline model never reaches the bypass, and its variant
 ``pipeline_overlap`` reaches it only when second writes to a line may overlap
 (case C6 of *Mocoa-RSB design review*).
 
