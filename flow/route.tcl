@@ -45,7 +45,7 @@ detailed_placement
 
 # GLOBAL ROUTE AGAIN
 # The incremental update after the repairs started from an overflow of 23,740 that the first route did not have, and
-# stopped (GRT-0232). A fresh route of the repaired netlist is judged instead. ROUTE_ALLOW_OVERFLOW=1 lets an overflow
+# stopped on congestion. A fresh route of the repaired netlist is judged instead. ROUTE_ALLOW_OVERFLOW=1 lets an overflow
 # through to the detailed router, only to take a known-bad layout on to sign-off for diagnosis.
 set overflow_option {}
 if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)} {

@@ -30,15 +30,14 @@ within -28 to +9 ps of the mean.
 Global route
 ------------
 
-The first route stopped with GRT-1285::
-
-    1222 nets must cross the edge of the area from (181.8, 0.0) to (192.7, 22.8) um,
-    but at these settings the router counts 1023 tracks across it
-
-That area is the lower quarter of bank 3's channel. At the platform's layer
-adjustment of 0.25 the route could not finish. At 0.10 it finished with every
-edge within its free tracks (284 edges over the adjusted capacity by 299
-tracks), and we now use 0.10.
+The first route stopped because 1,222 nets had to cross the edge of the area
+from (181.8, 0.0) to (192.7, 22.8) um, across which the router counted 1,023
+tracks at its settings (the router's report, excerpt in
+``tools/log_excerpts.rst``, section *Channel overflow on the second
+placement*). That area is the lower quarter of bank 3's channel. At the
+platform's layer adjustment of 0.25 the route could not finish. At 0.10 it
+finished with every edge within its free tracks (284 edges over the adjusted
+capacity by 299 tracks), and we now use 0.10.
 
 After the repairs on global routes (1,406 buffers for slew, setup sizing,
 1,760 hold buffers at a margin of 0), neither the incremental update nor a

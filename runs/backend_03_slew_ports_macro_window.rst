@@ -54,10 +54,9 @@ repairs.
 Route-7 carried the first of these two changes. Its detailed route ended with 812
 markers besides the 1,352 on the notch pins, against 58 in route-6, all at the
 mouths of the channels of banks 2 and 3. A second call of the router on it left
-1,971 and gave the reason::
-
-    15 at ( 148.41 41.12 ) - ( 149.31 41.70 ): more nets than tracks
-    14 at ( 134.15 14.40 ) - ( 135.40 15.65 ): more nets than tracks
+1,971, and the router's report gave more nets than tracks as the reason at the
+worst spots (excerpt in ``tools/log_excerpts.rst``, section *Slew, port
+buffers and the macro clock window*).
 
 The markers move from run to run with small changes of the netlist, because
 the lower part of those channels holds about as many nets as tracks.
@@ -101,5 +100,5 @@ Sign-off hold slack (ps)           +10.5      +14.1      +14.7
 Setup, hold and the core spread (late arrivals of the registers with the 5%
 derate) are from the finish stage's own extraction, which missed the slow nets
 that sign-off found. ``..`` marks a figure that was not measured. The notch pin
-markers are the router's own (DRT-9950), and sign-off's routing check did not
-count their like in route-4.
+markers are the router's own, against the notch that it counts as an
+obstruction, and sign-off's routing check did not count their like in route-4.

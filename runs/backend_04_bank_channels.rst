@@ -13,11 +13,13 @@ Place-6 and route-10: routability-driven placement
 
 Global placement became routability-driven. Placement met setup by +62.2 ps,
 but the first global route again asked for more than detailed routing can fill
-in the same spot, and the route after the repairs overflowed::
-
-    17% of the die asks for more than detailed routing can fill, up to 145% near (147.1, 36.5) um
-    1172 nets must cross its edge ... (136.2, 0.0) to (147.6, 22.8) um ... 1275 tracks
-    [ERROR GRT-0116] Global routing finished with congestion.
+in the same spot, and the route after the repairs overflowed and stopped. The
+global router found that 17% of the die asked for more than detailed routing
+can fill, up to 145% near (147.1, 36.5) um, and that 1,172 nets had to cross
+the edge of the area from (136.2, 0.0) to (147.6, 22.8) um, across which it
+counted 1,275 tracks (the router's report, excerpt in
+``tools/log_excerpts.rst``, section *Bank channels, test-pin slew and the
+clock mux*).
 
 The overflowing gcell edges lay at the macro edges at the bottom of the
 channels, and they were horizontal. Of the 1,363 nets with a pin in the lowest
@@ -48,8 +50,9 @@ above the channel mouths. Only repair buffers (80 to 184 a channel) enter the
 channels later. Setup after placement rose to +103.9 ps, and the nets at the
 bottom of bank 2's channel that span more than 30 um fell from 810 to 239.
 Global routing gave no congestion warning at all, and detailed routing ended
-with no marker besides the 1,352 on the notch pins (port pins against the
-notch's obstruction, DRT-9950, which sign-off's routing check does not count).
+with no marker besides the 1,352 on the notch pins. Those lie between port
+pins and the notch, which the router counts as an obstruction, and sign-off's
+routing check does not count them.
 
 Route-11 also showed a fault of our own making: a bound on the clock tree nets
 tried for the macro clock pins left banks 4 to 7 fed from 160 to 295 um away
@@ -78,9 +81,10 @@ Route-13 narrowed the macro window to 15 to 35 ps and added a buffer ahead of
 each output that logic drives (the 16 ``scan_out`` gates), which sign-off's
 port check counted in route-6. Its route left 3 markers, all at one pin of the
 log macro, where the pin abuts the macro's own VDD stripe on M4 and an M5
-strap pair stands 0.5 um west of the pin edge::
-
-    Short  srcs: net:VDD net:net27316  (14.0880, 56.5440) - (14.1240, 56.5680) on Layer M4
+strap pair stands 0.5 um west of the pin edge. The router's report gives one
+of them as a short on M4 between VDD and the pin's net (``net27316``) from
+(14.088, 56.544) to (14.124, 56.568) um (excerpt in
+``tools/log_excerpts.rst``, same section).
 
 The ECO's detailed route then went on for over 20 minutes around that one
 marker, and we stopped it. Route-14 (placement place-9) moves the log macro
@@ -101,8 +105,8 @@ Route-16: no copies of the ring clock mux
 -----------------------------------------
 
 The sign-off run on route-15 found ``ring_clk`` meeting logic with no buffer
-between. The tree builder had made eleven copies of the ring clock mux
-(CTS-0908), each with ``ring_clk`` on its A1 pin. Route-16 ran the flow with
+between. The tree builder had made eleven copies of the ring clock mux, each
+with ``ring_clk`` on its A1 pin. Route-16 ran the flow with
 ``-no_gate_clones`` on both tree calls. The mux then stood alone, but routing
 left 3 markers at one west pin of the log macro (``_019443_`` against the
 macro's VDD stripe on M4 at x = 16.28 um, the same fault as route-13 after the

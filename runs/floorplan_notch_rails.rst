@@ -6,13 +6,11 @@ cuts the rows to it, and OpenROAD reads the polygon back from the DEF, so no
 blockage stands in for the missing quarter.
 
 In the first floorplan the core was the same polygon as the die. The supply
-check of the floorplan stage stopped the run:
-
-.. code-block:: text
-
-   [WARNING PSM-0039] Unconnected instance TAP_TAPCELL_ROW_405_8888/VSS at location (199.638um, 109.620um).
-   [WARNING PSM-9098] Cut off from the main part of net VSS: 9 part(s) with 9 cell and 0 block pins.
-   [ERROR PSM-0069] Check connectivity failed on VSS.
+check of the floorplan stage stopped the run, because nine parts of VSS, each
+with one tap cell, were cut off from the main part of the net. The first was
+the VSS pin of ``TAP_TAPCELL_ROW_405_8888`` at (199.638, 109.620) um (the
+supply check's report, excerpt in ``tools/log_excerpts.rst``, section
+*Floorplan: rails along the notch*).
 
 Row 405 is the last row below the notch. Its VSS rail lies on the notch edge,
 and the grid generator drew the M1 and M2 follow-pin rails there only west of

@@ -29,15 +29,17 @@ are gone now. One item failed on its own:
 
     fail port_buffers 1 ports meet logic with no buffer or pad between: ring_clk
 
-The clock tree builder had made eleven copies of the ring clock mux
-(CTS-0908), each with ``ring_clk`` on its A1 pin. It stands in
-``signoff/pending``. With the cleaned list, ``signoff run --only electrical``
-on the same build reads the check as open::
+The clock tree builder had made eleven copies of the ring clock mux, each
+with ``ring_clk`` on its A1 pin (the tree builder's log, excerpt in
+``tools/log_excerpts.rst``, section *Sign-off of route-15 from a clean
+checkout*). It stands in ``signoff/pending``. With the cleaned list,
+``signoff run --only electrical`` on the same build reads the check as open::
 
     OPEN  electrical   12 of 13 items passed, 1074 s
-        fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_clk [open: ...] Run route-16 barred the copies, but its routing was
-worse, so the change was not kept (run record *Bank channels, test-pin slew
-and the clock mux*).
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_clk [open: ...]
+
+Run route-16 barred the copies, but its routing was worse, so the change was
+not kept (run record *Bank channels, test-pin slew and the clock mux*).
 
 Lines from the report
 ---------------------
@@ -76,20 +78,20 @@ Hand-off views
 ``make views`` wrote, from ``6_final.odb``, one session a corner, with the
 constraints less their ``set_driving_cell`` lines:
 
-==============================  ============================================
-View                            Content
-==============================  ============================================
-``mocoa_rsb.lef``               Abstract, 383.292 x 239.76 um box, 848 pins,
-                                the L as one polygon obstruction on each
-                                layer up to M7
-``mocoa_rsb_{func,shift}_*.lib`` Timing models at SS, TT and FF. The first
-                                table entry of ``fail_valid``'s rise is
-                                376.8, 277.6 and 224.2 ps, so each corner
-                                keeps its own clock-to-output.
-``mocoa_rsb_{ss,tt,ff}.spef``   Parasitics from the router's extraction
-``mocoa_rsb.v``                 Netlist of the final database
-``mocoa_rsb_{func,shift}.sdc``  The constraints of each mode
-==============================  ============================================
+================================  ============================================
+View                              Content
+================================  ============================================
+``mocoa_rsb.lef``                 Abstract, 383.292 x 239.76 um box, 848 pins,
+                                  the L as one polygon obstruction on each
+                                  layer up to M7
+``mocoa_rsb_{func,shift}_*.lib``  Timing models at SS, TT and FF. The first
+                                  table entry of ``fail_valid``'s rise is
+                                  376.8, 277.6 and 224.2 ps, so each corner
+                                  keeps its own clock-to-output.
+``mocoa_rsb_{ss,tt,ff}.spef``     Parasitics from the router's extraction
+``mocoa_rsb.v``                   Netlist of the final database
+``mocoa_rsb_{func,shift}.sdc``    The constraints of each mode
+================================  ============================================
 
 The GDS is ``build/flow/6_final.gds``. The views were written but not read
 back by a top level, since none exists yet.
