@@ -32,11 +32,13 @@ $(FLOW)/5_route.odb: $(FLOW)/keys/route.key
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW)/5_route.log
 
 # ECO ON THE ROUTED DATABASE
+# Two rounds, each on the extracted parasitics of the one before. Only the second stops on a slew miss.
 eco: $(FLOW)/5_eco.odb
 $(FLOW)/5_eco.def: $(FLOW)/5_eco.odb
 $(FLOW)/5_eco.odb: $(FLOW)/keys/eco.key
 	$(LAYOUT) flow/eco_extract.tcl 2>&1 | tee $(FLOW)/5_route_extract.log
-	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/5_eco.log
+	ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 $(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/5_eco_1.log
+	ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco ECO_LAST=1 $(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/5_eco.log
 
 # FILL, FINAL DATABASE AND GDS
 finish: $(FLOW)/6_final.gds
@@ -56,11 +58,13 @@ $(VIEWS)/$(DESIGN_TOP).lef: $(FLOW)/keys/views.key
 	@ls $(VIEWS)
 
 # SIGN-OFF
-# The own checks run even when the sign-off command fails, so that every figure comes out of one call.
+# The own checks and the read-back of the views run even when the sign-off command fails, so that every figure comes
+# out of one call.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW)/6_final.gds $(VIEWS)/$(DESIGN_TOP).lef
+signoff: $(FLOW)/6_final.gds $(VIEWS)/$(DESIGN_TOP).lef $(FLOW)/6_final.png
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status

@@ -105,17 +105,52 @@ if {[llength $root_buffers]} {
     remove_buffers {*}$root_buffers
 }
 puts "cts: removed [llength $root_buffers] buffers between clock pins and muxes"
+
+# The builder copies clock gates, the clock muxes among them, and the ring mux came out as eleven copies, each with
+# ring_clk on an input. The copies are merged back into the one mux, so that each clock pin meets one cell. Barring
+# copies altogether left the gated branches unbalanced, and core skew rose from 74 to 125 ps.
+set merged 0
+foreach port {core_clk ring_clk} {
+    set found [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {![string match *_clock_mux.u_cell [[$iterm getInst] getName]]} continue
+        $iterm getInst
+    }]
+    if {[llength $found] != 1} { error "cts: $port reaches [llength $found] clock muxes by name" }
+    set mux [lindex $found 0]
+    set root [[$mux findITerm Y] getNet]
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set copy [$iterm getInst]
+        if {$copy eq $mux} continue
+        if {[[$copy getMaster] getName] ne [[$mux getMaster] getName]} {
+            error "cts: $port reaches [$copy getName], which is no copy of its mux"
+        }
+        set net [[$copy findITerm Y] getNet]
+        foreach load [$net getITerms] {
+            if {[$load getInst] eq $copy} continue
+            $load disconnect
+            $load connect $root
+        }
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $net
+        incr merged
+    }
+}
+puts "cts: $merged copies of the clock muxes merged back"
 estimate_parasitics -placement
 
 # MACRO CLOCK FEEDS
 # Each macro clock pin gets a buffer of its own beside it, fed from an ungated net of its own tree. Nets are tried
-# nearest first until the pin arrives 15 to 35 ps before the mean register at SS, as estimated here. Where the best
-# net still leads by more, buffers are put in front of the pin's own buffer until it falls in the window. That puts
-# the macros at the early end of the 80 ps window, where hold into them, from registers beside them, needs fewer
-# buffers. A window of 50 to 90 ps saved more buffers but took the skew to 111 ps. With 20 to 45 ps, the extracted
-# arrivals reached 54 ps ahead of the mean and 87 ps ahead of the latest register, and with 15 to 40 ps the log's
-# write clock still came 2 ps too early for the 80 ps window.
-set macro_window {15 35}
+# nearest first until the pin arrives 20 to 40 ps before the mean register at SS, as estimated here. That puts the
+# macros at the early end of the 80 ps window, where hold into them, from registers beside them, needs fewer buffers.
+# The lead shrinks at the fast corners, where the wire is a larger part of a feed's delay, and a pin 14 ps ahead at
+# SS trailed by 1 ps at FF. A net that leaves the pin trailing is never taken while an earlier one can be, and where
+# a pin leads by more than the window, delay buffers go in at the tap, beside the net's driver. Delay buffers at the
+# pin were moved by legalization in the crowded bank channels, and four shadow macros then trailed the mean after
+# routing by up to 24 ps. The delay buffers are as strong as the macro's own, since the first of them drives the wire
+# to the pin: a BUFx2 there moved a pin by 53 ps, more than the window. A window of 50 to 90 ps saved more buffers
+# but took the skew to 111 ps.
+set macro_window {20 40}
+set wire_delay_per_um 0.3  ;# ps a micron of feed wire at SS, to rank distant taps
 proc tree_nets {root_name} {
     set found {}
     set queue [list [[ord::get_db_block] findNet $root_name]]
@@ -143,34 +178,192 @@ proc sta_pin {iterm} {
     sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# Arrivals are read in func at SS. Once shift is defined, a pin's own arrival property is the latest of both modes,
+# which is the scan clock's. The mean takes every eighth register, which is within a picosecond of all of them.
+proc func_arrival {pin clock} {
+    set text [captured [list report_arrival -scene func_ss -digits 2 $pin]]
+    if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        error "cts: no arrival of $clock at [get_full_name $pin]"
+    }
+    return $late
+}
+
 proc mean_latency {clock} {
     set latencies {}
+    set index 0
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {![[$inst getMaster] isBlock]} { lappend latencies [get_property $pin arrival_max_rise] }
+        if {[[$inst getMaster] isBlock] || [incr index] % 8} continue
+        lappend latencies [func_arrival $pin $clock]
     }
     expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+proc macro_lead {feed} {
+    dict with feed {
+        expr {$::mean($root) - [func_arrival [sta_pin $iterm] [dict get $::root_clocks $root]]}
+    }
+}
+
+# The input pin at the head of a feed's chain, nearest the tap.
+proc feed_head {feed} {
+    set input [[dict get $feed buffer] findITerm A]
+    while 1 {
+        set driver [[driver_of [$input getNet]] getInst]
+        if {![string match clkbuf_macro_*_delay_* [$driver getName]]} { return $input }
+        set input [$driver findITerm A]
+    }
+}
+
+proc add_delay {feed} {
+    set block [ord::get_db_block]
+    set head [feed_head $feed]
+    set tap [$head getNet]
+    set name clkbuf_macro_[dict get $feed index]_delay_[incr ::delay_count]
+    set delay [odb::dbInst_create $block $::delay_buffer $name]
+    set net [odb::dbNet_create $block clknet_${name}]
+    $net setSigType CLOCK
+    $head disconnect
+    [$delay findITerm A] connect $tap
+    [$delay findITerm Y] connect $net
+    $head connect $net
+    lassign [box_center [[[driver_of $tap] getInst] getBBox]] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+}
+
+proc remove_delay {feed} {
+    set head [feed_head $feed]
+    set delay [$head getInst]
+    if {$delay eq [dict get $feed buffer]} { return 0 }
+    set tap [$head getNet]
+    set net [[$delay findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $tap
+        }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    return 1
+}
+
+# At the root, the registers are delayed instead: a buffer is put between the mux and every other load of its net.
+proc delay_registers {feed} {
+    set block [ord::get_db_block]
+    set head [feed_head $feed]
+    set root [$head getNet]
+    set mux [[driver_of $root] getInst]
+    if {[is_buffer $mux]} { return 0 }
+    set name clkbuf_root_delay_[incr ::delay_count]
+    set buffer [odb::dbInst_create $block $::macro_buffer $name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal] || [string match clkbuf_macro_* [[$iterm getInst] getName]]} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$mux getLocation]
+    $buffer setPlacementStatus PLACED
+    return 1
 }
 
 foreach root_name [dict keys $root_clocks] {
     set mean($root_name) [mean_latency [dict get $root_clocks $root_name]]
 }
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-set target [expr {([lindex $macro_window 0] + [lindex $macro_window 1]) / 2.0}]
+set delay_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set delay_count 0
+lassign $macro_window window_early window_late
+# Nets of each tree whose driver leads the mean by enough to feed a macro, with the driver's place. The feeds' own
+# nets are left out.
+proc find_taps {root_name} {
+    set taps {}
+    foreach net [tree_nets $root_name] {
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
+        set lead [expr {$::mean($root_name) - [func_arrival [sta_pin $driver] [dict get $::root_clocks $root_name]]}]
+        if {$lead < $::window_early + 15} continue
+        lappend taps [list $net {*}[box_center [[$driver getInst] getBBox]] $lead]
+    }
+    return $taps
+}
+
+# In the window, or else the net that leads by least among the nearest eight, or where none leads, the one that
+# trails least. Delay buffers then go in at the tap while the pin leads by more than the window.
+proc feed_macro {feed taps} {
+    set iterm [dict get $feed iterm]
+    set buffer [dict get $feed buffer]
+    lassign [box_center [$iterm getBBox]] pin_x pin_y
+    set candidates {}
+    foreach tap $taps {
+        lassign $tap net x y lead
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        lappend candidates [list $distance $net [expr {$lead - $::wire_delay_per_um * $distance / $::dbu}]]
+    }
+    set chosen ""
+    set early ""
+    set latest ""
+    set tried 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        [$buffer findITerm A] connect [lindex $candidate 1]
+        estimate_parasitics -placement
+        set lead [macro_lead $feed]
+        [$buffer findITerm A] disconnect
+        if {$lead >= $::window_early && $lead <= $::window_late} {
+            set chosen $candidate
+            break
+        }
+        if {$lead > $::window_late && ($early eq "" || $lead < [lindex $early 2])} { set early [list {*}$candidate $lead] }
+        if {$latest eq "" || $lead > [lindex $latest 2]} { set latest [list {*}$candidate $lead] }
+        incr tried
+        if {($tried >= 8 && $early ne "") || $tried >= 40} break
+    }
+    if {$chosen eq ""} { set chosen [lrange $early 0 1] }
+
+    # Where every near net trails, the nets whose driver leads most for its distance are tried.
+    if {$chosen eq ""} {
+        foreach candidate [lrange [lsort -real -decreasing -index 2 $candidates] 0 11] {
+            [$buffer findITerm A] connect [lindex $candidate 1]
+            estimate_parasitics -placement
+            set lead [macro_lead $feed]
+            [$buffer findITerm A] disconnect
+            if {$lead >= $::window_early} {
+                set chosen $candidate
+                break
+            }
+            if {$lead > [lindex $latest 2]} { set latest [list {*}[lrange $candidate 0 1] $lead] }
+        }
+    }
+    if {$chosen eq ""} { set chosen [lrange $latest 0 1] }
+    if {$chosen eq ""} {
+        error "cts: no net of the tree below [dict get $feed root] can feed [[$iterm getInst] getName]"
+    }
+    [$buffer findITerm A] connect [lindex $chosen 1]
+    estimate_parasitics -placement
+    set stages 0
+    while {[macro_lead $feed] > $::window_late && $stages < 8} {
+        add_delay $feed
+        estimate_parasitics -placement
+        incr stages
+    }
+    puts [format "cts: %s/%s fed from %.0f um away through %d delay buffers, %.0f ps before the mean of %.0f ps" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [expr {[lindex $chosen 0] / double([[ord::get_db_block] getDbUnitsPerMicron])}] $stages \
+        [macro_lead $feed] $::mean([dict get $feed root])]
+}
+
+foreach root_name [dict keys $root_clocks] {
+    set taps($root_name) [find_taps $root_name]
+}
+set feeds {}
 set count 0
 foreach {iterm root_name} $macro_clock_pins {
     lassign [box_center [$iterm getBBox]] pin_x pin_y
-    set candidates {}
-    foreach net [tree_nets $root_name] {
-        set driver [driver_of $net]
-        if {$driver eq ""} continue
-        set lead [expr {$mean($root_name) - [get_property [sta_pin $driver] arrival_max_rise]}]
-        if {$lead < [lindex $macro_window 0] + 15} continue
-        lassign [box_center [[$driver getInst] getBBox]] x y
-        lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
-    }
-
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
     set net [odb::dbNet_create $block clknet_macro_$count]
     $net setSigType CLOCK
@@ -178,41 +371,9 @@ foreach {iterm root_name} $macro_clock_pins {
     $iterm connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    set best ""
-    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 7] {
-        [$buffer findITerm A] connect [lindex $candidate 1]
-        estimate_parasitics -placement
-        set lead [expr {$mean($root_name) - [get_property [sta_pin $iterm] arrival_max_rise]}]
-        if {$best eq "" || abs($lead - $target) < abs([lindex $best 2] - $target)} {
-            set best [list [lindex $candidate 0] [lindex $candidate 1] $lead]
-        }
-        if {$lead >= [lindex $macro_window 0] && $lead <= [lindex $macro_window 1]} break
-    }
-    if {$best eq ""} {
-        error "cts: no net of the tree below $root_name can feed [[$iterm getInst] getName]"
-    }
-    [$buffer findITerm A] connect [lindex $best 1]
-    estimate_parasitics -placement
-    set lead [expr {$mean($root_name) - [get_property [sta_pin $iterm] arrival_max_rise]}]
-    set stages 0
-    while {$lead > [lindex $macro_window 1] && $stages < 8} {
-        set delay [odb::dbInst_create $block $delay_buffer clkbuf_macro_${count}_delay_$stages]
-        set delay_net [odb::dbNet_create $block clknet_macro_${count}_delay_$stages]
-        $delay_net setSigType CLOCK
-        set source [[$buffer findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        [$delay findITerm A] connect $source
-        [$delay findITerm Y] connect $delay_net
-        [$buffer findITerm A] connect $delay_net
-        $delay setLocation $pin_x $pin_y
-        $delay setPlacementStatus PLACED
-        estimate_parasitics -placement
-        set lead [expr {$mean($root_name) - [get_property [sta_pin $iterm] arrival_max_rise]}]
-        incr stages
-    }
-    puts [format "cts: %s/%s fed from %.0f um away through %d delay buffers, %.0f ps before the mean of %.0f ps" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {[lindex $best 0] / double($dbu)}] $stages \
-        $lead $mean($root_name)]
+    set feed [dict create index $count iterm $iterm root $root_name buffer $buffer]
+    feed_macro $feed $taps($root_name)
+    lappend feeds $feed
     incr count
 }
 detailed_placement
@@ -356,7 +517,8 @@ define_mode shift $::env(SDC_SHIFT)
 # SCAN CLOCK
 # In shift, scan_clk reaches the ring mux beside its pin and the core mux 200 um away, through a bare wire that the
 # repairs leave to the tree builder. A tree of its own is built on it, with the trees below the muxes kept.
-clock_tree_synthesis -clk_nets scan_clk -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -max_slew 50
+clock_tree_synthesis -clk_nets scan_clk -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -max_slew 50 \
+    -no_gate_clones
 set_mode func
 
 # REPAIR
@@ -365,6 +527,50 @@ lift_test_cases
 repair_design
 follow_tree
 repair_timing -setup -setup_margin $setup_margin
+
+# MACRO CLOCK WINDOW
+# The registers' mean moves after the feeds are chosen, by 20 ps in one run, so every feed is measured again before
+# hold repair, and a pin outside the window is fed again from the nets as they now stand. Each new feed moves the
+# mean a little, so from the fourth round on only pins that lead by too little are fed again. Moving a trailing feed up
+# the tree instead hung up to 155 um of wire on the core tree's top net and made every register behind it 45 ps later
+# (core skew 124 ps). A pin that trails while fed from the root, as the log's read clock did on the ring tree, gets
+# the registers delayed behind it. A pin that still trails is reported, and the clock tree check judges it on the
+# routed database.
+set_mode func
+for {set round 0} {$round < 6} {incr round} {
+    foreach root_name [dict keys $root_clocks] {
+        set mean($root_name) [mean_latency [dict get $root_clocks $root_name]]
+        set taps($root_name) [find_taps $root_name]
+    }
+    set changed 0
+    foreach feed $feeds {
+        set lead [macro_lead $feed]
+        if {$lead >= $window_early && ($lead <= $window_late || $round >= 3)} continue
+        while {[remove_delay $feed]} {}
+        [[dict get $feed buffer] findITerm A] disconnect
+        feed_macro $feed $taps([dict get $feed root])
+        if {[macro_lead $feed] < 0 && [delay_registers $feed]} { estimate_parasitics -placement }
+        incr changed
+    }
+    puts "cts: macro clock window, round $round, $changed feeds chosen again"
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+foreach root_name [dict keys $root_clocks] {
+    set mean($root_name) [mean_latency [dict get $root_clocks $root_name]]
+}
+set trailing {}
+foreach feed $feeds {
+    set lead [macro_lead $feed]
+    set iterm [dict get $feed iterm]
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "cts: %s %.1f ps before the mean of %.1f ps" $pin $lead $mean([dict get $feed root])]
+    if {$lead < 0} { lappend trailing $pin }
+}
+if {[llength $trailing]} {
+    puts "cts: TRAILING macro clock pins, left for the clock tree check to judge after routing: $trailing"
+}
 
 # HOLD
 # Hold is repaired in both modes and at every corner in one pass, so that a shift-mode buffer is never paid for with

@@ -2,7 +2,9 @@ source flow/settings.tcl
 source flow/stage_checks.tcl
 source flow/scenes.tcl
 
-read_db $build_dir/5_route.odb
+set eco_input $build_dir/$::env(ECO_INPUT)
+set eco_output $build_dir/$::env(ECO_OUTPUT)
+read_db $eco_input.odb
 define_modes
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -18,7 +20,28 @@ proc is_buffer {inst} {
 }
 
 # Router markers from a report, split into those between wires or cells and those where a pin on the die's edge
-# meets the edge's own obstruction. Sign-off's checker reports only the first kind.
+# meets the edge's own obstruction. Sign-off's checker reports only the first kind. A marker counts as an edge marker
+# only where its box touches an edge of the outline, so that one against the macros' pin-column obstructions is
+# counted as a fault.
+proc on_die_edge {x1 y1 x2 y2} {
+    set points [die_points]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach first $points second [concat [lrange $points 1 end] [lrange $points 0 0]] {
+        lassign $first ax ay
+        lassign $second bx by
+        set ax [expr {$ax / double($dbu)}]
+        set ay [expr {$ay / double($dbu)}]
+        set bx [expr {$bx / double($dbu)}]
+        set by [expr {$by / double($dbu)}]
+        set tolerance 0.001
+        if {$ax == $bx && $x1 <= $ax + $tolerance && $x2 >= $ax - $tolerance
+            && $y2 >= min($ay, $by) && $y1 <= max($ay, $by)} { return 1 }
+        if {$ay == $by && $y1 <= $ay + $tolerance && $y2 >= $ay - $tolerance
+            && $x2 >= min($ax, $bx) && $x1 <= max($ax, $bx)} { return 1 }
+    }
+    return 0
+}
+
 proc read_markers {file} {
     set in [open $file]
     set text [read $in]
@@ -26,8 +49,12 @@ proc read_markers {file} {
     set inner 0
     set edge 0
     set nets {}
-    foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
-        if {[regexp {^net:\S+ obstruction:$} [string trim $sources]]} {
+    set pattern {srcs: ([^\n]*)\n\s*(?:comment:[^\n]*\n\s*)?bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+    set count [regexp -all -line {^\s*srcs: } $text]
+    set parsed 0
+    foreach {- sources x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+        incr parsed
+        if {[regexp {^net:\S+ obstruction:$} [string trim $sources]] && [on_die_edge $x1 $y1 $x2 $y2]} {
             incr edge
             continue
         }
@@ -35,6 +62,9 @@ proc read_markers {file} {
         foreach source $sources {
             if {[regexp {^net:(\S+)$} $source -> net] && $net ni {VDD VSS}} { dict set nets $net 1 }
         }
+    }
+    if {$parsed != $count} {
+        error "eco: read $parsed of $count markers in $file"
     }
     list $inner $edge [dict keys $nets]
 }
@@ -104,12 +134,12 @@ proc report_state {label markers} {
     puts "eco: $label: slew violations [slew_counts]"
     puts "eco: $label: [expr {[llength [unbuffered_ports]] / 2}] unbuffered input ports,\
         [llength [unbuffered_outputs]] unbuffered output ports"
-    report_scenes $::build_dir/5_eco_[string map {" " _} $label]_timing.rpt
+    report_scenes ${::eco_output}_[string map {" " _} $label]_timing.rpt
 }
 
 # STARTING POINT
-set markers [check_routes $build_dir/5_eco_drc_start.rpt]
-annotate $build_dir/5_route.spef
+set markers [check_routes ${eco_output}_drc_start.rpt]
+annotate $eco_input.spef
 report_state start $markers
 set marker_nets [lindex $markers 2]
 
@@ -128,11 +158,66 @@ global_route -start_incremental
 
 # SLEW
 # Only a layout that misses the limit is repaired, and with a small margin, since every repaired net has to be routed
-# again and may detour.
+# again and may detour. Below the notch the router gave nets up to four times their span (267 um for 69 um in one
+# run), so the driver of every net that misses is first sized up by the ratio of its slew to the limit, and a second
+# round takes what the first leaves. The HB delay cells are barred meanwhile, since as slew buffers they drive long
+# nets weakly.
+set drive_ladders {
+    BUFx {BUFx2 2 BUFx3 3 BUFx4f 4 BUFx6f 6 BUFx8 8 BUFx10 10 BUFx12f 12 BUFx16f 16}
+    HB {BUFx2 2 BUFx3 3 BUFx4f 4 BUFx6f 6 BUFx8 8 BUFx10 10 BUFx12f 12 BUFx16f 16}
+    INVx {INVx1 1 INVx2 2 INVx3 3 INVx4 4 INVx5 5 INVx6 6 INVx8 8 INVx11 11 INVx13 13}
+}
+proc size_up_drivers {} {
+    lift_test_cases
+    set text [captured {report_check_types -max_slew -violators -scenes func_ss}]
+    set ratios {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [[$iterm getInst] getName]
+            set ratio [expr {$slew / $limit}]
+            if {![dict exists $ratios $driver] || [dict get $ratios $driver] < $ratio} { dict set ratios $driver $ratio }
+        }
+    }
+    set sized 0
+    dict for {driver ratio} $ratios {
+        set inst [[ord::get_db_block] findInst $driver]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx|HB|INVx)(p?)([0-9]+)[a-z0-9]*_ASAP7_75t_(\w+)$} $master -> kind fraction strength vt]} {
+            puts "eco: $driver ($master) drives a net at [format %.2f $ratio] times the slew limit and is not sized"
+            continue
+        }
+        if {$kind eq "HB" || $fraction ne ""} { set strength 1 }
+        set needed [expr {$strength * 1.5 * $ratio}]
+        set choice ""
+        foreach {cell drive} [dict get $::drive_ladders $kind] {
+            set choice $cell
+            if {$drive >= $needed} break
+        }
+        set choice ${choice}_ASAP7_75t_$vt
+        if {$choice eq $master} continue
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell $driver $choice
+        $inst setDoNotTouch $kept
+        puts "eco: $driver $master to $choice for [format %.2f $ratio] times the slew limit"
+        incr sized
+    }
+    follow_tree
+    return $sized
+}
+
 if {[tcl::mathop::+ {*}[dict values [slew_counts]]] > 0} {
+    set_dont_use $hold_cells
+    size_up_drivers
     lift_test_cases
     repair_design -slew_margin 10 -cap_margin 10
     follow_tree
+    unset_dont_use $hold_cells
 }
 
 # PORT BUFFERS
@@ -247,8 +332,8 @@ set destroyed [destroy_wires [lsort -unique [concat [dict keys $changed] $marker
 puts "eco: wires of $destroyed nets destroyed"
 global_route -end_incremental
 if {$destroyed > 0} {
-    detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
-    set markers [read_markers $build_dir/5_eco_drc.rpt]
+    detailed_route -output_drc ${eco_output}_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
+    set markers [read_markers ${eco_output}_drc.rpt]
 }
 
 # A second round takes the nets of the markers that are left.
@@ -257,16 +342,16 @@ if {[lindex $markers 0] > 0} {
     global_route -start_incremental
     destroy_wires [lindex $markers 2]
     global_route -end_incremental
-    detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
+    detailed_route -output_drc ${eco_output}_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
 }
-set markers [check_routes $build_dir/5_eco_drc.rpt]
+set markers [check_routes ${eco_output}_drc.rpt]
 
 # DATABASE
-write_db $build_dir/5_eco.odb
-write_def $build_dir/5_eco.def
+write_db $eco_output.odb
+write_def $eco_output.def
 
 # RESULT
-extract $build_dir/5_eco.spef
+extract $eco_output.spef
 report_state end $markers
 set faults {}
 set unbuffered [unbuffered_ports]
@@ -276,6 +361,11 @@ if {[llength $unbuffered]} {
 set unbuffered [unbuffered_outputs]
 if {[llength $unbuffered]} {
     lappend faults "[llength $unbuffered] output ports without a buffer"
+}
+if {[info exists ::env(ECO_LAST)]} {
+    dict for {corner count} [slew_counts] {
+        if {$count > 0} { lappend faults "$count pins over the slew limit at $corner" }
+    }
 }
 foreach scene [sta::scenes] {
     set name [$scene name]

@@ -172,6 +172,32 @@ source flow/pins.tcl
 source flow/power.tcl
 check_supplies
 
+# PIN COLUMNS
+# A macro's signal pins are 24 nm squares on its edge, 24 nm from the ends of its own M4 supply stripes. A via dropped
+# from M5 onto such a pin leaves too little end-of-line space to the stripe (the router did that once at the log), so
+# M5 is kept off every pin column, and the pins are entered on M4 from outside the macro. The grid is built first, so
+# that no strap is cut for it.
+set m5 [[ord::get_db_tech] findLayer M5]
+set column_margin [expr {round($pin_column_margin * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set boxes {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set x_min [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+    set y_min [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+    set x_max [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+    set y_max [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+    if {$x_max - $x_min > 2 * $column_margin} {
+        error "floorplan: the signal pins of [$inst getName] do not stand in one column"
+    }
+    odb::dbObstruction_create $block $m5 [expr {$x_min - $column_margin}] $y_min \
+        [expr {$x_max + $column_margin}] $y_max
+}
+
 # SCAN FLOPS
 source flow/scan_swap.tcl
 

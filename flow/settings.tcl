@@ -23,6 +23,7 @@ set box_aspect 1.6
 set bank_channel 10.0
 set west_strip_min 30.0
 set macro_halo 1.0
+set pin_column_margin 0.08
 set macro_grid_y 2.16
 set nw_macro_margin 6.0
 set nw_macro_gap 4.0
