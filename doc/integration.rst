@@ -8,30 +8,26 @@ block's L outline, and taps the AXI4 port between the pattern engine and that
 controller. The ports and their behaviour are specified in *Mocoa-RSB
 interface*. The floorplan, clocks and budgets are derived in *Mocoa-RSB plan*.
 
-The block is not signed off yet. The RTL and the outline are frozen (commit
-8b3e45c). The last full sign-off run, route-15, fails on one item (see Open
-items), and its hand-off views are described below.
+The RTL and the outline are frozen (commit 8b3e45c), so the outline, pins and
+budgets below are fixed. The block is not signed off yet. Figures measured on
+a layout come from run route-15, the last full sign-off run, and are kept in
+one table (section Figures of run route-15) until the run that closes the
+block replaces them.
 
 Outline and pins
 ----------------
 
-The outline is an L, given here in the block's own coordinates with the origin
-at the southwest corner.
+The outline is an L. In the block's own coordinates, with the origin at the
+southwest corner, the bounding box is 383.292 x 239.76 um and the notch for
+the controller spans x 191.646 to 383.292 um and y 119.88 to 239.76 um, which
+leaves 68,924 um2.
 
-===========================  =====================================
-Figure                       Value (run route-15)
-===========================  =====================================
-Bounding box                 383.292 x 239.760 um
-Notch (controller)           x 191.646 to 383.292, y 119.880 to
-                             239.760 um
-Area of the L                68,924 um2
-Die polygon                  (0, 0) (383.292, 0) (383.292, 119.880)
-                             (191.646, 119.880) (191.646, 239.760)
-                             (0, 239.760)
-===========================  =====================================
-
-The block may be placed in R0 or MY only, because the macros inside it keep
-R0 and MY.
+The controller takes the northeast quarter, and the AXI taps face it across
+the two notch edges, so the controller's port should come out on its west and
+south edges. ``throttle`` leaves on the north edge just west of the notch, towards
+the pattern engine. The block may be placed in R0 or MY only, because the
+macros inside it keep R0 and MY. In MY the notch lies in the northwest and the
+ring and test pins are on the east edge.
 
 =================  ======================================  =====  =====  ==========================
 Edge               Pins                                    Count  Layer  Position (um)
@@ -50,176 +46,312 @@ West               ``ring_in_*``, ``ring_clk``,            70     M4     x = 0, 
 =================  ======================================  =====  =====  ==========================
 
 ``core_clk`` and ``core_rst_n`` are the two pins nearest the inside corner.
-Every pin shape lies wholly inside the die. Exact positions are in the LEF
-abstract. VDD and VSS are pins on the block's M8 straps.
+Each pin is 0.024 um wide and 0.192 um deep, lies on a track of its layer
+inside the die and ends on its edge, where a chip wire joins it in line.
+Exact positions are in the LEF abstract.
+
+The block's router takes the notch as wide metal and marks each notch pin end
+that touches it. A chip-level trial that routed all 676 notch pins of the
+abstract to top ports ended with no marker (run record *Router markers at the
+notch pins*). Any chip shape other than a pin's own wire, such as the
+controller's obstruction or a strap in the notch, must keep at least
+0.072 um, the kit's spacing to wide metal, from the pin ends on M4 and M5. The
+same holds on the outer edges.
+
+Supply pins and grid
+--------------------
+
+=======  ==========  ==========  ==========  ===============================
+Layer    Direction   Width (um)  Pitch (um)  Use
+=======  ==========  ==========  ==========  ===============================
+M1, M2   rows        0.018       0.54        Standard-cell rails
+M5       vertical    0.12        5.4         Straps, which take the macros'
+                                             M4 supply pins
+M6       horizontal  0.288       5.4         Straps
+M7       vertical    0.544       21.6        Straps
+M8       horizontal  1.6         21.6        Straps, the block's supply pins
+=======  ==========  ==========  ==========  ===============================
+
+VDD and VSS each have eleven pin shapes on M8, from x = 2.16 um to
+x = 190.646 um above the notch and to x = 381.132 um in the long leg. VSS lies
+at y = 4.36 um plus multiples of 21.6 um, and VDD 3.2 um above each VSS strap.
+The abstract blocks M1 to M7 over the L. M8 holds only the supply straps, and
+M9 is free over the whole L. The top must strap the block from M9 across every
+M8 pin shape, with vias at each crossing. The block's drop was computed with
+each pin shape held at the supply along its whole length, so the drop along
+the M8 straps between the top's vias is the top's.
 
 Clocks
 ------
 
-============  =====================================  ============  ==================
-Clock         Source                                 Frequency     Pin
-============  =====================================  ============  ==================
-``core_clk``  Subchannel PLL, the output that also   800 MHz       Notch, south side,
-              clocks the controller                                by the inside
-                                                                   corner
-``ring_clk``  Register ring clock of the tester      200 MHz       West
-``scan_clk``  Scan shift clock                       100 MHz       West
-============  =====================================  ============  ==================
+============  ===============================  =========  ==================  ===========
+Clock         Source                           Frequency  Pin                 Uncertainty
+============  ===============================  =========  ==================  ===========
+``core_clk``  Subchannel PLL                   800 MHz    Notch, south side   40, 10 ps
+``ring_clk``  Register ring of the tester      200 MHz    West                150, 10 ps
+``scan_clk``  Scan shift clock                 100 MHz    West                300, 10 ps
+============  ===============================  =========  ==================  ===========
+
+The block was signed off with the uncertainty shown (setup, hold), and the
+chip's jitter on each clock must fit within it.
 
 ``core_clk`` is the DRAM clock divided by four at the controller's 1:4 DFI
-ratio, and the block receives that divided clock itself at its pin. The core
-tree's insertion is at most 350 ps at SS, to match the controller's tree that
-launches the tapped signals. The tap budgets count from the mean clock arrival
-at the block's port registers, so the controller's launch clock must be
-balanced to that arrival. In route-15, the layout of the last full sign-off run, the mean core
-arrival at SS is 245 ps, the port registers lie within 22.5 ps of it, and the
-insertion is at most 281.8 ps over all core sinks without derates.
+ratio, from the PLL output that also clocks the controller. The block has no
+divider, so the chip brings it the divided clock itself, with its phase at the
+boundary. The core tree's insertion is at most 350 ps at SS, to match the
+controller's tree. The tap budgets count from the mean clock arrival at the
+block's port registers, so the controller's launching registers must be
+balanced to that arrival at SS, TT and FF, and not to the block's clock pin.
+The arrival, the spread of the port registers around it and the insertion
+over all core sinks are in the table of route-15 figures. The timing models
+carry the insertion as minimum and maximum clock-tree-path arcs on each clock
+pin.
 
 ``ring_clk`` is asynchronous to ``core_clk``. Every crossing is inside the
 block and bounded there. The eight copies can share one ring, since each node
 passes words on and a frame's ``HOP`` field picks its target.
 
-``scan_clk`` is used only with ``test_mode`` high, when it drives both trees.
-``scan_clk`` must be held low in functional mode, and ``core_clk`` and
-``ring_clk`` low in shift mode, as the constraints assume. ``test_mode`` must
-change only while ``core_clk``, ``ring_clk`` and ``scan_clk`` are all low.
-Each clock mux is an AO22 behind an inverter on the select, and a change of
-the select with both of its clocks high gives the tree a short low pulse.
+The block has two modes, each with its own SDC and timing models. In ``func``,
+``test_mode`` and ``scan_en`` are 0 and ``scan_clk`` must be held low. In
+``shift`` both are 1, ``scan_clk`` drives both trees, and ``core_clk`` and
+``ring_clk`` must be held low. ``test_mode`` must change only while
+``core_clk``, ``ring_clk`` and ``scan_clk`` are all low. Each clock mux is an
+AO22 behind an inverter on the select, and a change of the select with both of
+its clocks high gives the tree a short low pulse (case C13 of *Mocoa-RSB
+design review*).
+
+Port budgets
+------------
+
+Each port has a delay outside the block, counted from the clock edge at the
+mean arrival of the block's port registers, and the neighbouring block must
+meet it at every corner. At an input, the data must reach the pin no later
+than the maximum and change no earlier than the minimum. At an output, the
+path from the pin to the capturing register, setup included, may take the
+maximum. With a minimum of 0 the block counts on no delay outside the pin, so
+the receiver's hold must be met on its side.
+
+=============================  =====  ==========  ========  ========
+Ports                          Mode   Clock       Max (ps)  Min (ps)
+=============================  =====  ==========  ========  ========
+AXI taps (674 inputs)          func   core_clk    440       40
+``throttle``                   func   core_clk    625       0
+``fail_ready``                 func   core_clk    680       0
+``fail_valid``, ``fail_data``  func   core_clk    680       0
+``ring_in_*``, ``ring_out_*``  func   ring_clk    2,250     0
+``scan_in``, ``scan_out``      func   core_clk    250       0
+``scan_in``, ``scan_out``      shift  scan_clk    5,000     0
+Functional ports               shift  scan_clk    5,000     0
+=============================  =====  ==========  ========  ========
+
+In ``func`` the scan ports carry nothing and are timed with a fifth of the core
+period outside only so that no endpoint is left unconstrained. ``test_mode``
+and ``scan_en`` are constant in each mode and have no budget. The reset inputs
+are asynchronous. Inside the block each is bounded to one core period up to
+its synchronizer, with no hold check, so the chip's path to them is not timed.
+
+Every input is taken as driven by ``BUFx2_ASAP7_75t_R`` and every output as
+loaded by 10 fF, about 50 um of wire and a few gates of the neighbouring
+block. The neighbour must drive each input at least as strongly, close to the
+pin, and keep each output's load within 10 fF, or the port timing is no longer
+the one signed off.
+
+Using the timing views
+----------------------
+
+The block is one flat level. The chip times it through one Liberty model for
+each mode and corner, written from the mode's SDC without its driving cells,
+so the top applies its own drivers. The SRAM macros have typical timing views
+only, so any arc through a macro is an estimate.
+
+- Apply the chip's usual 5% early and late cell-delay derate to the
+  ``mocoa_rsb`` instance, as to any cell. The models' delay arcs are nominal.
+  Their setup and hold arcs already carry the block's derates and must not be
+  derated again. In a trial on route-15's views without the derate, every
+  output missed flat timing by about 5%, late and early.
+- Count the port budgets from the block's insertion delay. With propagated
+  clocks the models' arcs count from the block's clock pin, so the top must
+  refer its port constraints to the pin's arrival plus the insertion. A trial
+  that put the budgets on the clock pin failed hold at every input. With
+  ideal clocks the timer applies the clock-tree-path arcs at the clock pin,
+  so the arcs count from the registers inside, as the budgets do.
+- The models leave out exceptions given with ``-through`` or ``-to``. Here
+  those are the bounds on the crossings between ``core_clk`` and ``ring_clk``
+  inside the block, and no port in scope depends on them.
+
+``make views-check`` times a top holding the abstract and the models, with the
+hand-off SDC and propagated clocks, against flat timing of the routed database
+in both modes at SS, TT and FF. At the 807 AXI, fail-stream and ring ports it
+compares the setup and hold time of each input and the late and early
+clock-to-output of each output, within 5 ps or 3%, whichever is larger. A
+model with one pin's arcs raised by 10% fails at that pin only (``make
+views-check-cases``). Not compared were the scan ports, the reset inputs, the
+clock pins' own arcs (minimum period, pulse width, clock-tree path), the
+abstract beyond pin names and directions, the GDS, the netlist and the
+ideal-clock case. The flat side used the views' parasitics, not the sign-off
+extraction.
 
 Resets and sequencing
 ---------------------
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and
-synchronized inside the block. Both clocks must run while a reset is
-asserted.
+Both resets are asynchronous at the pin, active low and synchronized in their
+own domain. Each takes effect within three cycles of its clock and ends at
+most three cycles after the pin rises. The clock must run while a reset is
+asserted, and ``test_mode`` must be low, since it holds the internal resets
+off. No port takes a transfer while the logic behind it is in reset.
 
-1. At power-up, assert both resets together for at least eight ``ring_clk``
-   cycles, then release them in either order.
-2. Software then writes ``WINDOW``, writes ``CONTROL`` with ``START`` set and
-   waits for ``BUSY`` low, with the port idle.
-3. The engine writes the window through the port.
-4. Software writes ``CONTROL`` with ``START`` and ``ARM`` set.
+====================  ============================================================
+Reset                 Seen at the ports
+====================  ============================================================
+``core_rst_n`` alone  ``throttle`` high and ``fail_valid`` low during it. The taps
+                      are ignored until the next ``START`` command, and commands
+                      written meanwhile are lost. The core is stopped and
+                      disarmed. The log keeps its records.
+``ring_rst_n`` alone  ``ring_out_valid`` low and ring words in flight lost.
+                      ``CONTROL`` and ``WINDOW`` clear, which stops and disarms the
+                      core. The log keeps its records.
+Both together         As both alone, and the log is emptied. Both must be low
+                      together for at least eight ``ring_clk`` cycles.
+====================  ============================================================
 
-After a core reset alone, or a ring reset alone, the block is stopped and
-disarmed, and steps 2 to 4 must be repeated with the port idle. A reset of
-one domain alone keeps the fail log. ``test_mode`` and ``scan_en`` must be low
-in functional operation.
+At power-up both resets must be low together for at least eight ``ring_clk``
+cycles. After that, and after a reset of either domain alone, software starts
+the block with the port idle as *Mocoa-RSB interface* describes in section
+Register ring, and the engine writes the window again before ``ARM``.
 
 Engine and controller rules
 ---------------------------
 
 The block can't stall the port, so the pattern engine and the controller keep
-the rules of *Mocoa-RSB interface*, section Engine contract. In short:
+the rules of *Mocoa-RSB interface*, section Engine contract. Chip integration
+must confirm them for the engine and controller placed with the block. In
+short:
 
 - The engine starts no AW, AR or W transfer from the second cycle after it
-  samples ``throttle`` high.
-- The engine accepts R and B at all times.
+  samples ``throttle`` high, and accepts R and B at all times.
 - W beats never precede their AW, and at most four AWs have W data
   outstanding.
-- No burst crosses a 4 KB boundary.
-- A read ends before 512 later reads are tapped.
-
-Two of the rules bind the memory controller, and chip integration must
-confirm both for the controller that is placed in the notch:
-
-- No accepted read waits for W beats that the engine has not yet
-  transferred. A controller that orders a read behind an incomplete write
-  burst to the same address can deadlock with ``throttle`` (case C5 of
-  *Mocoa-RSB design review*).
-- Writes to one address are applied in AW order, whatever their IDs. The
-  shadow merges in AW order, so a controller that completed two such writes
-  in the other order would leave memory and shadow different, and later
-  reads would be reported.
+- Each W burst has ``len`` + 1 beats with ``wlast`` on the last, as AXI4
+  requires. The block ends a burst on ``wlast``, does not count its beats and
+  does not report a burst of the wrong length (case C15).
+- No burst crosses a 4 KB boundary, and a read ends before 512 later reads
+  are tapped.
+- The controller never holds an accepted read for W beats that the engine
+  has not yet transferred. A controller that orders a read behind an
+  incomplete write burst to the same address can deadlock with ``throttle``
+  (case C5).
+- The controller applies writes to one address in AW order, whatever their
+  IDs, as the shadow merges them. Otherwise memory and shadow differ and
+  later reads are reported.
 
 The sustained rate of one beat a cycle holds under the conditions in the same
 document's section Throughput, among them a B within 96 cycles of its AW.
 
-Timing
-------
+IR drop and power
+-----------------
 
-The block has two modes, each with its own SDC in the hand-off.
+The block's static drop is its own share of the chip's. It is measured on its
+own grid from its M8 pins, with each pin shape held at the supply, at TT
+(0.7 V) with the power of the sustained workload, against a limit of 3% on
+each rail. The chip's drop to those pins, along the M8 straps included, adds
+to it, so the chip's IR budget must count the block's share.
 
-=========  =================================  ================================
-Mode       Clocks                             Case analysis
-=========  =================================  ================================
-``func``   ``core_clk`` 1.25 ns,              ``test_mode`` 0, ``scan_en`` 0,
-           ``ring_clk`` 5 ns                  ``scan_clk`` 0
-``shift``  ``scan_clk`` 10 ns                 ``test_mode`` 1, ``scan_en`` 1,
-                                              ``core_clk`` and ``ring_clk`` 0
-=========  =================================  ================================
-
-The port budgets and the delay left to the chip side are given in *Mocoa-RSB
-plan*, section Sizes and margins. In ``func`` the scan ports are timed as core
-ports with 250 ps outside the block, so that no endpoint is left unconstrained.
-The block's own analysis takes every input as driven by ``BUFx2_ASAP7_75t_R``
-and every output as loaded by 10 fF.
-
-The block is one flat level, so its sign-off timing is its flat timing. The
-chip times it through its Liberty views, which leave out the paths inside it.
-The SRAM macros have typical timing views only, so every arc through a macro
-is an estimate.
-
-Power
------
-
-The block's VDD and VSS pins are on its M8 straps. M9 is left free over the
-whole L for the chip grid. The macros take 28.8 mW at the figures of the
-specification (1.5 mW for each single-port macro, 0.6 mW for each two-port).
-The standard-cell power and the static drop have not been computed yet.
-
-Static drop inside the block is at most 3% on each rail, measured from its
-supply pins. The chip grid's drop to those pins adds to it, so the chip's IR
-budget must be shared out with the block's 3% counted in.
+Power was computed in ``func`` only, at TT on the sustained workload of the
+testbench, with activity from a simulation without cell delays, which leaves
+out glitch power. Power in ``shift`` and at SS and FF was not computed. The
+macros' share rests on their typical-only views (TT, 0.7 V, 25 C) and is an
+estimate, and so are the total and the drop. The specification's planning
+figures (1.5 mW for each 256x128 and 64x256 macro, 0.6 mW for each two-port,
+28.8 mW for the 21 macros) lie well below the macro share that the analysis
+took.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``. They shift at
+Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` and shift at
 100 MHz with ``test_mode`` and ``scan_en`` high. Chain 0 starts with the ring
-flops and passes the block's one lockup latch. Chain lengths and order are in
-the layout's scan report (1,212 or 1,213 flops in run route-15).
-
-Each ``scan_out`` passes an AND with ``test_mode``, so it is low in functional
-mode (case C11), and a buffer drives the pin.
+flops and passes the block's one lockup latch. Chain order is in the layout's
+scan report. Each ``scan_out`` passes an AND with ``test_mode``, so it is low
+in functional mode (case C11), and a buffer drives the pin.
 
 Hand-off
 --------
 
-``make finish`` writes the routed database and the GDS, and ``make views``
-writes the other views from the final database, for the SS, TT and FF corners.
+``make finish`` writes the routed database, its DEF and the GDS, in which the
+SRAM macros stay empty cells of their own names, since the kit has no layout
+for them. ``make views`` then writes, from the final database and one session
+a corner, the LEF abstract, a Liberty model for each mode at SS, TT and FF,
+the netlist with the scan chains stitched, the SPEF of each corner from the
+platform's single set of rules, and the two SDCs with a written reason for
+each exception.
 
-=================  ==============================================================
-View               Contents
-=================  ==============================================================
-Routed database    Final layout database and DEF of the block
-GDS                Block layout with the kit's cell layouts merged. The kit has
-                   no layout for the SRAM macros, so they stay empty cells of
-                   their own names.
-LEF abstract       The bounding box as the size, the pins, and the L as a
-                   polygon obstruction on every layer up to M7, which leaves
-                   the notch free. M8 carries only the supply pins, and M9 is
-                   free.
-Liberty            One timing model for each mode and corner (``func`` and
-                   ``shift`` at SS, TT and FF), written from the mode's SDC
-                   without its driving cells, since the chip has its own
-                   drivers
-Netlist            Final netlist with the scan chains stitched
-SPEF               Extracted parasitics of the final layout, one file for each
-                   corner's session, from the platform's single set of rules
-SDC                ``func`` and ``shift`` as used by the layout, with a
-                   written reason for every exception
-=================  ==============================================================
+Known weaknesses
+----------------
 
-The views were written from route-15's final database by ``make views``, one
-session a corner (run record *Sign-off of route-15 from a clean checkout*).
-No top level has read them back yet.
+These cases of *Mocoa-RSB design review* stay open in the frozen design.
+
+- C2. A read tapped after a B whose W beats still wait in the W skid buffer
+  may pass with old bytes. A memory that loses such a write is reported only
+  once the beats have merged.
+- C7. Read sequence numbers are 10 bits. A read that stays outstanding while
+  512 later reads are tapped may have its legal old bytes reported.
+- C15. A W burst with extra beats writes them into lines that its AW did not
+  allocate and can lose bytes from the shadow. A burst with too few beats
+  leaves an entry that no B closes, and allocation waits until a stop or a
+  core reset.
+- C16. *Mocoa-RSB interface* gives no bound on the time to free a write-table
+  entry that a read holds, which can take about 53 cycles. A
+  chip-level test must not assume that ``throttle`` falls, or that a write is
+  settled, within a fixed time after the port goes quiet.
+- C17. ``fail_data`` has no reset and is unknown in four-state simulation
+  until the first record, in shift mode too. It is qualified by
+  ``fail_valid``, and a chip-level check for unknown outputs must mask it.
+
+Figures of run route-15
+-----------------------
+
+Run route-15 is the frozen RTL through GDS, signed off from a clean checkout
+(run record *Sign-off of route-15 from a clean checkout*). The port figures
+come from ``make views-check`` on its views, at func SS with the derate on the
+instance. They count from the edge at the block's clock pin and give the setup
+and hold time that an input needs at the pin and the late and early
+clock-to-output of an output.
+
+=================================  =============================================
+Figure                             route-15
+=================================  =============================================
+Core mean arrival, port registers  245.2 / 184.4 / 152.9 ps at SS / TT / FF
+Port registers, worst from mean    22.5 / 19.0 / 18.0 ps at SS / TT / FF
+                                   (limit 62.5)
+Core insertion, all sinks          281.8 / 220.2 / 188.4 ps at SS / TT / FF,
+                                   no derates (limit 350 at SS)
+Ring mean arrival, port registers  116.2 ps at SS
+Core clock-tree-path arcs          Minimum and maximum of the func models, rise,
+                                   zero input slew: 183.5 and 253.6 ps at SS,
+                                   140.1 and 199.3 ps at TT, 116.9 and
+                                   172.5 ps at FF
+AXI taps, setup / hold             288.2 / 79.8 ps
+``fail_ready``, setup / hold       236.3 / 100.6 ps
+Ring inputs, setup / hold          581.2 / -68.9 ps
+``throttle``, late / early         488.7 / 418.4 ps
+Fail stream, late / early          593.9 / 418.9 ps
+Ring outputs, late / early         395.7 / 315.0 ps
+View read-back, worst difference   2.3 ps (``ring_in_data[4]`` hold, func TT
+                                   and FF), 6 of 6 pairs within the limit
+Power, ``func``, TT, workload      99.0 mW (estimate)
+Macros / standard cells            82.0 mW (estimate) / 17.1 mW
+Static drop VDD / VSS              1.62% (11.4 mV) / 1.53% (10.7 mV), worst at
+                                   the read tracker macro (estimate)
+Scan chains                        16 of 1,212 to 1,213 flops
+Rows in ``signoff/pending``        1: ``ring_clk`` meets eleven copies of its
+                                   clock mux with no buffer between
+=================================  =============================================
 
 Open items
 ----------
 
-- The two controller rules above must be confirmed for the controller.
-- ``ring_clk`` meets eleven copies of its clock mux with no buffer between
-  (route-15). The fix is in the clock tree stage and does not move the
-  outline or the pins.
-- The macro clocks are not held to their window after routing (case C12).
-  Hold passes, with repair.
+What is still open for sign-off stands in ``signoff/pending``, one row for each
+miss with its figure and cause, and the README says whether the block is
+signed off and gives the state of each target. The rows of route-15 are in
+the table above. Apart from that file, chip integration must confirm the
+engine and controller rules above.
