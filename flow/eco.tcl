@@ -258,13 +258,16 @@ lassign [scene_slack func_ss max] setup_wns
 if {$setup_wns eq "" || $setup_wns < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
+# Hold is mended with 10 ps in hand. The flow's extraction read +1.7 ps at FF where sign-off's read -6.7 ps (route-19,
+# into a shadow macro's write data).
+set eco_hold_margin 10
 set hold_missed 0
 foreach scene [sta::scenes] {
     lassign [scene_slack [$scene name] min] hold_wns
-    if {$hold_wns eq "" || $hold_wns < 0} { set hold_missed 1 }
+    if {$hold_wns eq "" || $hold_wns < $eco_hold_margin} { set hold_missed 1 }
 }
 if {$hold_missed} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin
 }
 
 # LEGAL PLACEMENT
