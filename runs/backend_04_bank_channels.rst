@@ -106,8 +106,8 @@ Route-16: no copies of the ring clock mux
 
 The sign-off run on route-15 found ``ring_clk`` meeting logic with no buffer
 between. The tree builder had made eleven copies of the ring clock mux, each
-with ``ring_clk`` on its A1 pin. Route-16 ran the flow with
-``-no_gate_clones`` on both tree calls. The mux then stood alone, but routing
+with ``ring_clk`` on its A1 pin. Route-16 ran the flow with the tree
+builder's copies barred on both tree calls. The mux then stood alone, but routing
 left 3 markers at one west pin of the log macro (``_019443_`` against the
 macro's VDD stripe on M4 at x = 16.28 um, the same fault as route-13 after the
 move), and 12 pins were over the slew limit at SS after routing and 13 after

@@ -24,3 +24,13 @@ place-9,"RTL 8b3e45c, log macro moved 2.2 um east",placement,0.085,0.000,0.022,,
 route-14,"RTL 8b3e45c (placement of place-9)",finish with GDS,0.059,0.000,0.009,,0,,backend_04_bank_channels.rst
 route-15,"RTL 8b3e45c (placement of place-9), clean checkout of a397cd8",full sign-off (FAIL: ring_clk port buffer; other fails were stale open-item rows),0.050,0.000,0.010,,0,12638,signoff_route15.rst
 route-16,"RTL 8b3e45c (placement of place-9), tree without gate copies",finish with GDS (not kept),0.044,0.000,0.009,,3,,backend_04_bank_channels.rst
+route-17,"RTL 8b3e45c, tree without gate copies, macro feeds at the tap, M5 off the macro pin columns, two ECO rounds",finish with GDS; sign-off slack and electrical on the working build,0.079,0.000,0.010,,0,,backend_06_clock_mux_macro_feeds.rst
+tree-1,"RTL 8b3e45c, feed window judged with the pins' own arrival (latest over both modes)",tree stage (stopped: two macro pins trailing),,,,,,,backend_06_clock_mux_macro_feeds.rst
+tree-2,"RTL 8b3e45c, tree without gate copies, BUFx2 delays at the tap driving the wire to the macro buffer at the pin",tree stage (stopped: banks 5 and 6 trailing by up to 32 ps),,,,,,,backend_06_clock_mux_macro_feeds.rst
+tree-3,"RTL 8b3e45c, feed chains moved with each tap up the tree",tree stage (stopped: bank 7 trailing by 106 ps),,,,,,,backend_06_clock_mux_macro_feeds.rst
+tree-4,"RTL 8b3e45c, ring mux copies merged, the log's read clock fed from the ring root",tree stage (stopped: log read clock trailing by 32 ps),,,,,,,backend_06_clock_mux_macro_feeds.rst
+route-18,"RTL 8b3e45c, mux copies merged, feed chains left in place when moved up the tree",finish with GDS,0.028,0.000,0.008,,0,,backend_06_clock_mux_macro_feeds.rst
+tree-5,"RTL 8b3e45c, feed chains moved beside the branch they leave",tree stage (stopped: bank 7 high 54 ps behind),,,,,,,backend_06_clock_mux_macro_feeds.rst
+tree-6,"RTL 8b3e45c, feeds outside the window chosen again, BUFx2 delays at the tap (three variants of the rounds)",tree stage (stopped or abandoned: bank 4 low 11 ps behind),,,,,,,backend_06_clock_mux_macro_feeds.rst
+route-19,"RTL 8b3e45c, clean checkout of 8afe98a (mux copies merged, feeds fed again before hold repair, BUFx12 delays at the tap)",full sign-off (FAIL: hold at FF -6.7 ps; own clock tree check fails on skew and trailing macros),0.039,0.000,-0.007,,0,12759,signoff_route19.rst
+route-20,"RTL 8b3e45c, route-19's routed database through the ECO with 10 ps of hold margin (working build)",sign-off slack only (PASS 36 of 36),0.039,0.000,0.012,,0,,backend_06_clock_mux_macro_feeds.rst
