@@ -309,14 +309,22 @@ mutants, and measured 100% of lines and 99.5% of branches.
        only by repair: 1,546 of the 2,048 shadow ``wd_in`` pins are driven
        by hold cells, and the worst FF hold into a macro is +10.2 ps.
      - medium
-     - Open. The fix is to reject a trailing pin at the tree stage, put the
-       delay buffers at the tap rather than at the pin, and measure every
-       macro clock against the mean again after routing. Skew is not at
-       risk: a macro may trail the mean by about 37 ps before the 80 ps
-       window breaks.
-     - Found by reading the route-15 database. The clock tree check
-       passes on route-14 (71.5 ps at SS), and hold passes at every corner
-       in the sign-off run of route-15.
+     - Open. The tree stage now measures every feed again before hold
+       repair, in func at SS, feeds a pin outside 20 to 40 ps again, puts
+       delay buffers at the tap, and reports a pin that still trails. The
+       clock tree check measures every macro clock pin against the mean on
+       the routed, extracted database and fails on a trailing one. In
+       route-19 all 24 pins led by 19.4 ps or more at the end of the tree
+       stage, and 1,153 shadow ``wd_in`` pins were on hold cells (1,546 in
+       route-15). After routing the register mean came 12 ps later, the
+       feeds lost up to 19 ps more between SS and FF, and banks 4 to 7 trail
+       at TT or FF (bank 6 high by 14.1 ps at FF), so hold into bank 6 high
+       fails by 6.2 ps at FF and core skew reads 86.1 ps at SS. The window
+       must be judged at FF as well, with short feed wires.
+     - Found by reading the route-15 database. The clock tree check fails
+       on route-15 (bank 2 high 24.1 ps behind at SS) and on route-19
+       (run record *One clock mux per clock, macro clocks after routing,
+       ECO slew*).
    * - C13
      - The clock mux built from an AO22 and an inverter (commit 8b3e45c)
        has no consensus term. If ``test_mode`` falls while ``core_clk`` and

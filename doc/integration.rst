@@ -10,8 +10,8 @@ interface*. The floorplan, clocks and budgets are derived in *Mocoa-RSB plan*.
 
 The RTL and the outline are frozen (commit 8b3e45c), so the outline, pins and
 budgets below are fixed. The block is not signed off yet. Figures measured on
-a layout come from run route-15, the last full sign-off run, and are kept in
-one table (section Figures of run route-15) until the run that closes the
+a layout come from run route-19, the last full sign-off run, and are kept in
+one table (section Figures of run route-19) until the run that closes the
 block replaces them.
 
 Outline and pins
@@ -103,7 +103,7 @@ controller's tree. The tap budgets count from the mean clock arrival at the
 block's port registers, so the controller's launching registers must be
 balanced to that arrival at SS, TT and FF, and not to the block's clock pin.
 The arrival, the spread of the port registers around it and the insertion
-over all core sinks are in the table of route-15 figures. The timing models
+over all core sinks are in the table of route-19 figures. The timing models
 carry the insertion as minimum and maximum clock-tree-path arcs on each clock
 pin.
 
@@ -307,51 +307,54 @@ These cases of *Mocoa-RSB design review* stay open in the frozen design.
   until the first record, in shift mode too. It is qualified by
   ``fail_valid``, and a chip-level check for unknown outputs must mask it.
 
-Figures of run route-15
+Figures of run route-19
 -----------------------
 
-Run route-15 is the frozen RTL through GDS, signed off from a clean checkout
-(run record *Sign-off of route-15 from a clean checkout*). The port figures
-come from ``make views-check`` on its views, at func SS with the derate on the
-instance. They count from the edge at the block's clock pin and give the setup
-and hold time that an input needs at the pin and the late and early
-clock-to-output of an output.
+Run route-19 is the frozen RTL through GDS with the flow of commit 8afe98a,
+from a clean checkout (run record *Sign-off of route-19 from a clean
+checkout*). It is not signed off: hold misses by 6.7 ps at FF into one shadow
+macro, and the shadow macros of banks 4 to 7 are clocked after the mean
+register at TT or FF. The port figures come from ``make views-check`` on its
+views, at func SS with the derate on the instance. They count from the edge
+at the block's clock pin and give the setup and hold time that an input needs
+at the pin and the late and early clock-to-output of an output.
 
 =================================  =============================================
-Figure                             route-15
+Figure                             route-19
 =================================  =============================================
-Core mean arrival, port registers  245.2 / 184.4 / 152.9 ps at SS / TT / FF
-Port registers, worst from mean    22.5 / 19.0 / 18.0 ps at SS / TT / FF
+Core mean arrival, port registers  279.7 / 209.5 / 172.9 ps at SS / TT / FF
+Port registers, worst from mean    36.7 / 30.9 / 27.9 ps at SS / TT / FF
                                    (limit 62.5)
-Core insertion, all sinks          281.8 / 220.2 / 188.4 ps at SS / TT / FF,
+Core insertion, all sinks          325.3 / 248.6 / 210.9 ps at SS / TT / FF,
                                    no derates (limit 350 at SS)
-Ring mean arrival, port registers  116.2 ps at SS
+Ring mean arrival, port registers  107.3 ps at SS
 Core clock-tree-path arcs          Minimum and maximum of the func models, rise,
-                                   zero input slew: 183.5 and 253.6 ps at SS,
-                                   140.1 and 199.3 ps at TT, 116.9 and
-                                   172.5 ps at FF
-AXI taps, setup / hold             288.2 / 79.8 ps
-``fail_ready``, setup / hold       236.3 / 100.6 ps
-Ring inputs, setup / hold          581.2 / -68.9 ps
-``throttle``, late / early         488.7 / 418.4 ps
-Fail stream, late / early          593.9 / 418.9 ps
-Ring outputs, late / early         395.7 / 315.0 ps
-View read-back, worst difference   2.3 ps (``ring_in_data[4]`` hold, func TT
-                                   and FF), 6 of 6 pairs within the limit
-Power, ``func``, TT, workload      99.0 mW (estimate)
-Macros / standard cells            82.0 mW (estimate) / 17.1 mW
-Static drop VDD / VSS              1.62% (11.4 mV) / 1.53% (10.7 mV), worst at
+                                   zero input slew: 196.7 and 283.7 ps at SS,
+                                   154.3 and 221.5 ps at TT, 131.8 and
+                                   192.5 ps at FF
+View read-back, worst difference   3.3 ps (``fail_data[61]`` late, func FF),
+                                   6 of 6 pairs within the limit
+Power, ``func``, TT, workload      99.2 mW (estimate)
+Macros / standard cells            82.0 mW (estimate) / 17.3 mW
+Static drop VDD / VSS              1.62% (11.3 mV) / 1.53% (10.7 mV), worst at
                                    the read tracker macro (estimate)
 Scan chains                        16 of 1,212 to 1,213 flops
-Rows in ``signoff/pending``        1: ``ring_clk`` meets eleven copies of its
-                                   clock mux with no buffer between
+Rows in ``signoff/pending``        4: hold at FF in both modes, core skew of
+                                   86.1 ps at SS, macro clocks after the mean
 =================================  =============================================
+
+The port budgets by group were measured on route-15's views (``make
+views-check`` at func SS): AXI taps 288.2 ps setup and 79.8 ps hold,
+``fail_ready`` 236.3 and 100.6 ps, ring inputs 581.2 and -68.9 ps,
+``throttle`` 488.7 ps late and 418.4 ps early, the fail stream 593.9 and
+418.9 ps, and the ring outputs 395.7 and 315.0 ps. They were not taken again
+from route-19's views.
 
 Open items
 ----------
 
 What is still open for sign-off stands in ``signoff/pending``, one row for each
 miss with its figure and cause, and the README says whether the block is
-signed off and gives the state of each target. The rows of route-15 are in
+signed off and gives the state of each target. The rows of route-19 are in
 the table above. Apart from that file, chip integration must confirm the
 engine and controller rules above.
