@@ -44,7 +44,7 @@ if {$cell_area == 0} {
 
 proc buffer_pins {inst} {
     set pins {}
-    foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
         dict lappend pins [get_property $pin direction] $pin
     }
     if {[llength [dict get $pins input]] != 1 || [llength [dict get $pins output]] != 1} {
@@ -54,6 +54,14 @@ proc buffer_pins {inst} {
 }
 
 # A pin on a constant net or on no timed path has an infinite arrival or slack.
+proc earliest_arrival {pin} {
+    set rise [timed [get_property $pin arrival_min_rise]]
+    set fall [timed [get_property $pin arrival_min_fall]]
+    if {$rise eq "untimed"} { return $fall }
+    if {$fall eq "untimed"} { return $rise }
+    expr {min($rise, $fall)}
+}
+
 proc timed {value} {
     if {[string is double -strict $value] && abs($value) < 1e20} { return $value }
     return untimed
@@ -96,8 +104,8 @@ foreach inst $hold_buffers {
     }
     set input [lindex [buffer_pins $first] 0]
     set output [lindex [buffer_pins $inst] 1]
-    set start [timed [get_property $input arrival_min]]
-    set end [timed [get_property $output arrival_min]]
+    set start [timed [earliest_arrival $input]]
+    set end [timed [earliest_arrival $output]]
     set delay [expr {"untimed" in [list $start $end] ? "untimed" : $end - $start}]
     puts $report [format "string %s %d %.3f %s %s" [$first getName] $count $area $delay \
                       [timed [get_property $output slack_min]]]

@@ -29,7 +29,7 @@ foreach mode $modes {
 # PARASITICS
 # A SPEF of another layout leaves most nets bare. Only tie cells and unloaded outputs may stay without parasitics.
 foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $::env(CHECK_PARASITICS)
+    read_spef -corner [scene_name $scene] $::env(CHECK_PARASITICS)
 }
 utl::redirectStringBegin
 report_parasitic_annotation

@@ -35,5 +35,5 @@ set_propagated_clock [all_clocks]
 # FIGURES
 set report [open $::env(CHECK_REPORT) w]
 puts $report "mode $mode corner $corner source view"
-write_port_figures $report [[lindex [sta::scenes] 0] name] $::env(CHECK_INPUTS) $::env(CHECK_OUTPUTS)
+write_port_figures $report [scene_name [lindex [sta::scenes] 0]] $::env(CHECK_INPUTS) $::env(CHECK_OUTPUTS)
 close $report

@@ -70,7 +70,7 @@ proc read_markers {file} {
 }
 
 proc check_routes {file} {
-    detailed_route -check_only -output_drc $file -verbose 0
+    route_check $file
     read_markers $file
 }
 
@@ -79,13 +79,13 @@ proc check_routes {file} {
 define_process_corner -ext_model_index 0 X
 proc annotate {file} {
     foreach scene [sta::scenes] {
-        read_spef -corner [$scene name] $file
+        read_spef -corner [scene_name $scene] $file
     }
     follow_tree
 }
 
 proc extract {file} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
+    extract_routed $::platform_dir/rcx_patterns.rules
     write_spef $file
     annotate $file
 }
@@ -263,7 +263,7 @@ if {$setup_wns eq "" || $setup_wns < $eco_setup_margin} {
 set eco_hold_margin 10
 set hold_missed 0
 foreach scene [sta::scenes] {
-    lassign [scene_slack [$scene name] min] hold_wns
+    lassign [scene_slack [scene_name $scene] min] hold_wns
     if {$hold_wns eq "" || $hold_wns < $eco_hold_margin} { set hold_missed 1 }
 }
 if {$hold_missed} {
@@ -335,7 +335,7 @@ set destroyed [destroy_wires [lsort -unique [concat [dict keys $changed] $marker
 puts "eco: wires of $destroyed nets destroyed"
 global_route -end_incremental
 if {$destroyed > 0} {
-    detailed_route -output_drc ${eco_output}_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
+    detailed_route -output_drc ${eco_output}_drc.rpt -verbose 1 {*}[route_time_option $route_time_limit]
     set markers [read_markers ${eco_output}_drc.rpt]
 }
 
@@ -345,7 +345,7 @@ if {[lindex $markers 0] > 0} {
     global_route -start_incremental
     destroy_wires [lindex $markers 2]
     global_route -end_incremental
-    detailed_route -output_drc ${eco_output}_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
+    detailed_route -output_drc ${eco_output}_drc.rpt -verbose 1 {*}[route_time_option $route_time_limit]
 }
 set markers [check_routes ${eco_output}_drc.rpt]
 
@@ -371,7 +371,7 @@ if {[info exists ::env(ECO_LAST)]} {
     }
 }
 foreach scene [sta::scenes] {
-    set name [$scene name]
+    set name [scene_name $scene]
     lassign [scene_slack $name min] hold_wns
     if {$hold_wns eq "" || $hold_wns < 0} { lappend faults "hold in $name at '$hold_wns'" }
     if {[string match *_ss $name]} {

@@ -5,5 +5,5 @@ source flow/settings.tcl
 read_db $build_dir/5_route.odb
 set_thread_count $thread_count
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_routed $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef

@@ -17,12 +17,12 @@ check_supplies
 
 # FINAL CHECKS
 # Routing and antenna faults are counted here and judged by sign-off, which reads the GDS that this stage still writes.
-detailed_route -check_only -output_drc $build_dir/6_final_drc.rpt -verbose 0
+route_check $build_dir/6_final_drc.rpt
 set drc_report [open $build_dir/6_final_drc.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $drc_report]]
 close $drc_report
 set antenna_count [check_antennas -report_file $build_dir/6_final_antenna.rpt]
-set wiring_count [check_wiring]
+set wiring_count [wiring_faults]
 puts "finish: $drc_count routing violations, $antenna_count antenna violations, $wiring_count wiring faults"
 
 # DATABASE
@@ -36,17 +36,17 @@ write_verilog $build_dir/6_final.v
 # plain read annotates only the first. Shorts that the router left would stop the extraction, and they are counted
 # above, so it goes on past them.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_routed $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $build_dir/6_final.spef
+    read_spef -corner [scene_name $scene] $build_dir/6_final.spef
 }
 follow_tree
 
 # TIMING
 report_scenes $build_dir/6_final_timing.rpt
 foreach scene [sta::scenes] {
-    set name [$scene name]
+    set name [scene_name $scene]
     report_checks -path_delay max -scenes $name -group_path_count 5 -fields {fanout cap slew} -digits 1 \
         > $build_dir/6_final_${name}_setup.rpt
     report_checks -path_delay min -scenes $name -group_path_count 5 -fields {fanout cap slew} -digits 1 \

@@ -109,7 +109,7 @@ proc report_scenes {file} {
     set out [open $file w]
     puts $out [format "%-10s %10s %10s %10s %10s" scene setup_wns setup_tns hold_wns hold_tns]
     foreach scene [sta::scenes] {
-        set name [$scene name]
+        set name [scene_name $scene]
         lassign [scene_slack $name max] setup_wns setup_tns
         lassign [scene_slack $name min] hold_wns hold_tns
         puts $out [format "%-10s %10s %10.1f %10s %10.1f" $name $setup_wns $setup_tns $hold_wns $hold_tns]

@@ -1,3 +1,5 @@
+source tools/layout.tcl
+
 # DESIGN
 set design_top mocoa_rsb
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

@@ -40,9 +40,7 @@ proc point_in_polygon {x y points} {
 proc die_points {} {
     set block [ord::get_db_block]
     set polygon [$block getDieAreaPolygon]
-    return [lmap point [$polygon getPoints] {
-        if {[llength $point] == 2} { set point } else { list [$point getX] [$point getY] }
-    }]
+    return [polygon_points $polygon]
 }
 
 proc check_macros {} {

@@ -27,7 +27,7 @@ set_thread_count $thread_count
 # PARASITICS
 # Shorts that the router left would stop the extraction. They are counted at the finish and judged by sign-off.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_routed $platform_dir/rcx_patterns.rules
 write_spef $views_dir/${design_top}_$corner.spef
 
 # CONSTRAINTS WITHOUT DRIVERS
@@ -50,7 +50,7 @@ foreach {mode sdc_file} $modes {
     read_constraints [without_drivers $sdc_file $views_dir/${mode}_without_drivers.sdc]
 }
 foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $views_dir/${design_top}_$corner.spef
+    read_spef -corner [scene_name $scene] $views_dir/${design_top}_$corner.spef
 }
 # Port delays count from the mean register arrival, so the constraints are read again behind the tree. Timing is
 # brought up to date first, since its warnings about kit arcs would be taken for faults of the SDC.
