@@ -86,7 +86,7 @@ puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off t
 # CLOCK TREE
 # The platform prices clock wire at 51 ohm/um. The tree is routed on M4 to M7, so M5's figures are used.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -max_skew 60 -max_slew 50
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL {*}[tree_bounds 60 50]
 
 # The builder also buffers the short net from each clock pin to its mux, as a tree of its own. Those buffers only add
 # latency, so they are taken out again.
@@ -139,18 +139,20 @@ puts "cts: $merged copies of the clock muxes merged back"
 estimate_parasitics -placement
 
 # MACRO CLOCK FEEDS
-# Each macro clock pin gets a buffer of its own beside it, fed from an ungated net of its own tree. Nets are tried
-# nearest first until the pin arrives 20 to 40 ps before the mean register at SS, as estimated here. That puts the
-# macros at the early end of the 80 ps window, where hold into them, from registers beside them, needs fewer buffers.
-# The lead shrinks at the fast corners, where the wire is a larger part of a feed's delay, and a pin 14 ps ahead at
-# SS trailed by 1 ps at FF. A net that leaves the pin trailing is never taken while an earlier one can be, and where
-# a pin leads by more than the window, delay buffers go in at the tap, beside the net's driver. Delay buffers at the
-# pin were moved by legalization in the crowded bank channels, and four shadow macros then trailed the mean after
-# routing by up to 24 ps. The delay buffers are as strong as the macro's own, since the first of them drives the wire
-# to the pin: a BUFx2 there moved a pin by 53 ps, more than the window. A window of 50 to 90 ps saved more buffers
-# but took the skew to 111 ps.
-set macro_window {20 40}
-set wire_delay_per_um 0.3  ;# ps a micron of feed wire at SS, to rank distant taps
+# Each macro clock pin gets a buffer of its own beside it, fed from an ungated net of its own tree. The pin must arrive
+# 12 to 30 ps before the mean register at SS and at least 8 ps before it at FF, as estimated here. That puts the
+# macros at the early end of the skew window, where hold into them, from registers beside them, needs fewer buffers.
+# The lead shrinks at the fast corners, where the feed wire is a larger part of the delay. Judged at SS alone, the
+# shadow macros of banks 4 to 7 trailed the mean by up to 14 ps at FF in route-19. Routing moved leads by up to 11 ps
+# against this estimate in route-21, which the floor at FF and the end of the window at SS allow for. There a lead of
+# 40 ps at SS made the earliest macro the early end of a skew of 82 ps.
+# Where a pin leads by too much, delay buffers go in at the tap, beside the net's driver, since buffers at the pin were
+# moved by legalization in the crowded bank channels. They are as strong as the macro's own, because the first of
+# them drives the wire to the pin. One of them moves a pin by about 22 ps at SS and 10 ps at FF, so a window of 18 to
+# 30 ps with a floor of 10 ps left pins that no tap and no count of buffers could place (tree-7).
+set macro_window {12 30}
+set window_fast_floor 8   ;# ps before the mean at FF
+set feed_reach 80         ;# um from tap driver to pin
 proc tree_nets {root_name} {
     set found {}
     set queue [list [[ord::get_db_block] findNet $root_name]]
@@ -180,29 +182,43 @@ proc sta_pin {iterm} {
 
 # Arrivals are read in func at SS. Once shift is defined, a pin's own arrival property is the latest of both modes,
 # which is the scan clock's. The mean takes every eighth register, which is within a picosecond of all of them.
-proc func_arrival {pin clock} {
-    set text [captured [list report_arrival -scene func_ss -digits 2 $pin]]
+proc func_arrival {pin clock {scene func_ss}} {
+    set text [captured [list report_arrival -scene $scene -digits 2 $pin]]
     if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
         error "cts: no arrival of $clock at [get_full_name $pin]"
     }
     return $late
 }
 
-proc mean_latency {clock} {
+proc mean_latency {clock {scene func_ss}} {
     set latencies {}
     set index 0
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {[[$inst getMaster] isBlock] || [incr index] % 8} continue
-        lappend latencies [func_arrival $pin $clock]
+        lappend latencies [func_arrival $pin $clock $scene]
     }
     expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
 }
 
-proc macro_lead {feed} {
-    dict with feed {
-        expr {$::mean($root) - [func_arrival [sta_pin $iterm] [dict get $::root_clocks $root]]}
+proc measure_means {} {
+    foreach root_name [dict keys $::root_clocks] {
+        set ::mean($root_name) [mean_latency [dict get $::root_clocks $root_name]]
+        set ::mean_ff($root_name) [mean_latency [dict get $::root_clocks $root_name] func_ff]
     }
+}
+
+proc macro_lead {feed {scene func_ss}} {
+    dict with feed {
+        set means [expr {$scene eq "func_ss" ? "::mean" : "::mean_ff"}]
+        expr {[set ${means}($root)] - [func_arrival [sta_pin $iterm] [dict get $::root_clocks $root] $scene]}
+    }
+}
+
+# A feed is in the window when the pin leads by at most the window's end at SS and by at least the floor at FF.
+proc in_window {feed} {
+    set lead [macro_lead $feed]
+    expr {$lead <= $::window_late && $lead >= $::window_early && [macro_lead $feed func_ff] >= $::window_fast_floor}
 }
 
 # The input pin at the head of a feed's chain, nearest the tap.
@@ -272,9 +288,140 @@ proc delay_registers {feed} {
     return 1
 }
 
-foreach root_name [dict keys $root_clocks] {
-    set mean($root_name) [mean_latency [dict get $root_clocks $root_name]]
+# CLOCK GATES
+# The builder hangs each clock gate on the tree as a sink, and the buffers below the gate come on top of the gate's own
+# delay. The large gated groups (bank data, skid buffers, tap registers) so arrived up to 50 ps after the free
+# registers in route-19, and they made the late end of the skew. A gate whose registers trail the mean by more than
+# the margin is moved to the earlier net within reach that brings them nearest the mean. Only buffered nets are tried,
+# never the root.
+set gate_margin 8   ;# ps after the mean at SS
+set gate_reach 40   ;# um from the gate to the nearest pin of the new net
+
+proc is_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
 }
+
+# A sample of the register clock pins below a gate, gates below it included.
+proc gate_registers {gate} {
+    set pins {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_buffer $inst] || [is_gate $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [sta_pin $iterm]
+            }
+        }
+    }
+    set step [expr {max(1, [llength $pins] / 16)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} { lappend sample [lindex $pins $index] }
+    return $sample
+}
+
+proc gate_latency {pins clock} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [func_arrival $pin $clock]}] }
+    expr {$total / [llength $pins]}
+}
+
+proc nearest_pin {net x y} {
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        lassign [box_center [[$iterm getInst] getBBox]] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    return $nearest
+}
+
+# Buffers of the tree left without loads are taken out, and so is every buffer that then drives nothing.
+proc prune_tree {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]] || ![is_buffer $inst]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+foreach root_name [dict keys $root_clocks] {
+    set clock [dict get $root_clocks $root_name]
+    for {set round 0} {$round < 2} {incr round} {
+        set mean($root_name) [mean_latency $clock]
+        set nets [lmap net [tree_nets $root_name] {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+            list $net [func_arrival [sta_pin $driver] $clock]
+        }]
+        set gates {}
+        foreach entry $nets {
+            foreach iterm [[lindex $entry 0] getITerms] {
+                if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} { lappend gates [$iterm getInst] }
+            }
+        }
+        set moved 0
+        foreach gate $gates {
+            set registers [gate_registers $gate]
+            if {![llength $registers]} continue
+            set latency [gate_latency $registers $clock]
+            if {$latency - $mean($root_name) <= $gate_margin} continue
+            set clock_pin [$gate findITerm CLK]
+            set current [$clock_pin getNet]
+            set current_arrival [func_arrival [sta_pin [driver_of $current]] $clock]
+            lassign [box_center [$gate getBBox]] x y
+            set candidates {}
+            foreach entry $nets {
+                lassign $entry net arrival
+                if {$net eq $current || $arrival >= $current_arrival} continue
+                set distance [nearest_pin $net $x $y]
+                if {$distance <= $gate_reach * $dbu} { lappend candidates [list $distance $net] }
+            }
+            set best [list $current [expr {abs($latency - $mean($root_name))}] $latency]
+            foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 7] {
+                $clock_pin disconnect
+                $clock_pin connect [lindex $candidate 1]
+                estimate_parasitics -placement
+                set trial [gate_latency $registers $clock]
+                if {abs($trial - $mean($root_name)) < [lindex $best 1]} {
+                    set best [list [lindex $candidate 1] [expr {abs($trial - $mean($root_name))}] $trial]
+                }
+            }
+            $clock_pin disconnect
+            $clock_pin connect [lindex $best 0]
+            estimate_parasitics -placement
+            if {[lindex $best 0] ne $current} {
+                incr moved
+                puts [format "cts: %s moved to %s, its registers from %.1f to %.1f ps against the mean of %.1f ps" \
+                    [$gate getName] [[lindex $best 0] getName] $latency [lindex $best 2] $mean($root_name)]
+            }
+        }
+        set pruned [prune_tree]
+        estimate_parasitics -placement
+        puts "cts: clock gates, $clock round $round, $moved moved, $pruned unloaded buffers removed"
+        if {!$moved} break
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+measure_means
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set delay_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set delay_count 0
@@ -293,68 +440,70 @@ proc find_taps {root_name} {
     return $taps
 }
 
-# In the window, or else the net that leads by least among the nearest eight, or where none leads, the one that
-# trails least. Delay buffers then go in at the tap while the pin leads by more than the window.
+# The nearest nets within reach are tried first, and the first that puts the pin in the window is taken. Failing that,
+# a net that leads by too much at SS while still leading at FF gets delay buffers at the tap, and failing that the
+# net that trails least. Only near nets are tried, because a long feed wire is underestimated here (207 um from the
+# root to bank 6 came out 29 ps later once routed) and it keeps its delay at FF, where the registers speed up.
 proc feed_macro {feed taps} {
     set iterm [dict get $feed iterm]
     set buffer [dict get $feed buffer]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [box_center [$iterm getBBox]] pin_x pin_y
     set candidates {}
     foreach tap $taps {
         lassign $tap net x y lead
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        lappend candidates [list $distance $net [expr {$lead - $::wire_delay_per_um * $distance / $::dbu}]]
+        lappend candidates [list $distance $net]
     }
+    set candidates [lsort -integer -index 0 $candidates]
+    set near {}
+    foreach candidate $candidates {
+        if {[lindex $candidate 0] <= $::feed_reach * $dbu} { lappend near $candidate }
+    }
+    if {[llength $near] < 4} { set near [lrange $candidates 0 3] }
+
     set chosen ""
     set early ""
-    set latest ""
-    set tried 0
-    foreach candidate [lsort -integer -index 0 $candidates] {
+    set best ""
+    foreach candidate [lrange $near 0 23] {
         [$buffer findITerm A] connect [lindex $candidate 1]
         estimate_parasitics -placement
         set lead [macro_lead $feed]
+        set lead_fast [macro_lead $feed func_ff]
         [$buffer findITerm A] disconnect
-        if {$lead >= $::window_early && $lead <= $::window_late} {
+        if {$lead >= $::window_early && $lead <= $::window_late && $lead_fast >= $::window_fast_floor} {
             set chosen $candidate
             break
         }
-        if {$lead > $::window_late && ($early eq "" || $lead < [lindex $early 2])} { set early [list {*}$candidate $lead] }
-        if {$latest eq "" || $lead > [lindex $latest 2]} { set latest [list {*}$candidate $lead] }
-        incr tried
-        if {($tried >= 8 && $early ne "") || $tried >= 40} break
+        if {$lead > $::window_late && $lead_fast >= $::window_fast_floor && ($early eq "" || $lead < [lindex $early 2])} {
+            set early [list {*}$candidate $lead]
+        }
+        set margin [expr {min($lead - $::window_early, $lead_fast - $::window_fast_floor)}]
+        if {$best eq "" || $margin > [lindex $best 2]} { set best [list {*}$candidate $margin] }
     }
     if {$chosen eq ""} { set chosen [lrange $early 0 1] }
-
-    # Where every near net trails, the nets whose driver leads most for its distance are tried.
-    if {$chosen eq ""} {
-        foreach candidate [lrange [lsort -real -decreasing -index 2 $candidates] 0 11] {
-            [$buffer findITerm A] connect [lindex $candidate 1]
-            estimate_parasitics -placement
-            set lead [macro_lead $feed]
-            [$buffer findITerm A] disconnect
-            if {$lead >= $::window_early} {
-                set chosen $candidate
-                break
-            }
-            if {$lead > [lindex $latest 2]} { set latest [list {*}[lrange $candidate 0 1] $lead] }
-        }
-    }
-    if {$chosen eq ""} { set chosen [lrange $latest 0 1] }
+    if {$chosen eq ""} { set chosen [lrange $best 0 1] }
     if {$chosen eq ""} {
         error "cts: no net of the tree below [dict get $feed root] can feed [[$iterm getInst] getName]"
     }
     [$buffer findITerm A] connect [lindex $chosen 1]
     estimate_parasitics -placement
+
+    # A delay buffer that would leave the pin trailing at FF is taken out again.
     set stages 0
     while {[macro_lead $feed] > $::window_late && $stages < 8} {
         add_delay $feed
         estimate_parasitics -placement
+        if {[macro_lead $feed func_ff] < $::window_fast_floor} {
+            remove_delay $feed
+            estimate_parasitics -placement
+            break
+        }
         incr stages
     }
-    puts [format "cts: %s/%s fed from %.0f um away through %d delay buffers, %.0f ps before the mean of %.0f ps" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [expr {[lindex $chosen 0] / double([[ord::get_db_block] getDbUnitsPerMicron])}] $stages \
-        [macro_lead $feed] $::mean([dict get $feed root])]
+    puts [format "cts: %s/%s fed from %.0f um away through %d delay buffers, %.0f ps before the mean of %.0f ps at SS,\
+        %.0f ps at FF" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {[lindex $chosen 0] / double($dbu)}] \
+        $stages [macro_lead $feed] $::mean([dict get $feed root]) [macro_lead $feed func_ff]]
 }
 
 foreach root_name [dict keys $root_clocks] {
@@ -517,8 +666,8 @@ define_mode shift $::env(SDC_SHIFT)
 # SCAN CLOCK
 # In shift, scan_clk reaches the ring mux beside its pin and the core mux 200 um away, through a bare wire that the
 # repairs leave to the tree builder. A tree of its own is built on it, with the trees below the muxes kept.
-clock_tree_synthesis -clk_nets scan_clk -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -max_slew 50 \
-    -no_gate_clones
+clock_tree_synthesis -clk_nets scan_clk -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
+    {*}[tree_bounds "" 50] {*}[tree_without_gate_copies]
 set_mode func
 
 # REPAIR
@@ -531,21 +680,19 @@ repair_timing -setup -setup_margin $setup_margin
 # MACRO CLOCK WINDOW
 # The registers' mean moves after the feeds are chosen, by 20 ps in one run, so every feed is measured again before
 # hold repair, and a pin outside the window is fed again from the nets as they now stand. Each new feed moves the
-# mean a little, so from the fourth round on only pins that lead by too little are fed again. Moving a trailing feed up
-# the tree instead hung up to 155 um of wire on the core tree's top net and made every register behind it 45 ps later
-# (core skew 124 ps). A pin that trails while fed from the root, as the log's read clock did on the ring tree, gets
-# the registers delayed behind it. A pin that still trails is reported, and the clock tree check judges it on the
-# routed database.
+# mean a little, so from the fourth round on only pins that lead by too little are fed again. A pin that trails while
+# fed from the root, as the log's read clock did on the ring tree, gets the registers delayed behind it. A pin that
+# still trails is reported, and the clock tree check judges it on the routed database.
 set_mode func
 for {set round 0} {$round < 6} {incr round} {
+    measure_means
     foreach root_name [dict keys $root_clocks] {
-        set mean($root_name) [mean_latency [dict get $root_clocks $root_name]]
         set taps($root_name) [find_taps $root_name]
     }
     set changed 0
     foreach feed $feeds {
-        set lead [macro_lead $feed]
-        if {$lead >= $window_early && ($lead <= $window_late || $round >= 3)} continue
+        if {[in_window $feed]} continue
+        if {$round >= 3 && [macro_lead $feed] >= $window_early && [macro_lead $feed func_ff] >= $window_fast_floor} continue
         while {[remove_delay $feed]} {}
         [[dict get $feed buffer] findITerm A] disconnect
         feed_macro $feed $taps([dict get $feed root])
@@ -557,16 +704,16 @@ for {set round 0} {$round < 6} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
-foreach root_name [dict keys $root_clocks] {
-    set mean($root_name) [mean_latency [dict get $root_clocks $root_name]]
-}
+measure_means
 set trailing {}
 foreach feed $feeds {
     set lead [macro_lead $feed]
+    set lead_fast [macro_lead $feed func_ff]
     set iterm [dict get $feed iterm]
     set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    puts [format "cts: %s %.1f ps before the mean of %.1f ps" $pin $lead $mean([dict get $feed root])]
-    if {$lead < 0} { lappend trailing $pin }
+    puts [format "cts: %s %.1f ps before the mean of %.1f ps at SS, %.1f ps before %.1f ps at FF" $pin $lead \
+        $mean([dict get $feed root]) $lead_fast $mean_ff([dict get $feed root])]
+    if {min($lead, $lead_fast) < 0} { lappend trailing $pin }
 }
 if {[llength $trailing]} {
     puts "cts: TRAILING macro clock pins, left for the clock tree check to judge after routing: $trailing"
