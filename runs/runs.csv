@@ -34,3 +34,7 @@ tree-5,"RTL 8b3e45c, feed chains moved beside the branch they leave",tree stage 
 tree-6,"RTL 8b3e45c, feeds outside the window chosen again, BUFx2 delays at the tap (three variants of the rounds)",tree stage (stopped or abandoned: bank 4 low 11 ps behind),,,,,,,backend_06_clock_mux_macro_feeds.rst
 route-19,"RTL 8b3e45c, clean checkout of 8afe98a (mux copies merged, feeds fed again before hold repair, BUFx12 delays at the tap)",full sign-off (FAIL: hold at FF -6.7 ps; own clock tree check fails on skew and trailing macros),0.039,0.000,-0.007,,0,12759,signoff_route19.rst
 route-20,"RTL 8b3e45c, route-19's routed database through the ECO with 10 ps of hold margin (working build)",sign-off slack only (PASS 36 of 36),0.039,0.000,0.012,,0,,backend_06_clock_mux_macro_feeds.rst
+route-21,"RTL 8b3e45c, clock gates moved up the tree, macro feeds 20 to 40 ps at SS and 10 ps at FF (working build)",finish and sign-off slack only (own clock tree check fails: skew 81.5 ps; slack fails only on two stale pending rows),0.050,0.000,0.012,,,12971,backend_07_clock_gates_fast_window.rst
+tree-7,"RTL 8b3e45c, as route-21 with macro feeds 18 to 30 ps at SS and 10 ps at FF",tree stage (stopped: prior high and bank 4 outside the window),,,,,,,backend_07_clock_gates_fast_window.rst
+route-22,"RTL 8b3e45c, as route-21 with macro feeds 12 to 30 ps at SS and 8 ps at FF (working build, commit 9104c4f)",finish (own clock tree check passes: skew 76.4 ps; flow extraction),0.083,0.000,0.013,,,12738,backend_07_clock_gates_fast_window.rst
+route-23,"RTL 8b3e45c, clean checkout of 9104c4f (layout equal to route-22)",full sign-off (PASS; own clock tree check fails on core skew 82.2 ps at SS),0.096,0.000,0.013,,0,12738,signoff_route23.rst
