@@ -309,22 +309,23 @@ mutants, and measured 100% of lines and 99.5% of branches.
        only by repair: 1,546 of the 2,048 shadow ``wd_in`` pins are driven
        by hold cells, and the worst FF hold into a macro is +10.2 ps.
      - medium
-     - Open. The tree stage now measures every feed again before hold
-       repair, in func at SS, feeds a pin outside 20 to 40 ps again, puts
-       delay buffers at the tap, and reports a pin that still trails. The
-       clock tree check measures every macro clock pin against the mean on
-       the routed, extracted database and fails on a trailing one. In
-       route-19 all 24 pins led by 19.4 ps or more at the end of the tree
-       stage, and 1,153 shadow ``wd_in`` pins were on hold cells (1,546 in
-       route-15). After routing the register mean came 12 ps later, the
-       feeds lost up to 19 ps more between SS and FF, and banks 4 to 7 trail
-       at TT or FF (bank 6 high by 14.1 ps at FF), so hold into bank 6 high
-       fails by 6.2 ps at FF and core skew reads 86.1 ps at SS. The window
-       must be judged at FF as well, with short feed wires.
+     - Closed in route-23. The tree stage judges each feed at FF as well as
+       SS: a pin must lead the mean register by 12 to 30 ps at SS and by at
+       least 8 ps at FF on the placement estimate, and only taps within
+       80 um are tried, since a long feed wire keeps its delay at FF and was
+       underestimated by 29 ps over 207 um in route-19. Clock gates whose
+       registers trail the mean are moved up the tree first. The clock tree
+       check measures every macro clock pin against the mean on the routed,
+       extracted database and fails on a trailing one. In route-23 every pin
+       leads at every corner (at least 4.2 / 3.4 / 3.1 ps at SS / TT / FF),
+       hold at FF is +12.5 ps, and 1,295 shadow ``wd_in`` pins are on hold
+       cells (route-19: 1,153). Core skew, 82.2 ps at SS in the same run, is
+       still over its limit and stands in ``signoff/pending``.
      - Found by reading the route-15 database. The clock tree check fails
        on route-15 (bank 2 high 24.1 ps behind at SS) and on route-19
        (run record *One clock mux per clock, macro clocks after routing,
-       ECO slew*).
+       ECO slew*), and passes this item on route-23 (run record *Sign-off
+       of route-23 from a clean checkout*).
    * - C13
      - The clock mux built from an AO22 and an inverter (commit 8b3e45c)
        has no consensus term. If ``test_mode`` falls while ``core_clk`` and

@@ -9,10 +9,11 @@ controller. The ports and their behaviour are specified in *Mocoa-RSB
 interface*. The floorplan, clocks and budgets are derived in *Mocoa-RSB plan*.
 
 The RTL and the outline are frozen (commit 8b3e45c), so the outline, pins and
-budgets below are fixed. The block is not signed off yet. Figures measured on
-a layout come from run route-19, the last full sign-off run, and are kept in
-one table (section Figures of run route-19) until the run that closes the
-block replaces them.
+budgets below are fixed. Release 1.0 is the layout of run route-23, a clean
+``make signoff`` of commit 9104c4f, which the sign-off command passes. One
+target of the requirements is still missed there, core clock skew (82.2 ps at
+SS against 80), as section Open items says. Figures measured on a layout come
+from route-23 and are kept in one table (section Figures of run route-23).
 
 Outline and pins
 ----------------
@@ -103,7 +104,7 @@ controller's tree. The tap budgets count from the mean clock arrival at the
 block's port registers, so the controller's launching registers must be
 balanced to that arrival at SS, TT and FF, and not to the block's clock pin.
 The arrival, the spread of the port registers around it and the insertion
-over all core sinks are in the table of route-19 figures. The timing models
+over all core sinks are in the table of route-23 figures. The timing models
 carry the insertion as minimum and maximum clock-tree-path arcs on each clock
 pin.
 
@@ -307,54 +308,65 @@ These cases of *Mocoa-RSB design review* stay open in the frozen design.
   until the first record, in shift mode too. It is qualified by
   ``fail_valid``, and a chip-level check for unknown outputs must mask it.
 
-Figures of run route-19
+Figures of run route-23
 -----------------------
 
-Run route-19 is the frozen RTL through GDS with the flow of commit 8afe98a,
-from a clean checkout (run record *Sign-off of route-19 from a clean
-checkout*). It is not signed off: hold misses by 6.7 ps at FF into one shadow
-macro, and the shadow macros of banks 4 to 7 are clocked after the mean
-register at TT or FF. The port figures come from ``make views-check`` on its
-views, at func SS with the derate on the instance. They count from the edge
-at the block's clock pin and give the setup and hold time that an input needs
-at the pin and the late and early clock-to-output of an output.
+Run route-23 is the frozen RTL through GDS with the flow of commit 9104c4f,
+from a clean checkout (run record *Sign-off of route-23 from a clean
+checkout*). The sign-off command passes it. The port figures come from
+``make views-check`` on its views, at func SS with the derate on the
+instance. They count from the edge at the block's clock pin and give the setup
+and hold time that an input needs at the pin and the late and early
+clock-to-output of an output.
 
 =================================  =============================================
-Figure                             route-19
+Figure                             route-23
 =================================  =============================================
-Core mean arrival, port registers  279.7 / 209.5 / 172.9 ps at SS / TT / FF
-Port registers, worst from mean    36.7 / 30.9 / 27.9 ps at SS / TT / FF
+Core mean arrival, port registers  270.0 / 203.1 / 168.1 ps at SS / TT / FF
+Port registers, worst from mean    37.8 / 32.0 / 28.8 ps at SS / TT / FF
                                    (limit 62.5)
-Core insertion, all sinks          325.3 / 248.6 / 210.9 ps at SS / TT / FF,
+Core insertion, all sinks          314.7 / 239.8 / 203.0 ps at SS / TT / FF,
                                    no derates (limit 350 at SS)
-Ring mean arrival, port registers  107.3 ps at SS
+Core skew, all sinks               82.2 / 65.1 / 58.8 ps at SS / TT / FF, no
+                                   derates (limit 80)
+Ring mean arrival, port registers  95.8 ps at SS
 Core clock-tree-path arcs          Minimum and maximum of the func models, rise,
-                                   zero input slew: 196.7 and 283.7 ps at SS,
-                                   154.3 and 221.5 ps at TT, 131.8 and
-                                   192.5 ps at FF
-View read-back, worst difference   3.3 ps (``fail_data[61]`` late, func FF),
+                                   first slew index: 190.9 and 263.6 ps at SS,
+                                   149.8 and 210.3 ps at TT, 126.6 and
+                                   182.6 ps at FF
+View read-back, worst difference   1.3 ps (``axi_bid[1]`` hold, shift FF),
                                    6 of 6 pairs within the limit
-Power, ``func``, TT, workload      99.2 mW (estimate)
+Power, ``func``, TT, workload      99.3 mW (estimate)
 Macros / standard cells            82.0 mW (estimate) / 17.3 mW
 Static drop VDD / VSS              1.62% (11.3 mV) / 1.53% (10.7 mV), worst at
                                    the read tracker macro (estimate)
 Scan chains                        16 of 1,212 to 1,213 flops
-Rows in ``signoff/pending``        4: hold at FF in both modes, core skew of
-                                   86.1 ps at SS, macro clocks after the mean
+Rows in ``signoff/pending``        1: core skew of 82.2 ps at SS (own check)
 =================================  =============================================
 
-The port budgets by group were measured on route-15's views (``make
-views-check`` at func SS): AXI taps 288.2 ps setup and 79.8 ps hold,
-``fail_ready`` 236.3 and 100.6 ps, ring inputs 581.2 and -68.9 ps,
-``throttle`` 488.7 ps late and 418.4 ps early, the fail stream 593.9 and
-418.9 ps, and the ring outputs 395.7 and 315.0 ps. They were not taken again
-from route-19's views.
+The port budgets by group, from route-23's views at func SS (worst port of
+each group):
+
+==============  ==============================  ==============================
+Group           Input: setup / hold at the pin  Output: late / early
+==============  ==============================  ==============================
+AXI taps        314.2 / 176.5 ps
+``fail_ready``  182.2 / 140.8 ps
+Ring inputs     474.7 / 39.8 ps
+``throttle``                                    512.9 / 438.5 ps
+Fail stream                                     629.3 / 427.1 ps
+Ring outputs                                    454.2 / 279.2 ps
+==============  ==============================  ==============================
 
 Open items
 ----------
 
-What is still open for sign-off stands in ``signoff/pending``, one row for each
-miss with its figure and cause, and the README says whether the block is
-signed off and gives the state of each target. The rows of route-19 are in
-the table above. Apart from that file, chip integration must confirm the
-engine and controller rules above.
+The sign-off command passes route-23, and ``signoff/pending`` holds one row of
+the project's own checks. Core skew over all core sinks is 82.2 ps at SS
+against the requirements' 80 ps (65.1 and 58.8 ps at TT and FF). The latest
+sinks are the tap's write-data registers, whose gate the placer put 72 um from
+them, and the earliest is the strobe macro's write clock. Port registers stay
+within 37.8 ps of the mean, which is what the controller's launch is balanced
+to, and every path of the block meets setup and hold at every corner. Apart
+from that row, chip integration must confirm the engine and controller rules
+above.

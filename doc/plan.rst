@@ -396,32 +396,40 @@ Mode       ``test_mode``  ``scan_en``  Clocks                        Timed
                                                                      macro inputs
 =========  =============  ===========  ============================  ========================
 
+The tree builder hangs each clock gate on the tree as a sink, so the buffers
+below a gate add to its own delay. After the tree is built, each gate whose
+registers trail the mean register arrival by more than 8 ps at SS is moved to
+an earlier buffered net within 40 um, the one that brings its registers
+nearest the mean.
+
 The SRAM clock pins are taken off the tree builder and each hangs on its own
-buffer of the register tree, chosen so that the pin arrives 15 to 35 ps before
-the mean register arrival at SS as estimated at the tree stage, with delay
-buffers in front where the nearest suitable net leads by more. The macro
-inputs come from registers and need 50 ps of hold, so the macros are meant to
-stand at the early end of the 80 ps window. The estimate does not hold after
-routing: in route-15 the shadow macros' clocks lie between 23 ps before and
-28 ps after the mean at SS, and hold into them is met by repair (see
-*Mocoa-RSB design review*, C12). A tree is also built on ``scan_clk`` in shift
-mode.
+buffer of the register tree. The pin must arrive 12 to 30 ps before the mean
+register arrival at SS and at least 8 ps before it at FF, as estimated at the
+tree stage, with delay buffers at the tap where the nearest suitable net leads
+by more. Only taps within 80 um are tried, because a long feed wire keeps its
+delay at FF, where the registers speed up. The macro inputs come from
+registers and need 50 ps of hold, so the macros stand at the early end of the
+80 ps window. A tree is also built on ``scan_clk`` in shift mode.
 
 =====================================  =========================  =============
 Clock tree figure                      Value                      Run
 =====================================  =========================  =============
-Core register arrivals at SS (late,    235.0 to 289.1 ps,         route-15
-derated)                               mean 263.4 ps
-Core register spread at SS             54.1 ps                    route-15
-Core skew and insertion at SS, all     71.5 ps and 292.5 ps       route-14
-sinks, no derates (own check)
-Shadow macro clocks against the mean   23 ps before to 28 ps      route-15
-                                       after
-Hold buffers at the tree stage         2,383 (1.4% of cell area)  route-15
+Core skew at SS / TT / FF, all sinks,  82.2 / 65.1 / 58.8 ps      route-23
+no derates (own check)
+Core insertion at SS                   314.7 ps                   route-23
+Core register mean arrival at SS,      277.8 ps                   route-23
+no derates
+Macro clocks against the mean          4.2 / 3.4 / 3.1 ps before  route-23
+register, least, SS / TT / FF          it
+Ring skew at SS                        17.5 ps                    route-23
+Hold buffers at the tree stage         2,294 (1.35% of cell       route-22
+                                       area)
 =====================================  =========================  =============
 
-Route-14 and route-15 share their clock tree. The skew and insertion figures
-come from the clock tree check with the flow's own SPEF.
+Route-22 and route-23 share their layout. The figures of route-23 come from
+the clock tree check with sign-off's SPEF. Core skew is 2.2 ps over its limit
+there (76.4 ps with the flow's own SPEF), and the miss is listed in
+``signoff/pending``.
 
 Every crossing between the domains, in both directions, and every reset input
 is bounded by ``set_max_delay -ignore_clock_latency`` of one core period with

@@ -12,30 +12,26 @@ hardened once and placed eight times beside the subchannel controllers.
 
 ![Routed layout](doc/images/mocoa_rsb.png)
 
-The picture is drawn by `flow/image.py` from the routed DEF of run route-19:
+The picture is drawn by `flow/image.py` from the routed DEF of run route-23:
 the L outline, the 21 macros outlined and labelled by size, and the standard
 cells coloured by the top-level unit they belong to, with routing hidden. The
 shadow bank row runs along the south, the prior and strobe stores and the
 tracker stand in the northwest, the log in the southwest, and the controller
 takes the notch in the northeast.
 
-The block is **not signed off**. The closing run of this work, route-19, is
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 8afe98a
-(record `runs/signoff_route19.rst`, figures in `runs/signoff.csv`). It
-reads SIGNOFF FAIL with 27 checks passed and one failed (slack), and four of
-the five own checks pass. The clock mux of each clock now stands alone, so every switching port has a
-buffer (electrical passes), and routing, DRC and LVS are clean. Hold fails at
-FF by 6.7 ps on three write-data pins of one shadow macro, and the own clock
-tree check fails: core skew is 86.1 ps at SS against 80, and the shadow
-macros of banks 4 to 7 are clocked after the mean register at TT or FF (case
-C12 of doc/design_review.rst). The rows of `signoff/pending` hold these
-misses with their figures and causes.
-
-After route-19, commit c7b939a gives the ECO stage 10 ps of hold margin.
-On the working build (run route-20, route-19's routed database through the new
-ECO) a sign-off run of slack alone passed 36 of 36 items, with hold +12.3 ps
-at FF and setup +39.0 ps at SS. That run closes nothing; the next clean
-`make signoff` must.
+**Release 1.0** is the commit tagged `v1.0`. It adds the records of run
+route-23 to commit 9104c4f, and route-23 is `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 9104c4f (record
+`runs/signoff_route23.rst`, figures in `runs/signoff.csv`). Nothing that the
+run builds from changed between the two commits, only documents, run records
+and the row of `signoff/pending`. The block is **signed off**: the sign-off
+command reads SIGNOFF PASS with 28 checks passed. One target of the
+requirements is still missed. Core clock skew over all core sinks is 82.2 ps at
+SS against 80, by the own clock tree check, which is the one of the five own
+checks that fails. It stands in `signoff/pending` and under Open items below.
+Hold is met in both modes at SS, TT and FF, every macro clock pin is ahead of
+the mean register at every corner (case C12, closed), and the hold buffers take
+4.45% of the cell area.
 
 The RTL is frozen at commit 8b3e45c. The outline is the box of 383.292 x
 239.76 um less its northeast quarter, 68,924 um2, which gives 51.9% starting
@@ -46,54 +42,53 @@ ceiling, twice the first estimate; the planned size is in doc/plan.rst.
 
 ## Targets and results
 
-Every figure below comes from run route-19, the RTL of commit 8b3e45c through
-GDS with the flow of commit 8afe98a, from a clean checkout (`runs/signoff.csv`,
-record `runs/signoff_route19.rst`), unless its row names another source.
+Every figure below comes from run route-23, the RTL of commit 8b3e45c through
+GDS with the flow of commit 9104c4f, from a clean checkout (`runs/signoff.csv`,
+record `runs/signoff_route23.rst`), unless its row names another source.
 Macro timing and power rest on the macros' typical-only views and are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | met, +39.0 ps in func; shift +885.8 ps | route-19 sign-off |
-| Hold, both modes, SS, TT and FF | >= 0 | **missed at FF**: +23.8 / +17.6 / **-6.7 ps** at SS / TT / FF (3 endpoints into bank 6 high); TT +17.6 ps in func and +11.8 ps in shift (`make hold-budget`) | route-19 |
-| Hold buffers per corner | < 10% of cell area | 4.43% placed (8,665 cells); 0.62 / 0.75 / 1.20% needed at SS / TT / FF | route-19 |
-| Core tree skew / insertion at SS, all sinks | 80 ps / 350 ps | **86.1 ps** / 325.3 ps (69.2 / 248.6 ps at TT, 62.8 / 210.9 ps at FF) | route-19 |
-| Macro clock pins against the mean register (C12) | none after it | **banks 4 to 7 after it at TT or FF** (least lead 1.4 / -9.0 / -14.1 ps at SS / TT / FF) | route-19 |
-| Ring tree skew | 80 ps | 37.7 ps at SS | route-19 |
-| Port registers against the mean arrival | sign-off limit 62.5 ps | 36.7 ps at SS | route-19 sign-off |
-| Clock slew at TT | 60 ps | 36.7 ps | route-19 sign-off |
-| SLVT share | <= 25% | 2.6% | route-19 |
-| Static IR drop per rail | <= 3% | 1.62% VDD, 1.53% VSS (estimate: macro power as stated) | route-19 sign-off |
-| Outline (box of the L) | <= 91,900 um2 | 91,898.1 um2, 383.292 x 239.76 um | route-19 sign-off |
-| Starting utilization of the L | 52% | 51.9% | route-19 |
-| Signal layers | M1 to M7 | M1 to M7; supply pins on M8 | route-19 |
-| Throughput, stated conditions | 25.6 GB/s | 25.6 GB/s | bench `test=workload`, route-19 sign-off |
-| Fail record after the beat | <= 10 cycles | 10 cycles | bench `test=latency`, route-19 sign-off |
-| Synthesized cells (planned about 54,000) | ceiling 94,000 | 53,507 at 48 entries | route-19 sign-off |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.5% | route-19 sign-off |
-| Mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | route-19 sign-off |
-| Assertions in the testbench | none fires | 12 of 12 runs pass; the second-write case fires the no-bypass assertion | `make bench-assert`, `make bench-assert-cases` |
-| Equivalence, RTL match, gate simulation, crossings | pass | pass | route-19 sign-off |
-| Routing, DRC (kit deck, rules stock blocks keep), LVS trace | clean | 0 markers, 0 markers, 0 shorts and 0 opens | route-19 sign-off |
-| Slew and load, both modes, three corners | clean | 0 pins over; worst slew 279.4 ps at SS | route-19 sign-off |
-| A buffer at every switching port | every port | every port, one clock mux per clock | route-19 sign-off |
-| Scan shift through every chain, four-state reset | pass | 16 chains shift; no control output unknown after reset | route-19 |
-| Views read back against flat timing | 5 ps or 3% | 6 of 6 mode and corner pairs, 807 ports, worst +3.3 ps | route-19 (`make views-check`) |
-| Power at TT | figure | 99.2 mW (macros 82.0 mW, estimate) | route-19 sign-off |
+| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | met, +95.9 ps in func; shift +885.6 ps | route-23 sign-off |
+| Hold, both modes, SS, TT and FF | >= 0 | +32.3 / +21.3 / +12.5 ps at SS / TT / FF; TT +21.3 ps in func and in shift (`make hold-budget`) | route-23 |
+| Hold buffers per corner | < 10% of cell area | 4.45% placed (8,587 cells); 0.56 / 0.65 / 1.13% needed at SS / TT / FF | route-23 |
+| Core tree skew / insertion at SS, all sinks | 80 ps / 350 ps | **82.2 ps** / 314.7 ps (65.1 / 239.8 ps at TT, 58.8 / 203.0 ps at FF) | route-23 |
+| Macro clock pins against the mean register (C12) | none after it | every pin ahead at every corner (least lead 4.2 / 3.4 / 3.1 ps at SS / TT / FF) | route-23 |
+| Ring tree skew | 80 ps | 17.5 ps at SS | route-23 |
+| Port registers against the mean arrival | sign-off limit 62.5 ps | 37.8 ps at SS | route-23 sign-off |
+| Clock slew at TT | 60 ps | 49.8 ps | route-23 sign-off |
+| SLVT share | <= 25% | 3.4% | route-23 |
+| Static IR drop per rail | <= 3% | 1.62% VDD, 1.53% VSS (estimate: macro power as stated) | route-23 sign-off |
+| Outline (box of the L) | <= 91,900 um2 | 91,898.1 um2, 383.292 x 239.76 um | route-23 sign-off |
+| Starting utilization of the L | 52% | 51.9% | route-23 |
+| Signal layers | M1 to M7 | M1 to M7; supply pins on M8 | route-23 |
+| Throughput, stated conditions | 25.6 GB/s | 25.6 GB/s | bench `test=workload`, route-23 sign-off |
+| Fail record after the beat | <= 10 cycles | 10 cycles | bench `test=latency`, route-23 sign-off |
+| Synthesized cells (planned about 54,000) | ceiling 94,000 | 53,507 at 48 entries | route-23 sign-off |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.5% | route-23 sign-off |
+| Mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | route-23 sign-off |
+| Assertions in the testbench | none fires | 12 of 12 runs pass; the second-write case fires the no-bypass assertion | `make bench-assert`, `make bench-assert-cases` (CI on 9104c4f) |
+| Equivalence, RTL match, gate simulation, crossings | pass | pass | route-23 sign-off |
+| Routing, DRC (kit deck, rules stock blocks keep), LVS trace | clean | 0 markers, 0 markers, 0 shorts and 0 opens | route-23 sign-off |
+| Slew and load, both modes, three corners | clean | 0 pins over; worst slew 274.2 ps at SS | route-23 sign-off |
+| A buffer at every switching port | every port | every port, one clock mux per clock | route-23 sign-off |
+| Scan shift through every chain, four-state reset | pass | 16 chains shift; no control output unknown after reset | route-23 |
+| Views read back against flat timing | 5 ps or 3% | 6 of 6 mode and corner pairs, 807 ports, worst 1.3 ps | route-23 (`make views-check`) |
+| Power at TT | figure | 99.3 mW (macros 82.0 mW, estimate) | route-23 sign-off |
+
+Sign-off also records a figure `clock_skew_ns` of 103.9 ps, which none of its
+limits judges; the requirements' skew is the own check's figure above
+(record `runs/signoff_route23.rst`).
 
 ## Open items
 
-- Hold at FF and the macro clock window (C12). The tree stage judges the
-  window at SS on the placement estimate, and after routing the feeds of
-  banks 4 to 7 trail at the fast corners. The ECO's hold margin (commit
-  c7b939a) mends the hold miss on route-19's routed database, but the
-  window must be judged at FF too.
-- Core skew of 86.1 ps at SS. The routed register tree came out 12 ps later
-  on average, and 22 ps at its tail below the notch, than the tree stage
-  estimated.
-- The layout scripts still use a few commands and options of the layout tool
-  that OpenROAD lacks; [tools/README.rst](tools/README.rst) lists them.
-- Release 1.0 waits for a signed-off run.
+- Core skew of 82.2 ps at SS against 80. The flow's own extraction read 76.4
+  ps on the same layout. Sign-off's puts the tail, the tap's write-data
+  registers behind one clock gate placed 72 um from them, 8.1 ps later. Next
+  step: place large clock gates at their registers before the tree is built.
+- The chip must confirm the engine and controller rules of
+  [doc/integration.rst](doc/integration.rst).
 
 ## Use
 
