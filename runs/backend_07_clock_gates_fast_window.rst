@@ -129,6 +129,32 @@ extraction of the final database. ``..`` marks a figure that was not
 measured. The register count of route-22 is on the routed database before the
 ECO.
 
+After route-23
+--------------
+
+Tree-8 gave each leaf farther than 60 um from its driving buffer, on a net of
+more than four buffers below a clock gate, a copy of that buffer of its own
+(71 leaves). The gates then drove more buffer inputs, the register mean at the
+tree stage rose from 295.6 to 304.0 ps before the gates were moved, and the
+clock tree check on the tree stage's estimate read 85.1 ps at SS, against 71.2
+ps for route-22. It was stopped there.
+
+Route-24 (tree-9 at its tree stage) instead moved each clock gate of 32
+registers or more to the centroid of its registers before the tree was built
+(51 gates; commit 304eabc on branch ``gate-places``, not on main). On the tree
+stage's estimate it read 62.6 / 51.1 / 47.8 ps, against 71.2 / 58.7 / 55.7 for
+route-22, and setup there rose from +50 to +77 ps. Routing took it back::
+
+    clock-tree: PASS core skew 77.2/67.3/66.1 ps, core insertion 315.1/246.8/212.5 ps, ring skew 37.2/28.7/24.5 ps, macro clock pins at least 12.7/7.6/5.2 ps before the mean register at SS/TT/FF
+
+with the flow's extraction on the routed database, where route-22 read 75.3 /
+62.8 / 56.4 ps. The latest register was a skid buffer's, 33.7 ps after the
+mean. We stopped it after routing, and with it the clean run of the same
+commit (route-25), which had reached the tree stage. The estimate at the tree
+stage ranked tree-8, route-22 and route-24 in an order that routing did not
+keep, so the next attempt should be judged on a routed database with
+sign-off's extraction.
+
 What this does not settle
 -------------------------
 

@@ -38,3 +38,6 @@ route-21,"RTL 8b3e45c, clock gates moved up the tree, macro feeds 20 to 40 ps at
 tree-7,"RTL 8b3e45c, as route-21 with macro feeds 18 to 30 ps at SS and 10 ps at FF",tree stage (stopped: prior high and bank 4 outside the window),,,,,,,backend_07_clock_gates_fast_window.rst
 route-22,"RTL 8b3e45c, as route-21 with macro feeds 12 to 30 ps at SS and 8 ps at FF (working build, commit 9104c4f)",finish (own clock tree check passes: skew 76.4 ps; flow extraction),0.083,0.000,0.013,,,12738,backend_07_clock_gates_fast_window.rst
 route-23,"RTL 8b3e45c, clean checkout of 9104c4f (layout equal to route-22)",full sign-off (PASS; own clock tree check fails on core skew 82.2 ps at SS),0.096,0.000,0.013,,0,12738,signoff_route23.rst
+tree-8,"RTL 8b3e45c, as route-22 with far leaves below clock gates given a driver of their own (working build)",tree stage (stopped: estimated core skew 85.1 ps at SS against 71.2 for route-22),,,,,,,backend_07_clock_gates_fast_window.rst
+route-24,"RTL 8b3e45c, as route-22 with clock gates of 32 registers or more moved to their registers' centroid before the tree (working build, branch commit 304eabc)",routing (stopped: core skew 77.2/67.3/66.1 ps with the flow's extraction against 75.3/62.8/56.4 for route-22),,,,,,,backend_07_clock_gates_fast_window.rst
+route-25,"RTL 8b3e45c, clean checkout of 304eabc",tree stage (stopped with route-24),,,,,,,backend_07_clock_gates_fast_window.rst
