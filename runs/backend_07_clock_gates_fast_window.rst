@@ -155,6 +155,18 @@ stage ranked tree-8, route-22 and route-24 in an order that routing did not
 keep, so the next attempt should be judged on a routed database with
 sign-off's extraction.
 
+Route-26 tried the same remedy as tree-8 in the first ECO round on route-23's
+routed database, where the arrivals are extracted: each leaf whose registers
+came more than 24 ps after the mean at SS, on a net of more than four buffers,
+got a copy of its driver (22 leaves). Seven of them sat on one net below bank
+0's data gate, whose gate then drove seven more buffers, and bank 0's data
+registers came 89 ps after the mean::
+
+    clock-tree: FAIL core skew 136.9/100.0/80.7 ps, core insertion 363.3/270.2/221.6 ps, ring skew 17.2/13.5/12.1 ps, macro clock pins at least 7.7/6.3/6.2 ps before the mean register at SS/TT/FF
+
+A copy must not load a clock gate's output, and copies of one driver would have
+to share one new buffer. The change was not committed.
+
 What this does not settle
 -------------------------
 

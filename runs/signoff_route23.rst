@@ -141,7 +141,8 @@ database, which equals route-23's.
 Next
 ----
 
-The tail is one gated group. Placing each large clock gate at the centroid of
-its registers before the tree is built, or moving its late leaves up within
-its subtree, should take the tail in by more than the 2.2 ps that are
-missing. Neither was tried in this session.
+The tail is one gated group. Two changes at the tree stage were tried after
+this run and stopped (run record *Clock gates up the tree, macro feeds judged
+at FF*): a driver of their own for far leaves below the gates (tree-8) and the
+large gates moved to their registers' centroid (route-24). Neither beat
+route-22 once judged on a routed database.
