@@ -164,8 +164,14 @@ registers came 89 ps after the mean::
 
     clock-tree: FAIL core skew 136.9/100.0/80.7 ps, core insertion 363.3/270.2/221.6 ps, ring skew 17.2/13.5/12.1 ps, macro clock pins at least 7.7/6.3/6.2 ps before the mean register at SS/TT/FF
 
-A copy must not load a clock gate's output, and copies of one driver would have
-to share one new buffer. The change was not committed.
+Route-27 moved the late leaves of each driver together onto one copy of it (7
+copies). Skew read 87.0 / 68.0 / 58.8 ps with the flow's extraction, against
+76.4 / 63.7 / 57.2 ps for the same layout without the ECO step, and bank 0's
+data registers were still last, 40.7 ps after the mean. The copy stands
+beside the driver, so the far leaves keep their long wire, and the gate
+drives one more buffer. Neither change was committed. A remedy must shorten
+the wire to the far leaves, with the new buffer placed among them, and must
+not load the gate's output.
 
 What this does not settle
 -------------------------
