@@ -169,9 +169,13 @@ copies). Skew read 87.0 / 68.0 / 58.8 ps with the flow's extraction, against
 76.4 / 63.7 / 57.2 ps for the same layout without the ECO step, and bank 0's
 data registers were still last, 40.7 ps after the mean. The copy stands
 beside the driver, so the far leaves keep their long wire, and the gate
-drives one more buffer. Neither change was committed. A remedy must shorten
-the wire to the far leaves, with the new buffer placed among them, and must
-not load the gate's output.
+drives one more buffer. Route-28 placed each copy among the leaves that it
+takes instead. The wire to the copy then hung on the driver's input net, and
+the checker's, tap's and skid buffers' registers came up to 95 ps after the
+mean (skew 144.7 ps at SS). None of these ECO changes was committed. Splitting
+a leaf net costs its parent net as much as it saves below, so the remedy must
+come from the tree's structure at the tree stage, judged on a routed database
+with sign-off's extraction.
 
 What this does not settle
 -------------------------

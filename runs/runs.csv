@@ -43,3 +43,4 @@ route-24,"RTL 8b3e45c, as route-22 with clock gates of 32 registers or more move
 route-25,"RTL 8b3e45c, clean checkout of 304eabc",tree stage (stopped with route-24),,,,,,,backend_07_clock_gates_fast_window.rst
 route-26,"RTL 8b3e45c, route-23's routed database through an ECO that gives late clock leaves a driver of their own (working build, not committed)",finish (own clock tree check fails: skew 136.9 ps at SS with the flow's extraction),0.083,0.000,0.013,,,,backend_07_clock_gates_fast_window.rst
 route-27,"RTL 8b3e45c, as route-26 with the late leaves of each driver moved together to one copy of it (working build, not committed)",finish (own clock tree check fails: skew 87.0 ps at SS with the flow's extraction against 76.4 for route-23),0.083,0.000,0.013,,,,backend_07_clock_gates_fast_window.rst
+route-28,"RTL 8b3e45c, as route-27 with each copy placed among the leaves that it takes (working build, not committed)",finish (own clock tree check fails: skew 144.7 ps at SS with the flow's extraction),0.083,0.000,0.013,,,,backend_07_clock_gates_fast_window.rst

@@ -85,9 +85,9 @@ limits judges; the requirements' skew is the own check's figure above
 
 - Core skew of 82.2 ps at SS against 80. The flow's own extraction read 76.4
   ps on the same layout. Sign-off's puts the tail, the tap's write-data
-  registers behind one clock gate placed 72 um from them, 8.1 ps later. Two
-  tree-stage changes tried after route-23 did not beat it once routed
-  (`runs/backend_07_clock_gates_fast_window.rst`).
+  registers behind one clock gate placed 72 um from them, 8.1 ps later. The
+  changes to the tree stage and the ECO tried after route-23 did not beat it
+  once routed (`runs/backend_07_clock_gates_fast_window.rst`).
 - The chip must confirm the engine and controller rules of
   [doc/integration.rst](doc/integration.rst).
 
