@@ -143,6 +143,188 @@ annotate $eco_input.spef
 report_state start $markers
 set marker_nets [lindex $markers 2]
 
+# CLOCK SKEW
+# Vt twins of a cell share its footprint and pins, so the cells below take another flavour in place, before the
+# cells are listed, and no wire is routed again for them. Arrivals are read in func, with the constraints' derates.
+#
+# Clock gates: the gate is instantiated in RVT, while the tree is built of SLVT buffers, and the large gated groups
+# came out late. In route-23 the tap's write data trailed the mean register by 37.0 ps at SS and the write path's bus
+# registers by 31.4 ps, the late end of a core skew of 82.2 ps. A gate whose registers trail the mean by more than a
+# quarter of the skew limit takes its SLVT twin, unless that puts one of its registers ahead of the earliest register.
+#
+# Macro feeds: in route-23 five macro clock pins arrived ahead of the earliest register, by up to 5.3 ps (the strobe
+# store's write clock, 45.2 ps before the mean with its early arrival), the early end of that skew. The feed buffer of
+# a pin that arrives ahead of the earliest register takes a slower twin, LVT and then RVT, as long as the pin still
+# leads the mean by the tree stage's window: 12 ps at SS and 8 ps at FF.
+set gate_trail_limit 20      ;# ps after the mean register at SS
+set feed_lead_floor {ss 12 ff 8}
+set skew_clocks {core_clk ring_clk}
+
+proc vt_twin {master vt} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$vt
+}
+
+proc swap_master {inst cell} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $cell
+    $inst setDoNotTouch $kept
+}
+
+# Early and late rising arrival of a clock at a pin in one scene, or nothing where that clock does not reach it.
+proc pin_arrival {pin clock corner} {
+    set text [captured [list report_arrival -scene func_$corner -digits 2 $pin]]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return {} }
+    list $early $late
+}
+
+# Register clock pins of a clock, macros and clock gates aside.
+proc clock_registers {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [get_property $cell is_clock_gate]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Mean late and earliest early arrival over a clock's registers at one corner.
+proc register_spread {clock corner} {
+    set total 0.0
+    set count 0
+    set earliest ""
+    foreach pin $::registers($clock) {
+        set arrival [pin_arrival $pin $clock $corner]
+        if {![llength $arrival]} { error "eco: no arrival of $clock at [get_full_name $pin] at $corner" }
+        lassign $arrival early late
+        set total [expr {$total + $late}]
+        incr count
+        if {$earliest eq "" || $early < $earliest} { set earliest $early }
+    }
+    list [expr {$total / $count}] $earliest
+}
+
+# The register clock pins that a gate drives through buffers and inverters.
+proc gate_registers {gate} {
+    set pins {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set sta_inst [sta::find_instance [$inst getName]]
+            if {[get_property $sta_inst is_buffer] || [get_property $sta_inst is_inverter]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+                }
+            } elseif {[get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
+                lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc group_arrivals {pins clock} {
+    set earliest ""
+    set latest ""
+    foreach pin $pins {
+        set arrival [pin_arrival $pin $clock ss]
+        if {![llength $arrival]} continue
+        lassign $arrival early late
+        if {$earliest eq "" || $early < $earliest} { set earliest $early }
+        if {$latest eq "" || $late > $latest} { set latest $late }
+    }
+    list $earliest $latest
+}
+
+foreach clock $skew_clocks {
+    set registers($clock) [clock_registers $clock]
+    lassign [register_spread $clock ss] mean($clock) earliest($clock)
+    puts [format "eco: %s: %d registers, mean %.1f ps, earliest %.1f ps at SS" $clock [llength $registers($clock)] \
+        $mean($clock) $earliest($clock)]
+}
+
+set gates_swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master] || [string match *_SL $master]} continue
+    set pins [gate_registers $inst]
+    if {![llength $pins]} continue
+    set clock ""
+    foreach candidate $skew_clocks {
+        if {[llength [pin_arrival [lindex $pins 0] $candidate ss]]} { set clock $candidate }
+    }
+    if {$clock eq ""} continue
+    lassign [group_arrivals $pins $clock] first last
+    set trail [expr {$last - $mean($clock)}]
+    if {$trail <= $gate_trail_limit} continue
+    swap_master $inst [vt_twin $master SL]
+    lassign [group_arrivals $pins $clock] new_first new_last
+    if {$new_first < $earliest($clock)} {
+        swap_master $inst $master
+        puts [format "eco: %s kept in %s: its registers would lead the earliest by %.1f ps" [$inst getName] $master \
+            [expr {$earliest($clock) - $new_first}]]
+        continue
+    }
+    puts [format "eco: %s to SLVT: %d registers, latest %.1f to %.1f ps after the mean" [$inst getName] [llength $pins] \
+        $trail [expr {$new_last - $mean($clock)}]]
+    incr gates_swapped
+}
+
+foreach clock $skew_clocks {
+    lassign [register_spread $clock ss] mean($clock) earliest($clock)
+    lassign [register_spread $clock ff] mean_ff($clock) -
+    puts [format "eco: %s: mean %.1f ps, earliest %.1f ps at SS, mean %.1f ps at FF" $clock $mean($clock) \
+        $earliest($clock) $mean_ff($clock)]
+}
+
+set feeds_swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+        if {![get_property $pin is_clock]} continue
+        set clock ""
+        foreach candidate $skew_clocks {
+            if {[llength [pin_arrival $pin $candidate ss]]} { set clock $candidate }
+        }
+        if {$clock eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set feed ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set feed [$iterm getInst] }
+        }
+        if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} continue
+        set start [[$feed getMaster] getName]
+        set kept $start
+        foreach vt {L R} {
+            lassign [pin_arrival $pin $clock ss] early
+            if {$early >= $earliest($clock)} break
+            if {[string match *_$vt $kept] || ($vt eq "L" && [string match *_R $kept])} continue
+            swap_master $feed [vt_twin $kept $vt]
+            lassign [pin_arrival $pin $clock ss] - late
+            lassign [pin_arrival $pin $clock ff] - late_ff
+            if {$mean($clock) - $late < [dict get $feed_lead_floor ss] ||
+                $mean_ff($clock) - $late_ff < [dict get $feed_lead_floor ff]} {
+                swap_master $feed $kept
+                break
+            }
+            set kept [vt_twin $kept $vt]
+        }
+        if {$kept eq $start} continue
+        lassign [pin_arrival $pin $clock ss] early late
+        lassign [pin_arrival $pin $clock ff] - late_ff
+        puts [format "eco: %s %s to %s: %.1f ps before the earliest register, %.1f ps before the mean at SS, %.1f at FF" \
+            [get_full_name $pin] [$feed getName] $kept [expr {$earliest($clock) - $early}] \
+            [expr {$mean($clock) - $late}] [expr {$mean_ff($clock) - $late_ff}]]
+        incr feeds_swapped
+    }
+}
+puts "eco: $gates_swapped clock gates and $feeds_swapped macro feeds take another Vt"
+
 # CELLS BEFORE THE EDITS
 set before {}
 foreach inst [$block getInsts] {
