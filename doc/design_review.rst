@@ -319,13 +319,19 @@ mutants, and measured 100% of lines and 99.5% of branches.
        extracted database and fails on a trailing one. In route-23 every pin
        leads at every corner (at least 4.2 / 3.4 / 3.1 ps at SS / TT / FF),
        hold at FF is +12.5 ps, and 1,295 shadow ``wd_in`` pins are on hold
-       cells (route-19: 1,153). Core skew, 82.2 ps at SS in the same run, is
-       still over its limit and stands in ``signoff/pending``.
+       cells (route-19: 1,153). Core skew was 82.2 ps at SS in the same
+       run. In route-30 the ECO takes eight clock gates to SLVT and the
+       feeds of the eight earliest macro pins to LVT, while each pin still
+       leads the mean by 12 ps at SS and 8 ps at FF on the ECO's own
+       extraction; with sign-off's, every pin leads by at least 1.8 / 1.8 /
+       2.1 ps, 1,303 shadow ``wd_in`` pins are on hold cells, and core skew
+       is 66.6 ps.
      - Found by reading the route-15 database. The clock tree check fails
        on route-15 (bank 2 high 24.1 ps behind at SS) and on route-19
        (run record *One clock mux per clock, macro clocks after routing,
        ECO slew*), and passes this item on route-23 (run record *Sign-off
-       of route-23 from a clean checkout*).
+       of route-23 from a clean checkout*) and on route-30 (run record
+       *Sign-off of route-30 from a clean checkout*).
    * - C13
      - The clock mux built from an AO22 and an inverter (commit 8b3e45c)
        has no consensus term. If ``test_mode`` falls while ``core_clk`` and

@@ -411,25 +411,37 @@ delay at FF, where the registers speed up. The macro inputs come from
 registers and need 50 ps of hold, so the macros stand at the early end of the
 80 ps window. A tree is also built on ``scan_clk`` in shift mode.
 
+The ECO on the routed database corrects both ends of the window on its own
+extraction (run record *Clock gates and macro feeds in another Vt, in the
+ECO*). The clock gates are instantiated in RVT while the tree is built of SLVT
+buffers. The gates' own delay (37.7 and 46.5 ps at SS for the tap's and the
+write path's gates in route-23) left the large gated groups last. Each gate
+whose registers trail the mean by more than 20 ps at SS takes its SLVT twin.
+The early arrival of a macro pin comes 6 to 13 ps before its late one, so the
+pins at the early end of the window came before every register. The feed
+buffer of each such pin takes an LVT twin, or an RVT one, while the pin still
+leads the mean by 12 ps at SS and 8 ps at FF. Twins share footprint and pins,
+so no wire changes.
+
 =====================================  =========================  =============
 Clock tree figure                      Value                      Run
 =====================================  =========================  =============
-Core skew at SS / TT / FF, all sinks,  82.2 / 65.1 / 58.8 ps      route-23
+Core skew at SS / TT / FF, all sinks,  66.6 / 57.2 / 52.1 ps      route-30
 no derates (own check)
-Core insertion at SS                   314.7 ps                   route-23
-Core register mean arrival at SS,      277.8 ps                   route-23
+Core insertion at SS                   305.8 ps                   route-30
+Core register mean arrival at SS,      277.0 ps                   route-30
 no derates
-Macro clocks against the mean          4.2 / 3.4 / 3.1 ps before  route-23
+Macro clocks against the mean          1.8 / 1.8 / 2.1 ps before  route-30
 register, least, SS / TT / FF          it
-Ring skew at SS                        17.5 ps                    route-23
+Ring skew at SS                        17.5 ps                    route-30
 Hold buffers at the tree stage         2,294 (1.35% of cell       route-22
                                        area)
 =====================================  =========================  =============
 
-Route-22 and route-23 share their layout. The figures of route-23 come from
-the clock tree check with sign-off's SPEF. Core skew is 2.2 ps over its limit
-there (76.4 ps with the flow's own SPEF), and the miss is listed in
-``signoff/pending``.
+The figures of route-30 come from the clock tree check with sign-off's SPEF.
+Route-30's tree stage equals that of route-22 and route-23; its ECO took
+eight clock gates to SLVT and eight macro feeds to LVT. Route-23, without
+that step, read 82.2 ps of core skew.
 
 Every crossing between the domains, in both directions, and every reset input
 is bounded by ``set_max_delay -ignore_clock_latency`` of one core period with
