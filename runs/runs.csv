@@ -44,3 +44,6 @@ route-25,"RTL 8b3e45c, clean checkout of 304eabc",tree stage (stopped with route
 route-26,"RTL 8b3e45c, route-23's routed database through an ECO that gives late clock leaves a driver of their own (working build, not committed)",finish (own clock tree check fails: skew 136.9 ps at SS with the flow's extraction),0.083,0.000,0.013,,,,backend_07_clock_gates_fast_window.rst
 route-27,"RTL 8b3e45c, as route-26 with the late leaves of each driver moved together to one copy of it (working build, not committed)",finish (own clock tree check fails: skew 87.0 ps at SS with the flow's extraction against 76.4 for route-23),0.083,0.000,0.013,,,,backend_07_clock_gates_fast_window.rst
 route-28,"RTL 8b3e45c, as route-27 with each copy placed among the leaves that it takes (working build, not committed)",finish (own clock tree check fails: skew 144.7 ps at SS with the flow's extraction),0.083,0.000,0.013,,,,backend_07_clock_gates_fast_window.rst
+route-29,"RTL 8b3e45c, route-23's routed database through the ECO with its Vt step for clock gates and macro feeds (working build, commit 9acb811)",finish and partial sign-off (parasitics/slack/clocks/electrical/equiv pass; own clock tree check passes: skew 66.6 ps at SS with sign-off's extraction),0.083,0.000,0.013,,,12738,backend_08_clock_vt_eco.rst
+route-30,"RTL 8b3e45c, clean checkout of c4d3ed4",full sign-off (PASS; own checks 5 of 5; core skew 66.6/57.2/52.1 ps),0.096,0.000,0.013,,0,12738,signoff_route30.rst
+route-31,"RTL 8b3e45c, clean checkout of c4d3ed4 (repeat of route-30 on the next day)",full sign-off (PASS; own checks 5 of 5; runs/signoff.csv equal to route-30's),0.096,0.000,0.013,,0,12738,signoff_route30.rst
