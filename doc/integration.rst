@@ -9,11 +9,11 @@ controller. The ports and their behaviour are specified in *Mocoa-RSB
 interface*. The floorplan, clocks and budgets are derived in *Mocoa-RSB plan*.
 
 The RTL and the outline are frozen (commit 8b3e45c), so the outline, pins and
-budgets below are fixed. Release 1.0 is the layout of run route-23, a clean
-``make signoff`` of commit 9104c4f, which the sign-off command passes. One
-target of the requirements is still missed there, core clock skew (82.2 ps at
-SS against 80), as section Open items says. Figures measured on a layout come
-from route-23 and are kept in one table (section Figures of run route-23).
+budgets below are fixed. Release 1.1 is the layout of run route-30, a clean
+``make signoff`` of commit c4d3ed4, which the sign-off command and all five of
+the project's own checks pass. Figures measured on a layout come from
+route-30 and are kept in one table (section Figures of run route-30).
+Release 1.0 was route-23's layout, whose core skew missed the target.
 
 Outline and pins
 ----------------
@@ -104,7 +104,7 @@ controller's tree. The tap budgets count from the mean clock arrival at the
 block's port registers, so the controller's launching registers must be
 balanced to that arrival at SS, TT and FF, and not to the block's clock pin.
 The arrival, the spread of the port registers around it and the insertion
-over all core sinks are in the table of route-23 figures. The timing models
+over all core sinks are in the table of route-30 figures. The timing models
 carry the insertion as minimum and maximum clock-tree-path arcs on each clock
 pin.
 
@@ -308,65 +308,64 @@ These cases of *Mocoa-RSB design review* stay open in the frozen design.
   until the first record, in shift mode too. It is qualified by
   ``fail_valid``, and a chip-level check for unknown outputs must mask it.
 
-Figures of run route-23
+Figures of run route-30
 -----------------------
 
-Run route-23 is the frozen RTL through GDS with the flow of commit 9104c4f,
-from a clean checkout (run record *Sign-off of route-23 from a clean
-checkout*). The sign-off command passes it. The port figures come from
-``make views-check`` on its views, at func SS with the derate on the
-instance. They count from the edge at the block's clock pin and give the setup
-and hold time that an input needs at the pin and the late and early
-clock-to-output of an output.
+Run route-30 is the frozen RTL through GDS with the flow of commit c4d3ed4,
+from a clean checkout (run record *Sign-off of route-30 from a clean
+checkout*). The sign-off command and the five own checks pass it. Route-31
+repeated it on the same commit with the same record; the clock-tree-path arcs
+and port budgets below were read from route-31's views. The port figures come
+from ``make views-check`` at func SS with the derate on the instance. They
+count from the edge at the block's clock pin and give the setup and hold time
+that an input needs at the pin and the late and early clock-to-output of an
+output.
 
 =================================  =============================================
-Figure                             route-23
+Figure                             route-30
 =================================  =============================================
-Core mean arrival, port registers  270.0 / 203.1 / 168.1 ps at SS / TT / FF
-Port registers, worst from mean    37.8 / 32.0 / 28.8 ps at SS / TT / FF
+Core mean arrival, port registers  269.3 / 204.1 / 170.2 ps at SS / TT / FF
+Port registers, worst from mean    23.1 / 21.2 / 21.3 ps at SS / TT / FF
                                    (limit 62.5)
-Core insertion, all sinks          314.7 / 239.8 / 203.0 ps at SS / TT / FF,
+Core insertion, all sinks          305.8 / 236.2 / 199.1 ps at SS / TT / FF,
                                    no derates (limit 350 at SS)
-Core skew, all sinks               82.2 / 65.1 / 58.8 ps at SS / TT / FF, no
+Core skew, all sinks               66.6 / 57.2 / 52.1 ps at SS / TT / FF, no
                                    derates (limit 80)
 Ring mean arrival, port registers  95.8 ps at SS
 Core clock-tree-path arcs          Minimum and maximum of the func models, rise,
-                                   first slew index: 190.9 and 263.6 ps at SS,
-                                   149.8 and 210.3 ps at TT, 126.6 and
-                                   182.6 ps at FF
-View read-back, worst difference   1.3 ps (``axi_bid[1]`` hold, shift FF),
+                                   first slew index: 201.2 and 262.5 ps at SS,
+                                   156.6 and 209.3 ps at TT, 133.1 and
+                                   182.0 ps at FF (route-31's views)
+View read-back, worst difference   2.6 ps (``fail_data[60]`` late, func TT),
                                    6 of 6 pairs within the limit
 Power, ``func``, TT, workload      99.3 mW (estimate)
 Macros / standard cells            82.0 mW (estimate) / 17.3 mW
 Static drop VDD / VSS              1.62% (11.3 mV) / 1.53% (10.7 mV), worst at
                                    the read tracker macro (estimate)
 Scan chains                        16 of 1,212 to 1,213 flops
-Rows in ``signoff/pending``        1: core skew of 82.2 ps at SS (own check)
+Rows in ``signoff/pending``        none
 =================================  =============================================
 
-The port budgets by group, from route-23's views at func SS (worst port of
-each group):
+The port budgets by group, from the views at func SS (worst port of each
+group; route-30's read-back):
 
 ==============  ==============================  ==============================
 Group           Input: setup / hold at the pin  Output: late / early
 ==============  ==============================  ==============================
-AXI taps        314.2 / 176.5 ps
-``fail_ready``  182.2 / 140.8 ps
+AXI taps        323.8 / 179.2 ps
+``fail_ready``  178.8 / 144.5 ps
 Ring inputs     474.7 / 39.8 ps
-``throttle``                                    512.9 / 438.5 ps
-Fail stream                                     629.3 / 427.1 ps
-Ring outputs                                    454.2 / 279.2 ps
+``throttle``                                    516.5 / 441.7 ps
+Fail stream                                     633.1 / 430.4 ps
+Ring outputs                                    452.4 / 279.2 ps
 ==============  ==============================  ==============================
 
 Open items
 ----------
 
-The sign-off command passes route-23, and ``signoff/pending`` holds one row of
-the project's own checks. Core skew over all core sinks is 82.2 ps at SS
-against the requirements' 80 ps (65.1 and 58.8 ps at TT and FF). The latest
-sinks are the tap's write-data registers, whose gate the placer put 72 um from
-them, and the earliest is the strobe macro's write clock. Port registers stay
-within 37.8 ps of the mean, which is what the controller's launch is balanced
-to, and every path of the block meets setup and hold at every corner. Apart
-from that row, chip integration must confirm the engine and controller rules
-above.
+The sign-off command and the five own checks pass route-30, and
+``signoff/pending`` is empty. Chip integration must confirm the engine and
+controller rules above, and that the controller's launching registers are
+balanced to the port registers' mean arrival at each corner, which moved
+0.7 ps earlier at SS than in route-23. The macros' typical-only views make
+every figure through a macro an estimate.
