@@ -30,7 +30,7 @@ pass, and `signoff/pending` is empty. Core clock skew over all core sinks is
 66.6 ps at SS against 80, hold is met in both modes at SS, TT and FF, every
 macro clock pin is ahead of the mean register at every corner (case C12,
 closed), and the hold buffers take 4.46% of the cell area. Release 1.0
-(`v1.0`, route-23) missed the skew target with 82.2 ps.
+(route-23, the records at commit c0d4a1a) missed the skew target with 82.2 ps.
 
 The RTL is frozen at commit 8b3e45c. The outline is the box of 383.292 x
 239.76 um less its northeast quarter, 68,924 um2, which gives 51.9% starting
