@@ -33,6 +33,7 @@ include tools/tools.mk
 -include model/model.mk
 include checks/checks.mk
 include flow/backend.mk
+include eco/eco.mk
 
 .PHONY: all synth floorplan place image image-final check check-cases equiv early bench lock-bench function ci FORCE
 all: place
@@ -114,8 +115,9 @@ BENCH_ASSERT := $(BUILD)/bench_assert
 BENCH_ASSERT_CASES := $(BUILD)/bench_assert_cases
 .PHONY: bench-assert bench-assert-cases
 
+BENCH_DESIGN ?= design.json
 bench-assert:
-	python3 checks/bench_assert.py --simulator "$(BENCH_VERILATE)" --out $(BENCH_ASSERT)
+	python3 checks/bench_assert.py --simulator "$(BENCH_VERILATE)" --design $(BENCH_DESIGN) --out $(BENCH_ASSERT)
 
 # Each case patches a copy of the RTL and must fail on the message in its file expect.
 bench-assert-cases:
@@ -127,13 +129,22 @@ bench-assert-cases:
 	done
 
 # CONTINUOUS INTEGRATION
-# The function checks (bench, coverage, mutants) need only the sources, so they run beside the flow.
-CI_STEPS := bench-assert bench-assert-cases place equiv early check check-cases
-ci:
+# Release 1.2 is the frozen sources with the ECO patch applied, so CI checks the patched copy: the function checks
+# (bench, coverage, mutants) beside the flow through placement, in a build folder of its own. The cases that show
+# the checks failing patch the frozen RTL.
+RELEASE := BUILD=$(ECO)/flow_build RTL_FILES="$(ECO_RTL_FILES)" CONFIG=$(ECO_CONFIG) BENCH_DESIGN=eco/design.json
+CI_STEPS := bench-assert place equiv early check
+CI_CASES := bench-assert-cases check-cases
+ci: eco-source
 	@mkdir -p $(BUILD); \
-	$(MAKE) --no-print-directory function > $(BUILD)/ci_function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory $(RELEASE) function > $(BUILD)/ci_function.log 2>&1 & function_pid=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $(RELEASE) $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	for step in $(CI_CASES); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
