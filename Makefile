@@ -126,9 +126,35 @@ bench-assert-cases:
 	    --expect "$$(cat $$case/expect)" --name $$name || exit 1; \
 	done
 
+# DIRECTED BENCH OF THE WRITE PATH
+# The write path, write table and banks, wired as in the top, from the RTL folder DIRECTED_RTL. Each test must
+# pass or end on BENCH FAIL as listed, and a test in neither list must still run. The lists are those of the
+# RTL in rtl/, in which the W burst length hazard of release 1.1 must still show.
+DIRECTED_RTL ?= rtl
+DIRECTED_PASS ?= bypass_timing
+DIRECTED_FAIL ?= long_burst short_burst
+DIRECTED_BUILD ?= $(BUILD)/directed
+DIRECTED_CASES := $(BUILD)/directed_cases
+DIRECTED = python3 checks/directed_bench.py --simulator "$(BENCH_VERILATE)"
+.PHONY: directed directed-cases
+
+directed:
+	$(DIRECTED) --rtl $(DIRECTED_RTL) --out $(DIRECTED_BUILD) --pass $(DIRECTED_PASS) --fail $(DIRECTED_FAIL)
+
+# Each case patches a copy of the RTL, and the target must then fail with a judged failure (exit 1).
+directed-cases:
+	@for case in tests/cases/directed_*; do \
+	  name=$$(basename $$case); out=$(DIRECTED_CASES)/$$name; \
+	  rm -rf $$out && mkdir -p $$out && cp -r $(DIRECTED_RTL) $$out/rtl && patch -s -d $$out -p1 < $$case/rtl.patch || exit 1; \
+	  $(DIRECTED) --rtl $$out/rtl --out $$out --pass $$(cat $$case/pass) > $$out.log 2>&1; code=$$?; \
+	  grep -E '^directed: |BENCH FAIL' $$out.log | head -8; \
+	  if [ $$code -eq 1 ]; then echo "$$name: rejected as expected"; \
+	  else echo "$$name: exit $$code, expected a judged failure"; exit 1; fi; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The function checks (bench, coverage, mutants) need only the sources, so they run beside the flow.
-CI_STEPS := bench-assert bench-assert-cases place equiv early check check-cases
+CI_STEPS := bench-assert bench-assert-cases directed directed-cases place equiv early check check-cases
 ci:
 	@mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory function > $(BUILD)/ci_function.log 2>&1 & function_pid=$$!; \
