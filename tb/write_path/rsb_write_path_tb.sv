@@ -355,8 +355,11 @@ module rsb_write_path_tb;
   event_t grants [$];
   event_t row_reads [$];        // beat address
   event_t b_taps [$];           // id
+  int displacements = 0;
+  int write_errors = 0;
 
   int last_row_read [BEATS];
+  int last_row_writer [BEATS];
   int write_backs [BEATS];
   int shortest_gap = 1 << 30;
 
@@ -384,14 +387,21 @@ module rsb_write_path_tb;
         write_backs[{commit_row, commit_bank}]++;
       if (b_valid)
         b_taps.push_back('{cycle, int'(b_id), 0});
+      if (displace)
+        displacements++;
+      if (write_error_valid)
+        write_errors++;
 
       // Two writes of one row must read it at least three cycles apart: a row read in t is written back in
-      // t+2, the write-back takes the port in t+2, and a read in t+1 would miss it.
+      // t+2, the write-back takes the port in t+2, and a read in t+1 would miss it. A displaced beat reads its
+      // row again, which is the same write (the sequence number of its AW).
       if (write_read) begin
         int beat;
+        int writer;
         beat = {write_row, write_bank};
+        writer = int'(u_write_path.skid_sequence[u_write_path.issue_index]);
         row_reads.push_back('{cycle, beat, 0});
-        if (last_row_read[beat] >= 0) begin
+        if (last_row_read[beat] >= 0 && last_row_writer[beat] != writer) begin
           int gap;
           gap = cycle - last_row_read[beat];
           if (gap < shortest_gap)
@@ -401,6 +411,7 @@ module rsb_write_path_tb;
                            beat << 5, gap));
         end
         last_row_read[beat] = cycle;
+        last_row_writer[beat] = writer;
       end
     end
     cycle <= cycle + 1;
@@ -419,6 +430,7 @@ module rsb_write_path_tb;
     int address;
     int len;
     logic [1:0] burst;
+    bit null_write;
     int beats;
   } burst_t;
 
@@ -442,7 +454,7 @@ module rsb_write_path_tb;
       fail("bench: W beat with no AW");
       return;
     end
-    if (w_bursts[0].beats <= w_bursts[0].len) begin
+    if (w_bursts[0].beats <= w_bursts[0].len && !w_bursts[0].null_write) begin
       beat = beat_address(w_bursts[0], w_bursts[0].beats) >> 5;
       for (int i = 0; i < 32; i++)
         if (strobe[i])
@@ -455,6 +467,11 @@ module rsb_write_path_tb;
 
   // DRIVERS
   // Values set after a falling edge are taken at the next rising edge, and tick() clears the one-cycle ones.
+  // Planned check reads of one bank go on in the background, each announced to the arbiter a cycle ahead.
+  int planned_reads = 0;
+  bit read_announced = 1'b0;
+  logic [2:0] planned_bank = '0;
+
   task automatic tick(int count = 1);
     repeat (count) begin
       @(negedge clk);
@@ -466,17 +483,30 @@ module rsb_write_path_tb;
       probe_check = 1'b0;
       probe_read = 1'b0;
       probe_commit = 1'b0;
+      if (read_announced) begin
+        check_read = 1'b1;
+        check_bank = planned_bank;
+        check_row = 8'd255;
+      end
+      read_announced = planned_reads > 0;
+      if (planned_reads > 0) begin
+        next_bank_read = 1'b1;
+        next_bank = planned_bank;
+        planned_reads--;
+      end
     end
   endtask
 
-  function automatic void aw(int id, int address, int len, logic [1:0] burst = INCR);
+  // A size other than 5 makes the write unsupported, and outside puts it out of the window. Both are null.
+  function automatic void aw(int id, int address, int len, logic [1:0] burst = INCR, int size = 5,
+                             bit outside = 1'b0);
     aw_valid = 1'b1;
     aw_id = 4'(id);
-    aw_addr = {WINDOW, 16'(address)};
+    aw_addr = {outside ? ~WINDOW : WINDOW, 16'(address)};
     aw_len = 8'(len);
-    aw_size = 3'd5;
+    aw_size = 3'(size);
     aw_burst = burst;
-    w_bursts.push_back('{id, address, len, burst, 0});
+    w_bursts.push_back('{id, address, len, burst, size != 5 || outside, 0});
   endfunction
 
   function automatic logic [255:0] random_data();
@@ -496,10 +526,10 @@ module rsb_write_path_tb;
     model_beat(data, strobe, last);
   endfunction
 
-  function automatic void b(int id);
+  function automatic void b(int id, logic [1:0] resp = 2'b00);
     b_valid = 1'b1;
     b_id = 4'(id);
-    b_resp = 2'b00;
+    b_resp = resp;
   endfunction
 
   // Full-line writes give every beat address that a test uses a known value.
@@ -720,6 +750,88 @@ module rsb_write_path_tb;
     pair_same_line("same ID, late B", 5, 5, 16'h01e0, 1'b1);
     pair_same_line("different IDs, late B", 6, 7, 16'h0220, 1'b1);
 
+    // Unsupported and out-of-window writes between two writes to a line, with an error B for the first
+    from = cycle;
+    aw(1, 16'h0240, 0);
+    w($urandom, 1'b1);
+    tick();
+    aw(2, 16'h0240, 0, INCR, 4);
+    w($urandom, 1'b1);
+    tick();
+    aw(3, 16'h0240, 0, INCR, 5, 1'b1);
+    w($urandom, 1'b1);
+    tick();
+    aw(4, 16'h0240, 0);
+    w($urandom, 1'b1);
+    b(1, 2'b10);
+    tick();
+    b(2);
+    tick();
+    b(3);
+    tick();
+    b(4);
+    tick();
+    drain("null writes and an error B");
+    measure_chain("null writes and an error B", from, 1, 16'h0240 >> 6, 16'h0240 >> 5);
+    check_shadow("null writes and an error B", 16'h0240, 2);
+    if (write_errors != 1)
+      fail($sformatf("null writes and an error B: %0d write error records, expected 1", write_errors));
+
+    // Check reads displace the first write's write-back while a second write to the line waits
+    from = cycle;
+    displacements = 0;
+    aw(5, 16'h02c0, 0);
+    w($urandom, 1'b1);
+    tick();
+    aw(6, 16'h02c0, 0);
+    w($urandom, 1'b1);
+    tick();
+    b(5);
+    tick();
+    b(6);
+    planned_bank = 3'((16'h02c0 >> 5) & 7);
+    planned_reads = 3;
+    tick();
+    drain("displaced write-back");
+    measure_chain("displaced write-back", from, 5, 16'h02c0 >> 6, 16'h02c0 >> 5);
+    check_shadow("displaced write-back", 16'h02c0, 2);
+    note($sformatf("displaced write-back: %0d displacements", displacements));
+    if (displacements == 0)
+      fail("displaced write-back: no write-back was displaced");
+
+    // A read holds the first write's entry past its B, as the read tracker answers while such a read is
+    // outstanding. The entry is freed by a later pass of the free check, and the second write follows it.
+    begin
+      int free;
+      int allocate;
+      int read;
+      int released;
+      from = cycle;
+      hold_found = 1'b1;
+      aw(7, 16'h0200, 0);
+      w($urandom, 1'b1);
+      tick();
+      aw(8, 16'h0200, 0);
+      w($urandom, 1'b1);
+      tick();
+      b(7);
+      tick(40);
+      hold_found = 1'b0;
+      released = cycle;
+      tick();
+      b(8);
+      tick();
+      drain("entry held by a read");
+      free = first_after(frees, from);
+      allocate = first_after(allocations, free, 16'h0200 >> 6);
+      read = first_after(row_reads, allocate, 16'h0200 >> 5);
+      $display("%s", $sformatf({"CHAIN entry held by a read: hold ended in %0d, entry freed in %0d, line allocated ",
+                                "again f+%0d, row read f+%0d"}, released, free, allocate - free, read - free));
+      if (free < released || allocate - free != CHAIN_ALLOCATE - CHAIN_FREE || read - free != CHAIN_READ - CHAIN_FREE)
+        fail("entry held by a read: the free came before the read ended, or the second write did not follow it");
+      check_shadow("entry held by a read", 16'h0200, 2);
+    end
+
     // INCR across two lines, then a burst to one of them
     from = cycle;
     aw(1, 16'h0020, 1);
@@ -795,7 +907,8 @@ module rsb_write_path_tb;
     measure_chain("two halves of one line", from, 13, 16'h03c0 >> 6, 16'h03e0 >> 5);
     check_shadow("two halves of one line", 16'h03c0, 2);
 
-    note($sformatf("shortest gap between two row reads of one beat address: %0d cycles", shortest_gap));
+    note($sformatf("shortest gap between the row reads of two writes to one beat address: %0d cycles",
+                   shortest_gap));
   endtask
 
   // AW id0 INCR len 0 at 0x000, AW id1 INCR len 0 at 0x040, three W beats for id0 with wlast on the third, then
@@ -823,7 +936,8 @@ module rsb_write_path_tb;
                    write_backs[0] - 1, write_backs[1] - 1, write_backs[2] - 1));
     check_shadow("long burst", 16'h0000, 4);
     if (shortest_gap < (1 << 30))
-      note($sformatf("shortest gap between two row reads of one beat address: %0d cycles", shortest_gap));
+      note($sformatf("shortest gap between the row reads of two writes to one beat address: %0d cycles",
+                     shortest_gap));
   endtask
 
   // INCR len 3 at 0x120 (lines 0x100, 0x140 and 0x180) with wlast on the third beat, while an earlier write
