@@ -96,13 +96,14 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with assertions and its bad case, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off run, and the floorplan and scan check. `.ci/run` installs what is missing and calls it. |
+| `make ci` | The test command: the bench with assertions and its bad case, the directed bench of the write path and its bad case, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off run, and the floorplan and scan check. `.ci/run` installs what is missing and calls it. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/` |
 | `make cts route eco finish views` | Clock trees, routing, the ECO repairs on the routed database, GDS and the hand-off views |
 | `make signoff` | Every stage from a clean checkout, the routed picture, the sign-off command, the own checks and the read-back of the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views-check` | The hand-off views read back by a small top, port by port against flat timing, both modes at SS, TT and FF |
 | `make image-final` | The picture of the routed layout, cells coloured by unit |
 | `make own-checks` | Scan shift through every chain, four-state reset, clock skew, insertion and macro clocks against the mean, SLVT share, hold budget and TT hold; `make own-check-cases` shows each failing on a bad input |
+| `make directed` | The directed bench of the write path, write table and banks on the RTL in `DIRECTED_RTL` (default `rtl`), with the tests expected to pass and to fail in `DIRECTED_PASS` and `DIRECTED_FAIL`; `make directed-cases` shows it failing on a bad RTL |
 | `make model` | The Murphi models of the messages and of the write and check pipeline (needs Debian's rumur) |
 
 `build/` is a link to a folder under `/var/cache` on the development machine.
