@@ -246,9 +246,17 @@ mutants, and measured 100% of lines and 99.5% of branches.
        address with back-to-back W beats. ``make bench-assert-cases`` lets a
        second write to an open line through allocation
        (``tests/cases/bench_assert_second_write``), and the assertion then
-       fires 4 times in that test. ``model: pipeline`` never takes the
-       bypass, and ``model: pipeline_overlap`` takes it only when second
-       writes to a line may overlap.
+       fires 4 times in that test. ``make directed`` (part of ``make ci``),
+       test ``bypass_timing``: in every case of the section below that it
+       drives, the second write to a line reads its row 8 cycles after the
+       first write's last commit (9 for the second line of a two-line
+       burst). It fails on two writes that read one beat address less than
+       3 cycles apart, and the shortest gap it sees is 10 cycles. A bypass
+       would serve only a read 1 cycle before that commit.
+       ``make directed-cases`` fails the test with the same patch as above.
+       ``model: pipeline`` never takes the bypass, and
+       ``model: pipeline_overlap`` takes it only when second writes to a
+       line may overlap.
    * - C7
      - Read sequence numbers are 10 bits and compared modulo 1024. A read
        that stays outstanding while 512 later reads are tapped looks younger
@@ -359,15 +367,25 @@ mutants, and measured 100% of lines and 99.5% of branches.
        id1 INCR len 0 at 0x040 and three W beats for id0, the third lands on
        id1's entry and id1's own beat reads the same row one cycle later, so
        16 bytes are lost from the shadow. A burst with too few beats leaves
-       an entry that no B closes, and allocation then waits for good.
+       an entry that no B closes when a line of its AW is allocated after
+       its B has closed the burst, and allocation then waits for good.
      - low
      - None in the design, which is frozen. *Mocoa-RSB interface* puts the
        AXI4 rule that every W burst has exactly ``len`` + 1 beats into the
        engine contract. A bad burst is not reported as ``PROTOCOL``.
-     - Found by reading the RTL in answer to the review of C6 below, and
-       shown with a directed testbench of the write path, write table and
-       banks, outside the project's testbench. The write-path assertion
-       fires on the long burst. No test of the project sends such a burst.
+     - Found by reading the RTL in answer to the review of C6 below.
+       ``make directed`` (part of ``make ci``) runs ``long_burst`` and
+       ``short_burst`` on the RTL of release 1.1, where both must end in
+       BENCH FAIL. In ``long_burst`` the second beat of id0 writes all 32
+       bytes at 0x020, and id1's beat reads 0x040 one cycle after the third
+       beat, so the third beat's write-back (16 bytes under its strobe) is
+       overwritten by id1's merge of the older row. The bench's row read
+       check and the write-path assertion both fire. In ``short_burst``
+       (INCR len 3 at 0x120 with ``wlast`` on the third beat, while an
+       earlier write holds line 0x180 until its B), the entry of line 0x180
+       is allocated after the B has closed the burst and stays open, and a
+       later write to 0x180 never reaches the shadow. The twelve runs of the
+       testbench send no such burst.
 
    * - C16
      - The testbench's ``drain()`` waits 40 quiet cycles, but freeing an
@@ -431,38 +449,54 @@ Review of the write bypass departure
 ------------------------------------
 
 The requirements fix a one-cycle write bypass in the banks, and the design
-leaves it out (C6). The departure was reviewed once more by a reviewer who was
-given only the requirements and *Mocoa-RSB plan*, and who worked the cases
-below through the plan. The gaps were then answered from the RTL, and the
-plan's section on the departure was rewritten from the answers.
+leaves it out (C6). The departure was reviewed again from the requirements
+and *Mocoa-RSB plan* alone, with the cases below worked through the plan.
+The gaps were then answered from the RTL, and the plan's section on the
+departure was rewritten from the answers. The last column names what the
+test ``bypass_timing`` of ``make directed`` drives, with c the cycle in
+which the first write's last beat commits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 38 32
 
    * - Case
      - Verdict from the plan
+     - ``make directed``, test ``bypass_timing``
    * - INCR burst across two lines, then a burst to one of them
      - Holds if issue waits for the entry of its own burst (G1) and
        allocation sees the previous cycle's entry (G2)
+     - Driven. The second write reads its row in c+9, since the burst's
+       second entry is freed a cycle after its first.
    * - WRAP of 2 and 4 beats from mid-line, two one-beat writes to the two
        halves of one line
      - Holds if a WRAP allocates each line once (G7). The halves are
        different rows.
+     - Driven, each followed by a write to its line. Row read in c+8.
    * - Two AWs to one line in consecutive cycles, same and different IDs,
        early and late Bs
      - Holds with G1 to G3. An early or error B can't hasten a free.
+     - Driven, all four. Row read in c+8, counted from the B where it is
+       tapped after the commit.
    * - Error B, unsupported write between two writes to a line,
        out-of-window write
      - Holds if a null marker counts and replays like a beat (G4). A burst
        partly in the window was not covered by the plan (G6).
+     - Driven, with an error B for the first write. Row read in c+8. A
+       burst partly in the window is not driven.
    * - Core reset mid-burst, ring reset alone
      - Holds, but the reason (the taps stay off until a restart) was not in
        the plan (G5)
+     - Not driven, since the taps and the ring are outside the bench
    * - Displacement while a second write to the line waits
      - Holds with G4
+     - Driven. A check read displaces the first write-back once, and the
+       chain runs from the replayed commit. Row read in c+8.
    * - Reads holding entries, the 512-read limit
      - Holds. Reads only delay a free.
+     - An entry held by a read is freed by a later pass of the free check
+       (40 cycles after the read ends), and the second write reads its row
+       3 cycles after the free. The 512-read limit is not driven.
 
 Every gap was a missing statement in the plan, not a fault of the RTL:
 
@@ -488,9 +522,35 @@ Every gap was a missing statement in the plan, not a fault of the RTL:
   as a variant that must end on an error. Both are corrected.
 - G9. The issue rule's "next cycle" is the cycle of the row read.
 
-The answers rest on reading the RTL and on a directed testbench of the
-write path, write table and banks, built outside the project's testbench.
-With a first write's last beat committing in cycle c, its B is applied in
-c+1, its entry is freed in c+5 and the second write reads its row in c+8,
-where the bypass would matter only for a read in c+1. The same work found
-the W burst length hazard listed as C15.
+The directed bench (``tb/write_path``) holds the write path, the write
+table and the eight banks, wired as in the top. It drives the tap registers
+and the checker's bank port, and answers the free queries as the read
+tracker would, with no read outstanding except in the case of a held
+entry. It runs with the RTL's assertions enabled.
+After each case it reads the shadow back through the bank port and compares
+it with the bytes written, and it checks that the write table empties. It
+measures this chain in every driven case, with the B pooled before c:
+
+=====  ====================================================
+Cycle  Step
+=====  ====================================================
+c      Last beat of the first write commits
+c+1    B applied
+c+2    The burst's entries closed
+c+5    Entry freed
+c+6    Line allocated to the second write
+c+7    The second write's beat granted
+c+8    The second write reads its row
+=====  ====================================================
+
+A B tapped in cycle b after the commit runs the same chain from b. A bank
+of its own, driven directly, shows what a bypass would serve: a row read in
+c-1 returns the row without the commit of c, the arbiter keeps reads out
+of c, and a read in c+1 returns the merged row. The bypass would matter
+only for a read in c-1, nine cycles before the second write's. The bench
+fails on two writes that read one beat address less than three cycles
+apart, and the shortest gap that it sees is 10 cycles.
+``make directed-cases`` lets a second write to an open line through
+allocation, and ``bypass_timing`` then fails on rows read one cycle apart,
+on the chain and on the shadow. The same work found the W burst length
+hazard listed as C15, which ``long_burst`` and ``short_burst`` show.
