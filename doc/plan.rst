@@ -244,10 +244,12 @@ If the last beat of the first write commits in cycle c with its B pooled,
 the completion count of its ID shows it in c+1 and the B is applied. The
 burst's entries close in c+2. The free check takes a newly closed entry in
 c+3 and frees it in c+5. The second write's line is allocated in c+6, and its
-beat is granted in c+7 and reads its row in c+8. The bypass would matter only
-for a read in c+1, which leaves seven cycles of margin. A B that reaches the
-tap register in cycle b after the commits runs the same chain from b. A read
-that holds the entry only delays the free.
+beat is granted in c+7 and reads its row in c+8. A row read in c-1 would
+miss the commit of c, and a read in c+1 sees it, so the bypass would matter
+only for a read in c-1, nine cycles before the second write's. A B that
+reaches the tap register in cycle b after the commits runs the same chain
+from b. A read that holds the entry only delays the free. The test
+``bypass_timing`` of ``make directed`` measures this chain.
 
 The rules assume that every W burst ends with ``wlast`` on beat ``len`` + 1,
 as AXI requires, because the write path ends a burst on ``wlast``. Extra
