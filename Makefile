@@ -128,13 +128,40 @@ bench-assert-cases:
 	    --expect "$$(cat $$case/expect)" --name $$name || exit 1; \
 	done
 
+# DIRECTED BENCH OF THE WRITE PATH
+# The write path, write table and banks, wired as in the top, from the RTL folder DIRECTED_RTL. Each test must
+# pass or end on BENCH FAIL as listed, and a test in neither list must still run. The lists are those of the
+# RTL in rtl/, in which the W burst length hazard of release 1.1 must still show.
+DIRECTED_RTL ?= rtl
+DIRECTED_PASS ?= bypass_timing
+DIRECTED_FAIL ?= long_burst short_burst
+DIRECTED_BUILD ?= $(BUILD)/directed
+DIRECTED_CASES := $(BUILD)/directed_cases
+DIRECTED = python3 checks/directed_bench.py --simulator "$(BENCH_VERILATE)"
+.PHONY: directed directed-cases
+
+directed:
+	$(DIRECTED) --rtl $(DIRECTED_RTL) --out $(DIRECTED_BUILD) --pass $(DIRECTED_PASS) --fail $(DIRECTED_FAIL)
+
+# Each case patches a copy of the RTL, and the target must then fail with a judged failure (exit 1).
+directed-cases:
+	@for case in tests/cases/directed_*; do \
+	  name=$$(basename $$case); out=$(DIRECTED_CASES)/$$name; \
+	  rm -rf $$out && mkdir -p $$out && cp -r $(DIRECTED_RTL) $$out/rtl && patch -s -d $$out -p1 < $$case/rtl.patch || exit 1; \
+	  $(DIRECTED) --rtl $$out/rtl --out $$out --pass $$(cat $$case/pass) > $$out.log 2>&1; code=$$?; \
+	  grep -E '^directed: |BENCH FAIL' $$out.log | head -8; \
+	  if [ $$code -eq 1 ]; then echo "$$name: rejected as expected"; \
+	  else echo "$$name: exit $$code, expected a judged failure"; exit 1; fi; \
+	done
+
 # CONTINUOUS INTEGRATION
 # Release 1.2 is the frozen sources with the ECO patch applied, so CI checks the patched copy: the function checks
-# (bench, coverage, mutants) beside the flow through placement, in a build folder of its own. The cases that show
-# the checks failing patch the frozen RTL.
-RELEASE := BUILD=$(ECO)/flow_build RTL_FILES="$(ECO_RTL_FILES)" CONFIG=$(ECO_CONFIG) BENCH_DESIGN=eco/design.json
-CI_STEPS := bench-assert place equiv early check
-CI_CASES := bench-assert-cases check-cases
+# (bench, coverage, mutants) beside the directed bench and the flow through placement, in a build folder of its own.
+# The cases run on the frozen RTL, where the directed bench's burst tests must still fail.
+RELEASE := BUILD=$(ECO)/flow_build RTL_FILES="$(ECO_RTL_FILES)" CONFIG=$(ECO_CONFIG) BENCH_DESIGN=eco/design.json \
+  DIRECTED_RTL=$(ECO_SOURCE)/rtl DIRECTED_PASS="bypass_timing long_burst short_burst" DIRECTED_FAIL=
+CI_STEPS := bench-assert directed place equiv early check
+CI_CASES := bench-assert-cases directed directed-cases check-cases
 ci: eco-source
 	@mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory $(RELEASE) function > $(BUILD)/ci_function.log 2>&1 & function_pid=$$!; \
