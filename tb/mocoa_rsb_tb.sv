@@ -23,6 +23,16 @@ module mocoa_rsb_tb;
   localparam int TABLE_DEPTH = 48;               // write table entries
   localparam int B_LIMIT = 2 * TABLE_DEPTH;      // AW to B under the throughput conditions
 
+  // Nothing at the ports shows the write table, so the bench waits out the block's own bound. A read leaves the
+  // tracker five cycles after its last R beat, and an entry that it held is freed two cycles after the table's
+  // scan next visits it, at most TABLE_DEPTH cycles on (55 cycles). Writes to that line wait behind it in a
+  // chain. Each takes eleven cycles from the free of the line to its own (allocate, commit its two beats, apply
+  // its B, close, check and free), and one more for each further beat. The AW queue and the W skid hold at most
+  // nine AWs and twelve beats, so the table is empty 166 cycles after the last transfer.
+  localparam int FREE_CYCLES = 5 + TABLE_DEPTH + 2;
+  localparam int DRAIN_CYCLES = FREE_CYCLES + 9 * 11 + 12;
+  localparam int RECORD_CYCLES = 16;             // fail FIFO, output and holding registers at one a cycle
+
   // PLUSARGS
   string test_name;
   int seed = 0;
@@ -243,9 +253,11 @@ module mocoa_rsb_tb;
       // With no write in the block, only the read level can raise throttle.
       // The level may fall some cycles after a read's last beat, a delay that
       // the interface leaves open, so up to eight cycles of it are allowed.
+      // A write can wait in the block for as long as a read tapped before a B
+      // holds that B's entry, and drains within the bound after that read.
       if (model.tracking && !model.uncertain(now) && now - tracking_since > 12 && core_rst_n &&
-          now > core_reset_rise + 10 && now - last_write_activity > 64 && throttle === 1'b1 &&
-          !reads_may_throttle())
+          now > core_reset_rise + 10 && now - last_write_activity > DRAIN_CYCLES &&
+          now - model.hold_end > DRAIN_CYCLES && throttle === 1'b1 && !reads_may_throttle() && !model.may_hold())
         fail($sformatf("throttle high with %0d reads outstanding and no write in the block",
                        reads_started[(now - 2) & 31] - reads_ended[(now - 2) & 31]));
     end
@@ -681,25 +693,37 @@ module mocoa_rsb_tb;
       cycles(1);
   endtask
 
-  // Port idle, fail stream empty, every expected record seen
-  task automatic drain(int quiet = 40);
+  // DRAIN
+  int last_transfer = 0;
+
+  always @(posedge core_clk)
+    if (axi_awvalid && axi_awready || axi_wvalid && axi_wready || axi_bvalid && axi_bready ||
+        axi_arvalid && axi_arready || axi_rvalid && axi_rready)
+      last_transfer = now;
+
+  // Every request answered, every level and table of the block empty, every expected record seen
+  task automatic drain();
     int started;
+    int ready_since;
     traffic.enabled = 0;
     started = now;
-    while (!(engine.idle() && ctrl.idle() && traffic.idle())) begin
+    while (!(engine.idle() && ctrl.idle() && traffic.idle() && model.idle())) begin
       cycles(1);
       if (now - started > 40000) begin
         fail_and_stop("the port did not drain");
         return;
       end
     end
-    cycles(quiet);
+    ready_since = now - RECORD_CYCLES;
     if (sink_mode != 0) begin
       sink_mode = 0;
-      cycles(quiet + 300);
+      ready_since = now;
     end
+    while (now - last_transfer < DRAIN_CYCLES || now - ready_since < RECORD_CYCLES)
+      cycles(1);
     if (core_checks && core_rst_n && now > core_reset_rise + 10 && throttle !== 1'b0)
-      fail("throttle high with the port idle and every level drained");
+      fail($sformatf("throttle high %0d cycles after the last transfer, past the block's drain bound",
+                     now - last_transfer));
     model.settle();
   endtask
 

@@ -15,6 +15,7 @@ class rsb_ref_model;
     bit supported;
     bit in_window;
     int count;
+    int cycle;
   } request_t;
 
   localparam bit [63:0] DROP_FIELD = 64'h01E0_0000_0000_0000;
@@ -45,6 +46,8 @@ class rsb_ref_model;
   int reads_open = 0;
   int reads_started = 0;
   int reads_ended = 0;
+  int last_b = -1;
+  int hold_end = -1;                 // last beat of the last read that may hold a write's entry
   int errors = 0;
 
   // LOG
@@ -176,6 +179,7 @@ class rsb_ref_model;
     request_t request;
     if (!tracking)
       return;
+    last_b = cyc;
     if (writes[id].size() == 0) begin
       expect_record(record(6, id) | 64'd1, cyc, 0, 0);
       return;
@@ -194,6 +198,7 @@ class rsb_ref_model;
     if (!tracking)
       return;
     request = describe(0, addr, len, size, kind);
+    request.cycle = cyc;
     reads[id].push_back(request);
     reads_open++;
     reads_started++;
@@ -221,6 +226,8 @@ class rsb_ref_model;
     if (last != (reads[id][0].count == int'(request.len) + 1))
       error($sformatf("bench: rlast of ID %0d does not match its AR", id));
     if (last) begin
+      if (request.cycle <= last_b)
+        hold_end = cyc;
       void'(reads[id].pop_front());
       reads_open--;
       reads_ended++;
@@ -291,6 +298,23 @@ class rsb_ref_model;
                         expected[index].cycle));
         expected.delete(index);
       end
+  endfunction
+
+  // A read tapped before a B may hold that write's entry until it ends
+  function bit may_hold();
+    foreach (reads[id])
+      foreach (reads[id][index])
+        if (reads[id][index].cycle <= last_b)
+          return 1;
+    return 0;
+  endfunction
+
+  // Every read has its last beat and every write its B
+  function bit idle();
+    for (int id = 0; id < 16; id++)
+      if (writes[id].size() > 0)
+        return 0;
+    return reads_open == 0;
   endfunction
 
   // After the port and the fail stream have gone quiet
