@@ -126,6 +126,28 @@ bench-assert-cases:
 	    --expect "$$(cat $$case/expect)" --name $$name || exit 1; \
 	done
 
+# SEED REGRESSION
+# Every test of design.json over seeds 1 to 100, four runs side by side. It runs outside sign-off and CI.
+REGRESS := $(BUILD)/regress
+REGRESS_CASES := $(BUILD)/regress_cases
+REGRESS_SEEDS ?= 1-100
+.PHONY: regress regress-cases
+
+regress:
+	python3 checks/bench_regress.py --simulator "$(BENCH_VERILATE)" --out $(REGRESS) --seeds $(REGRESS_SEEDS) \
+	  --jobs 4 --build-jobs 4
+
+# Each case patches a copy of the RTL, runs the seeds and tests in its file runs, and must fail.
+regress-cases:
+	@for case in tests/cases/bench_regress_*; do \
+	  name=$$(basename $$case); out=$(REGRESS_CASES)/$$name; \
+	  rm -rf $$out && mkdir -p $$out && cp --parents $(RTL_FILES) $$out && patch -s -d $$out -p1 < $$case/rtl.patch || exit 1; \
+	  python3 checks/bench_regress.py --simulator "$(BENCH_VERILATE)" --rtl-root $$out --out $$out --jobs 4 \
+	    --build-jobs 4 $$(cat $$case/runs) > $$out/regress.log 2>&1; code=$$?; tail -4 $$out/regress.log; \
+	  if [ $$code -eq 1 ]; then echo "$$name: rejected as expected"; \
+	  else echo "$$name: exit $$code, expected a judged failure"; exit 1; fi; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The function checks (bench, coverage, mutants) need only the sources, so they run beside the flow.
 CI_STEPS := bench-assert bench-assert-cases place equiv early check check-cases
