@@ -1,0 +1,167 @@
+Seed regression of the testbench
+================================
+
+The twelve tests of the testbench each ran over seeds 1 to 100 on the RTL of
+release 1.1 (``rtl/`` equal to commit 8b3e45c), with ``make regress``: the
+sign-off's build of the bench, built once by the simulator of the tools
+include, and 1,200 runs four side by side, each held to the 40 seconds that
+the sign-off gives all twelve runs. A run passes when its last line is
+``BENCH PASS`` and no line fails. The bench of commit 5aead06, which release
+1.1 was signed off with, failed 16 runs. The bench of commit 6d2fd1f passes
+all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Test
+     - Seeds passed, bench of 5aead06
+     - Seeds passed, bench of 6d2fd1f
+     - Failing seeds before
+   * - workload
+     - 100
+     - 100
+     -
+   * - latency
+     - 100
+     - 100
+     -
+   * - conflicts
+     - 89
+     - 100
+     - 4, 6, 9, 17, 24, 34, 36, 37, 77, 88, 89
+   * - table
+     - 100
+     - 100
+     -
+   * - onebank
+     - 100
+     - 100
+     -
+   * - throttle
+     - 98
+     - 100
+     - 31, 100
+   * - errors
+     - 100
+     - 100
+     -
+   * - resets
+     - 99
+     - 100
+     - 65
+   * - ring
+     - 100
+     - 100
+     -
+   * - backpressure
+     - 100
+     - 100
+     -
+   * - scan
+     - 100
+     - 100
+     -
+   * - mixed
+     - 98
+     - 100
+     - 42, 72
+   * - all
+     - 1184 of 1200
+     - 1200 of 1200
+     -
+
+The run after the fix was ``make regress`` at commit fc8c9a7 (the bench of
+6d2fd1f and the regression target), 398 seconds on four cores::
+
+    regress: 1200 runs in 398 s, 4 side by side, slowest 5.1 s
+    regress: PASS 1200 of 1200 runs passed
+
+The run before it took the same script on a copy of commit 5aead06's
+``design.json``, ``rtl/``, ``tb/`` and ``sim/``.
+
+Causes
+------
+
+Every failure was the bench's, in two checks that assumed the block empties
+in a fixed time after the port goes quiet.
+
+- ``drain()`` waited 40 quiet cycles. A write-table entry that a read holds
+  is freed only when the table's scan of held entries next passes it, which
+  can be 55 cycles after the read's last beat. The eleven seeds of
+  ``conflicts`` then either found ``throttle`` high after the drain
+  (``throttle high with the port idle and every level drained``), or sent a
+  stale read while the second write to its line still waited in the W skid,
+  where the read's old bytes pass (``no fail record 2c001e00ffffffff for the
+  event in cycle 5074``). These are the seeds that C16 of the design review
+  lists, with 88 and 89 beyond its range.
+- The check that only the read level raises ``throttle`` once no write has
+  moved for 64 cycles (``throttle high with 3 reads outstanding and no write in
+  the block``) failed in ``throttle``, ``resets`` and ``mixed``. With the drain
+  mended, the same check failed in seeds 48 of ``resets`` and 62 of
+  ``mixed``, which we traced in the RTL. In ``mixed`` seed 62 an AW of two
+  lines waits at allocation for line 168, whose entry is closed and held by a
+  96-beat read of lines 141 to 188 that was tapped before that entry's B. Ten
+  beats wait in the W skid, over its threshold of 8, from cycle 10865. The
+  read's last beat is on the pins in cycle 11001, and the scan releases the
+  entry in cycle 11021. The block keeps *Mocoa-RSB interface* here: the entry is held
+  while a read tapped before its B is outstanding, and ``throttle`` follows
+  the skid level. Seed 48 of ``resets`` is the same case, with a read of lines
+  714 to 720 holding line 715 of a seven-line AW.
+
+No seed fails on the RTL, so this run found no fault of release 1.1 to carry
+into its ECO.
+
+Fix
+---
+
+Commit 6d2fd1f. ``drain()`` now waits until every read has its last beat and
+every write its B, in the reference model's view as well as the controller's.
+Nothing at the ports shows the write table, so it then waits out the block's
+own bound from the last transfer on the port, and fails when ``throttle`` is
+still high there. The bound is built from the free latency:
+
+- A read leaves the tracker five cycles after its last R beat.
+- A held entry is released two cycles after the scan visits it, and the scan
+  comes round at most once in 48 cycles (the table depth), so the entry is
+  free 55 cycles after the read's last beat.
+- Writes to that line wait behind it in a chain. Each takes eleven cycles from
+  the free of its line to its own free (allocate, commit two beats, apply its
+  B, close, check and release), and a cycle more for each further beat. The
+  AW queue and the W skid hold at most nine AWs and twelve beats, which adds
+  99 + 12 cycles.
+
+That is 166 cycles after the last transfer. The check of the read level now
+waits as long after the last write activity, and as long after the last beat
+of a read tapped before a B (``hold_end`` and ``may_hold()`` of the reference
+model).
+
+To see the margin, a copy of the bench outside the project watched the write
+table, tracker, W skid and AW queue inside the design at each drain, over the
+same 1,200 runs. The longest time from the last transfer until all four were
+empty and ``throttle`` low was 81 cycles, in the first drain of
+``conflicts`` seed 98: the probe read's entry was freed 53 cycles after the
+read's last beat, and two chained writes followed. Every drain ended with the
+block empty.
+
+Bad input
+---------
+
+``make regress-cases`` patches a copy of the RTL so that the table frees an
+entry without waiting for the reads that hold it, and runs ``conflicts`` and
+``table`` over seeds 1 to 8::
+
+    regress: conflicts    0 of 8 seeds pass
+    regress: table        0 of 8 seeds pass
+    regress: FAILED test=conflicts seed=1: BENCH FAIL cycle 6511: unexpected fail record 32001480ffffffff (kind 1, ID 9, address 1480, lanes ffffffff)
+    regress: FAIL 0 of 16 runs passed
+    bench_regress_free_held: rejected as expected
+
+Not checked
+-----------
+
+The regression runs the bench two-state from the simulator's random start,
+with the one random start of the sign-off (``+verilator+seed+1``) in every
+run. Seeds beyond 100 were not run. The bound of 166 cycles rests on the
+chain above, not on a proof over every traffic, and the measured 81 cycles
+come from the bench's own traffic.
