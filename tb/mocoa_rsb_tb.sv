@@ -1353,6 +1353,7 @@ module mocoa_rsb_tb;
     rsb_burst reads[$];
     rsb_burst writes[$];
     bit [255:0] old_data[$];
+    bit [255:0] line_data[$];
     bit [255:0] stale_prior;
     bit [35:0] region;
     rsb_burst probe;
@@ -1389,11 +1390,21 @@ module mocoa_rsb_tb;
     note($sformatf("throttle high for %0d cycles while the table was full", throttle_cycles - high_cycles));
     if (throttle_cycles == high_cycles)
       fail("throttle never rose with every table entry held by a read");
-    snapshot(line_addr(256), 2, old_data);
-    burst = make_write(1, line_addr(256), 2);
-    issue(burst);
+
+    // Every entry that the read held is freed once it ends, so a new write
+    // to each of its lines merges and a read of the old bytes fails.
+    snapshot(line_addr(256), 2 * TABLE_DEPTH, old_data);
+    for (int line = 0; line < TABLE_DEPTH; line++) begin
+      burst = make_write(4'(line), line_addr(256 + line), 2);
+      foreach (burst.wdata[index])
+        burst.wdata[index] = distinct_beat(old_data[2 * line + index], old_data[2 * line + index]);
+      issue(burst);
+    end
     drain();
-    stale_read(2, line_addr(256), old_data, burst);
+    for (int line = 0; line < TABLE_DEPTH; line++) begin
+      line_data = old_data[2 * line +: 2];
+      stale_read(4'(line), line_addr(256 + line), line_data, burst);
+    end
     drain();
     verify_lines(line_addr(256), 128, 10);
 
