@@ -1402,7 +1402,7 @@ module mocoa_rsb_tb;
     end
     drain();
     for (int line = 0; line < TABLE_DEPTH; line++) begin
-      line_data = old_data[2 * line +: 2];
+      line_data = {old_data[2 * line], old_data[2 * line + 1]};
       stale_read(4'(line), line_addr(256 + line), line_data, burst);
     end
     drain();
