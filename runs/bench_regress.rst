@@ -7,8 +7,8 @@ sign-off's build of the bench, built once by the simulator of the tools
 include, and 1,200 runs four side by side, each held to the 40 seconds that
 the sign-off gives all twelve runs. A run passes when its last line is
 ``BENCH PASS`` and no line fails. The bench of commit 5aead06, which release
-1.1 was signed off with, failed 16 runs. The bench of commit 6d2fd1f passes
-all of them.
+1.1 was signed off with, failed 16 runs. The bench of commit 0409ed6, which
+holds the mended drain of 6d2fd1f, passes all of them.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ all of them.
 
    * - Test
      - Seeds passed, bench of 5aead06
-     - Seeds passed, bench of 6d2fd1f
+     - Seeds passed, bench of 0409ed6
      - Failing seeds before
    * - workload
      - 100
@@ -71,10 +71,11 @@ all of them.
      - 1200 of 1200
      -
 
-The run after the fix was ``make regress`` at commit fc8c9a7 (the bench of
-6d2fd1f and the regression target), 398 seconds on four cores::
+The run after the fix was ``make regress`` at commit 0409ed6, 405 seconds on
+four cores. The bench of 6d2fd1f alone, before the table check below, gave
+the same 1200 of 1200 at commit fc8c9a7::
 
-    regress: 1200 runs in 398 s, 4 side by side, slowest 5.1 s
+    regress: 1200 runs in 405 s, 4 side by side, slowest 3.2 s
     regress: PASS 1200 of 1200 runs passed
 
 The run before it took the same script on a copy of commit 5aead06's
@@ -104,9 +105,9 @@ in a fixed time after the port goes quiet.
   96-beat read of lines 141 to 188 that was tapped before that entry's B. Ten
   beats wait in the W skid, over its threshold of 8, from cycle 10865. The
   read's last beat is on the pins in cycle 11001, and the scan releases the
-  entry in cycle 11021. The block keeps *Mocoa-RSB interface* here: the entry is held
-  while a read tapped before its B is outstanding, and ``throttle`` follows
-  the skid level. Seed 48 of ``resets`` is the same case, with a read of lines
+  entry in cycle 11021. The block keeps *Mocoa-RSB interface* here: the entry
+  is held while a read tapped before its B is outstanding, and ``throttle``
+  follows the skid level. Seed 48 of ``resets`` is the same case, with a read of lines
   714 to 720 holding line 715 of a seven-line AW.
 
 No seed fails on the RTL, so this run found no fault of release 1.1 to carry
@@ -136,13 +137,36 @@ waits as long after the last write activity, and as long after the last beat
 of a read tapped before a B (``hold_end`` and ``may_hold()`` of the reference
 model).
 
-To see the margin, a copy of the bench outside the project watched the write
-table, tracker, W skid and AW queue inside the design at each drain, over the
-same 1,200 runs. The longest time from the last transfer until all four were
+To see the margin, a copy of the bench outside the project, with a first
+bound of 94 cycles that left out the chain, watched the write table, tracker,
+W skid and AW queue inside the design at each drain, over the twelve tests
+and seeds 1 to 100. The longest time from the last transfer until all four were
 empty and ``throttle`` low was 81 cycles, in the first drain of
 ``conflicts`` seed 98: the probe read's entry was freed 53 cycles after the
 read's last beat, and two chained writes followed. Every drain ended with the
 block empty.
+
+The longer drain no longer catches, by chance, a table whose scan never
+visits one entry (sign-off mutant 26), which the 40 quiet cycles had caught
+as a missed record. Commits 0478879 and 0409ed6 add a check for it to
+``table``: once the slow read that holds all 48 entries has ended, each of its
+lines is written again and read with its old bytes. A leaked entry then
+stalls allocation and the port (``no transfer for 6000 cycles with traffic
+waiting``). Sign-off mutant 23, which frees eight entries by the scan alone,
+survives the longer drain and is answered in the design review (C21).
+
+The sign-off's function checks on the bench of 0409ed6 (``signoff run
+signoff/mocoa_rsb.toml --only design,bench,coverage,mutants``) passed, with
+the twelve runs in 8.7 seconds together::
+
+    PASS  mutants      2 of 2 items passed, 406 s
+            note: survivor 16 (all): rtl/rsb_rf_64x64.sv:13: g_bank[0].u_bank.u_data_gate.clk inverted at pin wclk of u_read_tracker.u_store.u_macro
+            note: survivor 23 (all): rtl/rsb_write_table.sv:155: bit 16 of 'below | (below << step)' stuck at 1, in the logic of u_write_table.fresh_first (Yosys's $or, pin Y, bit 16 of 47)
+            note: survivor 93 (control): rtl/rsb_checker.sv:130: the value after 'valid2 <= 1'b0;' stuck at 1, in the logic of u_checker.valid2
+
+That is 28 of 30 mutants and 19 of 20 control mutants caught, against 29 and
+19 with the bench of release 1.1, and 100% of lines and 99.5% of branches
+(364 of 366) covered.
 
 Bad input
 ---------
@@ -159,6 +183,11 @@ entry without waiting for the reads that hold it, and runs ``conflicts`` and
 
 Not checked
 -----------
+
+The regression builds the bench with the simulator of the tools include,
+which took an indexed part-select of a queue that Verilator refuses (commit
+0478879, mended in 0409ed6). Only the sign-off's own build checks that the
+bench stays within Verilator.
 
 The regression runs the bench two-state from the simulator's random start,
 with the one random start of the sign-off (``+verilator+seed+1``) in every

@@ -47,4 +47,4 @@ route-28,"RTL 8b3e45c, as route-27 with each copy placed among the leaves that i
 route-29,"RTL 8b3e45c, route-23's routed database through the ECO with its Vt step for clock gates and macro feeds (working build, commit 9acb811)",finish and partial sign-off (parasitics/slack/clocks/electrical/equiv pass; own clock tree check passes: skew 66.6 ps at SS with sign-off's extraction),0.083,0.000,0.013,,,12738,backend_08_clock_vt_eco.rst
 route-30,"RTL 8b3e45c, clean checkout of c4d3ed4",full sign-off (PASS; own checks 5 of 5; core skew 66.6/57.2/52.1 ps),0.096,0.000,0.013,,0,12738,signoff_route30.rst
 route-31,"RTL 8b3e45c, clean checkout of c4d3ed4 (repeat of route-30 on the next day)",full sign-off (PASS; own checks 5 of 5; runs/signoff.csv equal to route-30's),0.096,0.000,0.013,,0,12738,signoff_route30.rst
-regress-1,"RTL 8b3e45c, bench of 6d2fd1f, seeds 1 to 100 of the twelve tests (make regress at fc8c9a7)",bench regression (1200 of 1200 runs pass; 1184 with the bench of 5aead06),,,,,,,bench_regress.rst
+regress-1,"RTL 8b3e45c, bench of 0409ed6, seeds 1 to 100 of the twelve tests (make regress)",bench regression (1200 of 1200 runs pass; 1184 with the bench of 5aead06),,,,,,,bench_regress.rst
