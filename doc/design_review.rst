@@ -7,8 +7,9 @@ design work (R1 to R12) and again after the changes to the micro-architecture
 plan. C6 to C11 were found later, while the RTL, the models and the layout
 were built, C12 to C14 in a review of the late changes to the floorplan and
 the clock mux, C15 while answering the review of C6 (section Review of the
-write bypass departure), and C16 and C17 while the bench was built with
-assertions. All are kept in the same form. The fixes below are those now
+write bypass departure), C16 and C17 while the bench was built with
+assertions, and C19 to C21 from the mutants that the sign-off leaves alive on
+the RTL of release 1.1. All are kept in the same form. The fixes below are those now
 built.
 
 In the last column, ``bench: test=NAME`` is a run of the self-checking
@@ -18,7 +19,10 @@ on the RTL of commit 8fb869c. All 12 runs passed, and after the survivor tests
 29 of 30 mutants were killed. The coverage check passed on the same RTL. At
 depth 48, on the frozen RTL of commit 8b3e45c, the sign-off run of route-15
 passed the same 12 runs, caught 29 of 30 mutants and 19 of 20 control
-mutants, and measured 100% of lines and 99.5% of branches.
+mutants, and measured 100% of lines and 99.5% of branches. With the bench of
+commit 0409ed6, whose drain waits out the free of C16, the sign-off's
+function checks on the same RTL caught 28 of 30 and 19 of 20, with the
+survivors of C19 to C21, and measured 100% of lines and 99.5% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -377,10 +381,21 @@ mutants, and measured 100% of lines and 99.5% of branches.
        to 80) and ``throttle`` high with the port idle (seeds 9, 17, 34, 37
        and 77). *Mocoa-RSB interface* gives no bound on the free.
      - low
-     - Listed. The twelve runs don't reach it. A longer drain, or a bounded
-       wait for ``throttle`` to fall, would mend the bench.
+     - Mended in the bench. ``drain()`` waits until every read has its last
+       beat and every write its B, then until 166 cycles after the last
+       transfer, and fails if ``throttle`` is still high there. The bound is
+       the free of a held entry, 55 cycles after its read's last beat (5 in
+       the tracker, up to 48 for the table's scan, 2 to release), and a chain
+       of up to nine writes to that line at 11 cycles each and one more for
+       each of up to twelve skid beats. The check that only the read level
+       raises ``throttle`` with no write in the block waits as long after a
+       read tapped before a B, since such a read holds the entry and the
+       write behind it. The design is unchanged.
      - Found by running ``conflicts`` with seeds 1 to 80 outside the
-       sign-off.
+       sign-off. ``make regress`` (run record *Seed regression of the
+       testbench*): all twelve tests over seeds 1 to 100 on the RTL of
+       8b3e45c pass 1200 of 1200 runs with the bench of 0409ed6, against
+       1184 with the bench of 5aead06.
    * - C17
      - ``fail_data`` has no reset and reads unknown in four-state
        simulation until the first record, also in scan shift. The bench's
@@ -390,6 +405,67 @@ mutants, and measured 100% of lines and 99.5% of branches.
      - None in the design: ``fail_data`` is qualified by ``fail_valid``.
        The check is listed as one that can't fail.
      - Found by running the bench four-state with the simulator.
+   * - C19
+     - Sign-off leaves mutant 16 alive: the read tracker's store
+       (``u_read_tracker.u_store``) written on the falling clock edge.
+       No run of the bench fails with it.
+     - low
+     - None: the mutant changes no output under the engine contract. The
+       store's write inputs come from registers of the same clock and are
+       steady through the cycle, so an early write differs only for a read
+       of the same slot in the same cycle. An R beat reads the head slot of
+       its ID, which is always in use, and an AR writes the lowest free
+       slot. The two meet only when all 64 slots are in use and one more AR
+       arrives, which ``throttle`` forbids (threshold 60, four more
+       transfers at most) and the tracker's own assertion flags. No check
+       can kill it without breaking the contract.
+     - Reproduced by hand on a copy of the RTL. Every output in every cycle
+       equals that of the released RTL over the twelve tests and seeds 1 to
+       10 (120 runs), and the twelve runs with assertions pass. A scratch
+       run outside the project that ignores ``throttle``, with a gapless
+       read in slot 0 returning while ARs 65 to 80 arrive, differs on
+       ``fail_data``: that read's records take their beat addresses from the
+       overwritten slot one beat earlier.
+   * - C20
+     - Sign-off leaves control mutant 93 alive: ``valid2`` of the checker
+       set instead of cleared while the core is in reset or stopped.
+       No run of the bench fails with it.
+     - low
+     - None: the mutant changes no output under any inputs. ``valid2`` only
+       enables the clock of ``data3``, the R data for the skid compare and
+       the later stages. It is cleared by the same flush as the read
+       tracker's ``p2_valid``, so a beat in stage 3 always had ``valid2``
+       high in the cycle before, with or without the mutant, and ``data3``
+       holds that beat's data. The mutant only loads ``data3`` in more
+       cycles, while no beat is in stage 3, and the later stages and the
+       fail record take it only for beats. The same holds with ``valid2``
+       stuck at 1 in every cycle. Sign-off's proof gives up on it within its
+       time, so it stays a survivor.
+     - Reproduced by hand on a copy of the RTL, both as set in reset and as
+       stuck at 1. Every output in every cycle equals that of the released
+       RTL over the twelve tests and seeds 1 to 10 (120 runs each), and the
+       twelve runs with assertions pass.
+   * - C21
+     - With the drain of C16 mended, sign-off leaves mutant 23 alive: bit
+       16 of the prefix OR in the write table's pick of newly closed
+       entries stuck at 1. Entries 17, 21 and so on to 45 are then never
+       picked as newly closed and are freed only by the scan of held
+       entries. The 40-cycle drain had caught it as a missing record.
+     - low
+     - None: the mutant changes when eight entries are freed, not what the
+       interface promises. Such an entry is freed within a round of the
+       scan, as a held entry is, and the runs of ``table`` keep one beat a
+       cycle with ``throttle`` low for B at 88 and 96 cycles. Outside the
+       throughput conditions it lowers the rate of one-beat writes that
+       fill the table (0.514 against 0.582 beats a cycle in ``table`` seed
+       4), for which the interface gives no figure. The check that had
+       caught it also failed the released RTL (C16). Mutant 26, a scan
+       that never visits entry 34, survived the mended drain too and is
+       now killed by ``table``, which writes every line again after its
+       slow read ends.
+     - Reproduced by hand on a copy of the RTL: seeds 1 to 10 of the
+       twelve tests pass with it. Mutant 26 by hand fails ``table`` in
+       seeds 1 to 10 of 10.
 
 The first review also recomputed the budgets by reading. The runs have since
 replaced its figures.
