@@ -133,6 +133,7 @@ bench-assert-cases:
 # pass or end on BENCH FAIL as listed, and a test in neither list must still run. The lists are those of the
 # RTL in rtl/, in which the W burst length hazard of release 1.1 must still show.
 DIRECTED_RTL ?= rtl
+DIRECTED_BENCH_ROOT ?= .
 DIRECTED_PASS ?= bypass_timing
 DIRECTED_FAIL ?= long_burst short_burst
 DIRECTED_BUILD ?= $(BUILD)/directed
@@ -141,7 +142,8 @@ DIRECTED = python3 checks/directed_bench.py --simulator "$(BENCH_VERILATE)"
 .PHONY: directed directed-cases
 
 directed:
-	$(DIRECTED) --rtl $(DIRECTED_RTL) --out $(DIRECTED_BUILD) --pass $(DIRECTED_PASS) --fail $(DIRECTED_FAIL)
+	$(DIRECTED) --rtl $(DIRECTED_RTL) --bench-root $(DIRECTED_BENCH_ROOT) --out $(DIRECTED_BUILD) \
+	  --pass $(DIRECTED_PASS) --fail $(DIRECTED_FAIL)
 
 # Each case patches a copy of the RTL, and the target must then fail with a judged failure (exit 1).
 directed-cases:
@@ -181,7 +183,7 @@ regress-cases:
 # (bench, coverage, mutants) beside the directed bench and the flow through placement, in a build folder of its own.
 # The cases run on the frozen RTL, where the directed bench's burst tests must still fail.
 RELEASE := BUILD=$(ECO)/flow_build RTL_FILES="$(ECO_RTL_FILES)" CONFIG=$(ECO_CONFIG) BENCH_DESIGN=eco/design.json \
-  DIRECTED_RTL=$(ECO_SOURCE)/rtl DIRECTED_PASS="bypass_timing long_burst short_burst" DIRECTED_FAIL=
+  DIRECTED_RTL=$(ECO_SOURCE)/rtl DIRECTED_BENCH_ROOT=$(ECO_SOURCE) DIRECTED_PASS="bypass_timing long_burst short_burst" DIRECTED_FAIL=
 CI_STEPS := bench-assert directed place equiv early check
 CI_CASES := bench-assert-cases directed directed-cases check-cases
 ci: eco-source

@@ -32,7 +32,8 @@ def build(arguments):
     binary = os.path.join(obj, "bench")
     if os.path.exists(binary):
         os.remove(binary)
-    files = model_files(arguments.flow_home) + MACRO_MODELS + rtl + BENCH_FILES
+    bench = [os.path.join(arguments.bench_root, path) for path in BENCH_FILES]
+    files = model_files(arguments.flow_home) + MACRO_MODELS + rtl + bench
     options = BUILD_OPTIONS + ["--top-module", BENCH_TOP, "--Mdir", obj, "-o", "bench"]
     log = os.path.join(arguments.out, "build.log")
     started = time.time()
@@ -66,6 +67,7 @@ def main():
                                                  "and run its tests.")
     parser.add_argument("--simulator", required=True, help="build command that takes Verilator's options")
     parser.add_argument("--rtl", required=True, help="folder of the RTL files")
+    parser.add_argument("--bench-root", default=".", help="folder that holds the bench's tb/ folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pass", dest="expect_pass", nargs="*", default=[], help="tests that must pass")
     parser.add_argument("--fail", dest="expect_fail", nargs="*", default=[],

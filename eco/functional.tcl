@@ -296,7 +296,9 @@ foreach inst $scan_cells {
 global_connect
 
 # LEGAL PLACEMENT
-# Start cells are locked, so that only new cells move.
+# Start cells are locked, so that only new cells move. Left at the centre of their connections, the new cells of the
+# fail output came to 608 of the 1,516 cells in one 20 um square, and the router left 775 markers there, so the
+# global placer first spreads them among the locked cells.
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -304,6 +306,8 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set eco_density 0.7
+global_placement -incremental -density $eco_density
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -317,19 +321,76 @@ foreach inst $new_cells {
 }
 
 # ROUTING
-set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+proc destroy_wires {names} {
+    set count 0
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
     }
+    return $count
 }
+
+# Router markers, with the nets of those inside the die. A marker between a pin on the die's edge and the edge's own
+# obstruction is left out, as the flow's ECO round does.
+proc marker_nets {file} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set points [lmap point [die_points] { lmap value $point { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} } }]
+    set pattern {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*(?:comment:[^\n]*\n\s*)?bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)}
+    set count [regexp -all -line {^violation type:} $text]
+    set nets {}
+    set inner 0
+    set parsed 0
+    foreach {- sources x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+        incr parsed
+        if {[regexp {^net:\S+ obstruction:$} [string trim $sources]]} {
+            set edge 0
+            foreach first $points second [concat [lrange $points 1 end] [lrange $points 0 0]] {
+                lassign $first ax ay
+                lassign $second bx by
+                if {$ax == $bx && abs($x1 - $ax) < 0.001 && abs($x2 - $ax) < 0.001} { set edge 1 }
+                if {$ay == $by && abs($y1 - $ay) < 0.001 && abs($y2 - $ay) < 0.001} { set edge 1 }
+                if {$ax == $bx && $x1 <= $ax + 0.001 && $x2 >= $ax - 0.001 && $y2 >= min($ay, $by) && $y1 <= max($ay, $by)} { set edge 1 }
+                if {$ay == $by && $y1 <= $ay + 0.001 && $y2 >= $ay - 0.001 && $x2 >= min($ax, $bx) && $x1 <= max($ax, $bx)} { set edge 1 }
+            }
+            if {$edge} continue
+        }
+        incr inner
+        foreach source $sources {
+            if {[regexp {^net:(\S+)$} $source -> net] && $net ni {VDD VSS}} { dict set nets $net 1 }
+        }
+    }
+    if {$parsed != $count} { error "eco: read $parsed of $count markers in $file" }
+    list $inner [dict keys $nets]
+}
+
+set destroyed [destroy_wires [dict keys $touched]]
 puts "eco: [dict size $touched] nets touched, wires of $destroyed destroyed"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/5_patch_drc.rpt -verbose 1 {*}[route_time_option 600]
+
+# Nets at the markers that are left are routed again, with their wires destroyed, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    route_check $build_dir/5_patch_drc.rpt
+    lassign [marker_nets $build_dir/5_patch_drc.rpt] inner nets
+    puts "eco: round $round: $inner router markers inside the die, on [llength $nets] nets"
+    if {$inner == 0} break
+    global_route -start_incremental
+    destroy_wires $nets
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/5_patch_drc.rpt -verbose 1 {*}[route_time_option 600]
+}
+route_check $build_dir/5_patch_drc.rpt
+lassign [marker_nets $build_dir/5_patch_drc.rpt] inner nets
+if {$inner > 0} {
+    error "eco: $inner router markers inside the die after the patch's routing"
+}
 
 write_db $build_dir/5_patch.odb
 write_def $build_dir/5_patch.def
