@@ -128,13 +128,10 @@ correctness are guaranteed only under them.
 - The controller applies writes to one address in AW order, whatever their
   IDs. Chip integration must confirm this rule for the controller too.
 - Every burst crosses no 4 KB boundary, as AXI4 requires.
-- Every W burst has exactly ``len`` + 1 beats, with ``wlast`` on the last, as
-  AXI4 requires. The block ends a burst on ``wlast`` and does not count its
-  beats. A burst with extra beats writes them into lines that its AW did not
-  allocate, where they can read a bank row one cycle before a later write of
-  that row and lose it from the shadow. A burst with too few beats can leave
-  an entry open that no B closes, and allocation then waits until a stop or
-  a core reset.
+- After a W burst of the wrong length the shadow holds the beats that the
+  block took (see W burst length). A controller that writes such a burst
+  otherwise can make later reads of those bytes fail, beside the burst's
+  ``PROTOCOL`` record.
 - ``fail_ready`` may be held low for any time. The fail FIFO holds eight
   records and the output register one more, so nine records wait while
   ``fail_ready`` is low. Records that find the FIFO full are dropped and
@@ -215,6 +212,29 @@ WRAP of 2, 4, 8 or 16 beats. A read may also be INCR of up to 256 beats.
   queues, the W skid, the write table and the read tracker are kept empty.
   The shadow keeps its contents.
 
+W burst length
+~~~~~~~~~~~~~~
+
+AXI4 requires every W burst to have ``len`` + 1 beats, with ``wlast`` on the
+last. The block counts the beats of each W burst against the ``len`` of its
+AW, for every AW, null writes included, so ``len`` can be up to 255. A burst
+ends at its ``wlast`` beat as sent on the bus.
+
+- A long burst is one whose beat ``len`` + 1 comes without ``wlast``. Beats
+  1 to ``len`` + 1 are taken as usual and beat ``len`` + 1 ends the burst for
+  the block. Every later beat, up to and including the one with ``wlast``, is
+  dropped. It never reaches the W skid, the banks or the shadow.
+- A short burst is one whose ``wlast`` comes on beat *k* < ``len`` + 1. Its
+  *k* beats are taken as usual. The beats that it lacks are closed like null
+  markers, so every line that its AW allocated is closed by its B and
+  allocation never waits for good. The bytes that those beats would have
+  written keep their old value in the shadow.
+- The B of a bad burst is applied as for a good one, to the beats that were
+  taken.
+- Each bad burst gives exactly one ``PROTOCOL`` record, when the fault is
+  seen: a long burst at its first beat past ``len`` + 1, a short one at its
+  ``wlast`` beat. Its cycle is not specified beyond that.
+
 Shadow and open writes
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -256,6 +276,8 @@ that lists every failing byte lane.
   data.
 - An R beat for an ID with no outstanding read, or a B for an ID with no open
   write, gives a ``PROTOCOL`` record and is otherwise ignored.
+- A W burst with more or fewer beats than its AW's ``len`` + 1 gives one
+  ``PROTOCOL`` record with the AW's ID and address (see W burst length).
 
 Meeting on one address or resource
 ----------------------------------
@@ -294,16 +316,28 @@ Meeting on one address or resource
      - The second reads the bank one cycle after the first at the earliest.
        They never share a row while the first is in flight, because a row
        holds one beat address and a second write to a line waits at
-       allocation. This holds for W bursts of the length their AW gives
-       (see Engine contract).
+       allocation. Beats past ``len`` + 1 are dropped, so this holds for W
+       bursts of any length.
+   * - W burst longer than its AW's ``len`` + 1 (AW ID 0 INCR ``len`` 0 at
+       0x000, AW ID 1 INCR ``len`` 0 at 0x040, three W beats for ID 0, then
+       ID 1's beat)
+     - The first beat of ID 0 is written at 0x000 and ends its burst. The
+       second and third are dropped, and the second gives ``PROTOCOL``
+       (source 2, ID 0, address 0x0000). ID 1's beat is written at 0x040.
+       Both Bs apply as usual.
+   * - W burst shorter than its AW's ``len`` + 1 (INCR ``len`` 3 with
+       ``wlast`` on the third beat)
+     - Three beats are written. The fourth beat's bytes keep their old value.
+       The ``wlast`` beat gives ``PROTOCOL`` (source 3), and the B closes
+       both lines of the AW.
    * - Check read and write-back in one bank or prior store in one cycle
      - The check read wins. The write beat and those behind it are replayed
        from the W skid. The R channel never waits.
    * - Fail records from several sources in one cycle
      - One record enters the fail FIFO a cycle. The order is the records of R
        beats (``MISMATCH``, ``READ_ERROR``, ``PROTOCOL`` for R) first, then
-       ``WRITE_ERROR``, ``PROTOCOL`` for B, ``UNSUPPORTED_WRITE`` and
-       ``UNSUPPORTED_READ``. A record that can't
+       ``WRITE_ERROR``, ``PROTOCOL`` for B, ``PROTOCOL`` for W,
+       ``UNSUPPORTED_WRITE`` and ``UNSUPPORTED_READ``. A record that can't
        wait in its one-place holding register is dropped and counted.
    * - Full fail FIFO
      - The record is dropped. The count goes into the next record that
@@ -343,14 +377,18 @@ A record is 64 bits. Fields not listed for a kind are zero.
    * - [47:32]
      - Beat address bits [15:0]
      - ``MISMATCH``, ``READ_ERROR``
+   * - [47:32]
+     - Address bits [15:0] of the burst's AW
+     - ``PROTOCOL`` for a W burst
    * - [31:0]
      - Failing byte lanes, bit *j* for ``data[8j+7:8j]``
      - ``MISMATCH``
    * - [48:47], [46:44], [43:36], [35:0]
      - ``BURST``, ``SIZE``, ``LEN``, ``ADDR`` of the request
      - ``UNSUPPORTED_WRITE``, ``UNSUPPORTED_READ``
-   * - [0]
-     - 0 for an R beat, 1 for a B
+   * - [1:0]
+     - Source: 0 an R beat, 1 a B, 2 a W burst with more beats than
+       ``len`` + 1, 3 a W burst that ended before ``len`` + 1 beats
      - ``PROTOCOL``
 
 A ``MISMATCH`` or ``READ_ERROR`` record for a beat on the pins in cycle 0 is on
