@@ -8,8 +8,9 @@ plan. C6 to C11 were found later, while the RTL, the models and the layout
 were built, C12 to C14 in a review of the late changes to the floorplan and
 the clock mux, C15 while answering the review of C6 (section Review of the
 write bypass departure), C16 and C17 while the bench was built with
-assertions, and C19 to C21 from the mutants that the sign-off leaves alive on
-the RTL of release 1.1. All are kept in the same form. The fixes below are those now
+assertions, C18 from a warning of synthesis, and C19 to C21 from the mutants
+that the sign-off leaves alive on the RTL of release 1.1. All are kept in the
+same form. The fixes below are those now
 built.
 
 In the last column, ``bench: test=NAME`` is a run of the self-checking
@@ -374,22 +375,32 @@ survivors of C19 to C21, and measured 100% of lines and 99.5% of branches.
        an entry that no B closes when a line of its AW is allocated after
        its B has closed the burst, and allocation then waits for good.
      - low
-     - None in the design, which is frozen. *Mocoa-RSB interface* puts the
-       AXI4 rule that every W burst has exactly ``len`` + 1 beats into the
-       engine contract. A bad burst is not reported as ``PROTOCOL``.
-     - Found by reading the RTL in answer to the review of C6 below.
-       ``make directed`` (part of ``make ci``) runs ``long_burst`` and
-       ``short_burst`` on the RTL of release 1.1, where both must end in
-       BENCH FAIL. In ``long_burst`` the second beat of id0 writes all 32
-       bytes at 0x020, and id1's beat reads 0x040 one cycle after the third
-       beat, so the third beat's write-back (16 bytes under its strobe) is
-       overwritten by id1's merge of the older row. The bench's row read
-       check and the write-path assertion both fire. In ``short_burst``
-       (INCR len 3 at 0x120 with ``wlast`` on the third beat, while an
-       earlier write holds line 0x180 until its B), the entry of line 0x180
-       is allocated after the B has closed the burst and stays open, and a
-       later write to 0x180 never reaches the shadow. The twelve runs of the
-       testbench send no such burst.
+     - The write path counts each W burst's beats against its AW's ``len``
+       and drops every beat past ``len`` + 1 before the W skid. The open
+       entry came from a B applied while later lines of its AW were still
+       unallocated, since a beat issues once its own line has an entry and
+       the last beat of a short burst can lie in an early line. That beat
+       now issues only once its whole AW is allocated, so the B closes
+       every line by tag. Each bad burst gives one ``PROTOCOL`` record
+       (source 2 long, 3 short) with the AW's ID and address. Laid into the
+       routed database as a functional ECO.
+     - ``bench: test=wburst`` (the case above and an INCR ``len`` 3 burst
+       with ``wlast`` on its third beat, among ordinary traffic, the shadow
+       checked by reads). ``model: messages_bursts`` and ``model:
+       pipeline_bursts``. The variant ``pipeline_short_early``, with the
+       short burst's last beat free to issue early, ends on a B applied
+       before every line of its AW has an entry. A write-path assertion
+       checks that a burst's last beat never issues before its AW is
+       allocated (``make bench-assert``). ``make directed`` (part of
+       ``make ci``) runs ``long_burst`` and ``short_burst`` on the RTL of
+       release 1.1, where both must end in BENCH FAIL, and on the patched
+       RTL of release 1.2, where both must pass. In ``long_burst`` on
+       release 1.1 the second beat of id0 writes all 32 bytes at 0x020, and
+       id1's beat reads 0x040 one cycle after the third beat, so the third
+       beat's write-back is overwritten. In ``short_burst`` (INCR len 3 at
+       0x120 with ``wlast`` on the third beat, while an earlier write holds
+       line 0x180 until its B) the entry of line 0x180 stays open on release
+       1.1.
 
    * - C16
      - The testbench's ``drain()`` waits 40 quiet cycles, but freeing an
@@ -423,6 +434,23 @@ survivors of C19 to C21, and measured 100% of lines and 99.5% of branches.
      - None in the design: ``fail_data`` is qualified by ``fail_valid``.
        The check is listed as one that can't fail.
      - Found by running the bench four-state with the simulator.
+   * - C18
+     - Synthesis warns that the reads of ``skid_data`` and ``skid_strb`` by
+       ``issue_index`` in ``rsb_write_path`` can index past the 12 skid
+       entries, since the index has four bits.
+     - low
+     - None needed. A reset sets ``issue_pointer`` to 0, and it then moves
+       only by the skid's wrapping increment or back to ``pending_index``,
+       which a displacement takes only while ``pending_valid`` is high and
+       which then holds the pointer of two cycles before, so it stays in
+       0 to 11. ``issue_index``
+       copies it every cycle and is in range from the second cycle of a
+       reset on. The bus registers that take the read load only while
+       ``issue_valid`` is high, which a reset clears and only a grant sets,
+       one cycle after ``issue_pointer`` was read. A read past 11 can occur
+       only before the first reset, with those registers' clock gated off.
+     - Found by reading the RTL behind the warning. The equivalence check
+       already takes the reference's unknown values of these reads as free.
    * - C19
      - Sign-off leaves mutant 16 alive: the read tracker's store
        (``u_read_tracker.u_store``) written on the falling clock edge.
