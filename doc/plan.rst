@@ -57,7 +57,8 @@ Unit                    Clock       Contents
                                     gate per entry, also the replay buffer),
                                     allocation one line a cycle, the four-stage
                                     issue pipeline, the compare of an R beat
-                                    against the 12 skid entries
+                                    against the 12 skid entries, the W burst
+                                    count and its ``PROTOCOL`` record
 ``rsb_write_table``     core        WRITE_TABLE_DEPTH entries of line, burst tag,
                                     merged halves, closed flag and S_B. Line
                                     CAMs for allocation, issue and check. Burst
@@ -171,9 +172,70 @@ Allocation takes the oldest unallocated AW, one line a cycle:
 - Entries of a burst share a tag. Bursts of one ID are linked in AW order.
 - A null write takes one entry without a line, only to pair its B.
 
-An AW leaves the queue once it is allocated and all its beats have entered the
-skid. The queue level used for ``throttle`` leaves out the head AW in the
+An AW leaves the queue once it is allocated and its W burst has ended on
+``wlast``. The queue level used for ``throttle`` leaves out the head AW in the
 cycle it leaves.
+
+W burst length
+~~~~~~~~~~~~~~
+
+The write path counts the beats of each W burst against the ``len`` of its AW
+(*Mocoa-RSB interface*, section W burst length). Each AW queue entry keeps
+``len`` and address bits [4:0] beside its other fields, and the W side reads
+them through the same pointer as the beat address. W bursts arrive one at a
+time, so one count serves them all.
+
+- ``w_count`` holds the beats of the current burst taken so far. It counts
+  from zero on the first beat of a burst, and the beat with index ``len`` is
+  beat ``len`` + 1, which ends the burst for the block. That beat enters the
+  skid with its last flag set, with or without ``wlast``. For a null write it
+  is the marker.
+- A beat ``len`` + 1 without ``wlast`` sets ``w_ended``, and the next beat
+  moves it to ``w_drop``, which holds until ``wlast``. Beats in either state
+  never enter the skid. The W-side pointer, the done count of the allocation
+  lead and the queue's done flag still move on ``wlast``, so a dropped beat
+  always finds its AW and the AW leaves the queue after it.
+- A short burst needs no beat of its own to close its lines, because entries
+  close by tag when the B is applied and every line of the AW carries the
+  tag. The lines are closed only if all of them are allocated by then. Issue
+  lets a beat go once its own line has an entry, and a short burst's last
+  beat can lie in an early line, so a B applied then would close only the
+  lines allocated so far and leave the later ones open for good. The last beat of a short
+  burst therefore enters the skid with a line offset of 15, past every line
+  of an AW, and issues only once allocation has passed its whole AW. The
+  beats that the burst lacks are never written, so their bytes keep the old
+  shadow value and their entry halves are never merged.
+- ``w_ended`` on an accepted beat (a long burst) or ``wlast`` before beat
+  ``len`` + 1 (a short one) loads the record registers: ``protocol_valid``,
+  the AW's ID, its address bits [15:0] and the source bit. The record is
+  formed from them and enters ``rsb_fail_out`` as source 5, with a holding
+  register like the other sources. Source 5 ranks after the B record of
+  source 2 and ahead of sources 3 and 4, which keep their numbers.
+
+None of this touches the write table, whose per-ID burst list update is the
+heaviest core stage. The count adds a compare of eight bits after the queue
+multiplexer to the skid write enable, beside the line offset subtraction
+that is already there.
+
+==========================  ====  ==================================================
+Register                    Bits  Use
+==========================  ====  ==================================================
+AW queue ``length`` (x9)    8     ``len`` of the AW
+AW queue ``address_low``    5     Address bits [4:0] of the AW
+(x9)
+``w_count``                 8     Beats of the current W burst taken
+``w_ended``                 1     Beat ``len`` + 1 came without ``wlast``
+``w_drop``                  1     Beats are dropped until ``wlast``
+``protocol_valid``          1     Record of a bad burst
+``protocol_id``             4     AW ID of the record
+``protocol_address``        16    AW address bits [15:0] of the record
+``protocol_short``          1     Source bit 0 of the record
+``hold_valid[5]``,          65    Holding register of source 5 in ``rsb_fail_out``
+``hold_record[5]``
+==========================  ====  ==================================================
+
+A burst of the right length enters neither state, because its beat
+``len`` + 1 is its ``wlast`` beat, and no offset of it is replaced.
 
 Issue takes the oldest unissued skid beat, in order, once allocation has
 passed the beat's line in its own AW, even while later lines of that AW are
@@ -251,11 +313,10 @@ reaches the tap register in cycle b after the commits runs the same chain
 from b. A read that holds the entry only delays the free. The test
 ``bypass_timing`` of ``make directed`` measures this chain.
 
-The rules assume that every W burst ends with ``wlast`` on beat ``len`` + 1,
-as AXI requires, because the write path ends a burst on ``wlast``. Extra
-beats fall into lines their AW did not allocate and can read a row one cycle
-before a later AW's beat. A short burst can leave an entry open that no B
-closes. The engine contract in *Mocoa-RSB interface* must carry this rule.
+The rules hold for W bursts of any length, because the write path drops
+every beat past ``len`` + 1 (see W burst length). Without that, extra beats
+would fall into lines their AW did not allocate and could read a row one
+cycle before a later AW's beat.
 
 The saving rests on allocation. A change that lets a second write to a line
 take an entry before the first is freed, or lets a beat issue on any entry of
@@ -269,8 +330,10 @@ the skid level. Reads go on.
 Assertions watch the gap: two non-null beats of one beat address in
 adjacent issue stages (``rsb_write_path``), a commit meeting a read of its
 bank (``rsb_bank``), and an issue lookup that hits two entries
-(``rsb_write_table``). ``make bench-assert``, part of ``make ci``, builds the
-testbench with assertions enabled and runs all twelve tests.
+(``rsb_write_table``). Another in ``rsb_write_path`` checks that a beat that
+ends its burst never issues before its AW is fully allocated. ``make
+bench-assert``, part of ``make ci``, builds the testbench with assertions
+enabled and runs all twelve tests.
 ``bench: test=conflicts`` sends two AWs to one line in consecutive
 cycles, a one-beat write to the last beat of an open burst on another ID
 with its B first, and pairs of one-beat writes to one beat address with
@@ -781,31 +844,57 @@ The ordering rules were model-checked in Murphi with two small models. ``make mo
      - 4,839,460
      - 36 s
      - no error
+   * - ``messages_bursts``
+     - 2 writes, 2 one-beat reads, W bursts of one beat more or less than
+       their AW's
+     - 2,626,740
+     - 56 s
+     - no error
    * - ``pipeline``
      - 2 one-beat writes, 1 read of up to 2 beats, 2 banks of 2 rows,
        2 entries
      - 7,437,012
      - 163 s
      - no error
+   * - ``pipeline_bursts``
+     - 1 write of up to 2 beats, which may have one beat more or less than
+       its AW's, 1 read of up to 2 beats
+     - 4,787,540
+     - 151 s
+     - no error
 
-The times come from a shared machine and are upper bounds. Data is one bit,
-and IDs and entries are symmetric.
+The times come from a shared machine and are upper bounds. With the W burst
+count added and bad bursts off, ``messages``, ``messages_long_reads`` and
+``pipeline`` explore the same states as before. Those three runs and the new
+ones were last made with three threads instead of the eight of ``make
+model``: ``messages`` took 179 s, ``messages_long_reads`` 103 s and
+``pipeline`` 303 s, which is past the limit at that thread count. Data is
+one bit, and IDs and entries are symmetric.
 
 The message model holds the engine, the controller and the scoreboard at
 transaction level. It checks that a legal byte never fails and an illegal one
 always fails (except under the listed weakness), that each line has at most
 one entry, that Bs pair with the right write, that no buffer overflows, and
-that everything drains once the engine goes quiet. It leaves out the two
-halves of a line, WRAP and unsupported bursts, errors, records, resets and
-arming, late AWs and ARs after ``throttle``, sequence-number wrap, and the
-cycle timing of the block.
+that everything drains once the engine goes quiet. With bad bursts on, the
+block's W side counts each burst from ``wlast`` and its own count, as the
+RTL does, and the model checks that it takes exactly the first ``len`` + 1
+beats and gives one record for each bad burst and none for a good one. It
+leaves out the two halves of a line, WRAP and unsupported bursts, errors,
+other records, resets and arming, late AWs and ARs after ``throttle``,
+sequence-number wrap, and the cycle timing of the block. It allocates the
+lines of an AW together, so the early close of a short burst can't occur in
+it.
 
 The pipeline model runs one rule a core cycle through the W tap, skid, issue,
 commit and replay, and the check path to the compare. It checks the compare
 against an independent set of legal values, every merge and prior, and that
-each beat commits once, in W order. It leaves out 2-beat write bursts (the run
-did not finish in 300 s with them), two reads in flight, IDs, ``throttle``,
-allocation one line a cycle, the prior and strobe read one cycle after the
+each beat commits once, in W order. Allocation takes one line a cycle and a
+beat issues once its own line has an entry, except the last beat of a short
+burst, which waits for its whole AW. The ``pipeline`` run leaves out 2-beat
+write bursts (it did not finish in 300 s with them). ``pipeline_bursts`` has
+them, with one write at a time, so a bad burst never meets a second write's
+beats in the skid, which ``messages_bursts`` covers. Both leave out two reads
+in flight, IDs, ``throttle``, the prior and strobe read one cycle after the
 flag, the strobe store read during a write of the other half, and the stages
 after the compare.
 
@@ -824,8 +913,15 @@ The models forced these decisions:
   read is qualified by the entry's valid bit.
 - The one-cycle bypass is unreachable under the allocation rule, so it was
   left out of the banks.
+- A short burst's B closes by tag only the lines that are allocated when it
+  is applied. The last beat of a short burst must wait for its whole AW
+  (variant ``pipeline_short_early``). A B applied earlier leaves a later
+  line open that no B closes.
+- The model takes a controller that writes the beats of a bad burst as the
+  block takes them. What a real controller writes then is outside the
+  checking rules.
 
-``make model-variants`` runs the variants below. The first five show a check
+``make model-variants`` runs the variants below. The first six show a check
 failing without its fix, and each must end on the error named. The last,
 ``pipeline_overlap``, lets a second write to a line overlap the first, with
 reads off. It must end without an error and with its cover "one-cycle bypass
@@ -860,6 +956,11 @@ reached only then, and that a merge through it would be right.
      - Merged flag read at the lookup
      - false fail
      - ``conflicts``
+   * - ``pipeline_short_early``
+     - Last beat of a short burst issues once its own line has an entry
+       (``pipeline_bursts`` sizes)
+     - B applied before every line of its AW has an entry
+     - ``wburst``
    * - ``pipeline_overlap``
      - Second writes to a line may overlap
      - no error, bypass cover hit

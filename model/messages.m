@@ -25,6 +25,11 @@ const
   PRIOR_FOR_ANY_READ : false;       -- prior accepted whatever the read's tap time
   STRICT_LEGALITY : false;          -- no exemption for the listed weakness
 
+-- W BURST LENGTH
+  -- A run of its own lets the engine send W bursts of another length than
+  -- their AW's. The block and the controller take the first len + 1 beats.
+  BAD_BURSTS : false;
+
 type
   address_t : 0..ADDRESSES-1;
   line_t : 0..LINES-1;
@@ -42,14 +47,19 @@ type
   reads_t : 0..MAX_READS;
   level_t : 0..MAX_WRITES*MAX_LENGTH;
   late_t : 0..1;
+  records_t : 0..2;
   channel_t : enum { AW, W, AR };
+  phase_t : enum { TAKING, ENDED, DROPPING };   -- W side of the block
 
   -- One write from AW to applied B, as seen by engine, controller and scoreboard
   write_rec : record
     id : id_t;
     start : address_t;
     length : length_t;
+    beats : length_t;                     -- W beats that the engine sends
     sent : beats_t;                       -- W beats on the port
+    taken : beats_t;                      -- W beats that the block took
+    records : records_t;                  -- PROTOCOL records of the burst
     data : array[beat_t] of bit_t;
     strobe : array[beat_t] of boolean;
     responded : boolean;                  -- B on the port
@@ -90,6 +100,8 @@ var
   settled : array[address_t] of bit_t;    -- last write removed from the records
   late : array[channel_t] of late_t;
   quiet : boolean;                        -- engine starts no AW or AR until drained
+  w_index : beats_t;                      -- beats of the current burst taken
+  w_phase : phase_t;
 
 -- HELPERS
 function line_of(a : address_t) : line_t;
@@ -141,7 +153,7 @@ begin
   level := 0;
   for w : write_t do
     if w < write_count then
-      level := level + writes[w].sent - writes[w].merged;
+      level := level + writes[w].taken - writes[w].merged;
     end;
   end;
   return level;
@@ -153,7 +165,7 @@ begin
   level := 0;
   for w : write_t do
     if w < write_count then
-      if !writes[w].allocated | writes[w].sent < writes[w].length then
+      if !writes[w].allocated | writes[w].sent < writes[w].beats then
         level := level + 1;
       end;
     end;
@@ -167,7 +179,7 @@ begin
   count := 0;
   for w : write_t do
     if w < write_count then
-      if writes[w].sent < writes[w].length then
+      if writes[w].sent < writes[w].beats then
         count := count + 1;
       end;
     end;
@@ -223,7 +235,7 @@ begin
   for w : write_t do
     if w < write_count then
       if write_covers(w, a) then
-        if a - writes[w].start < writes[w].sent then
+        if a - writes[w].start < writes[w].taken then
           if writes[w].strobe[a - writes[w].start] then
             writes[w].data[a - writes[w].start] := 1 - writes[w].data[a - writes[w].start];
           end;
@@ -307,7 +319,7 @@ begin
   for w : write_t do
     if w < write_count then
       for b : beat_t do
-        if writes[w].merged <= b & b < writes[w].sent then
+        if writes[w].merged <= b & b < writes[w].taken then
           if writes[w].start + b = a & writes[w].strobe[b] & writes[w].data[b] = v then
             return true;
           end;
@@ -331,8 +343,10 @@ begin
   for w : write_t do
     if w < write_count then
       if writes[w].responded & write_covers(w, a) then
-        if writes[w].strobe[a - writes[w].start] then
-          start := w + 1;
+        if a - writes[w].start < writes[w].taken then
+          if writes[w].strobe[a - writes[w].start] then
+            start := w + 1;
+          end;
         end;
       end;
     end;
@@ -348,7 +362,7 @@ begin
   for w : write_t do
     if w >= start & w < write_count then
       if write_covers(w, a) then
-        if a - writes[w].start < writes[w].sent then
+        if a - writes[w].start < writes[w].taken then
           if writes[w].strobe[a - writes[w].start] then
             values[writes[w].data[a - writes[w].start]] := true;
           end;
@@ -365,7 +379,7 @@ function weak(a : address_t) : boolean;
 begin
   return exists w : write_t do
     w < write_count & writes[w].responded & write_covers(w, a)
-    & writes[w].merged <= a - writes[w].start
+    & writes[w].merged <= a - writes[w].start & a - writes[w].start < writes[w].taken
     & writes[w].strobe[a - writes[w].start]
   end;
 end;
@@ -442,7 +456,7 @@ function oldest_in_skid() : write_t;
 var w : write_t;
 begin
   w := 0;
-  while writes[w].merged = writes[w].sent do
+  while writes[w].merged = writes[w].taken do
     w := w + 1;
   end;
   return w;
@@ -483,7 +497,7 @@ end;
 -- A tapped B waits in its ID's pool until its burst has merged
 function ready_b(w : write_t) : boolean;
 begin
-  return writes[w].responded & writes[w].merged = writes[w].length
+  return writes[w].responded & writes[w].merged = writes[w].taken
        & !exists v : write_t do v < w & writes[v].id = writes[w].id end;
 end;
 
@@ -499,7 +513,7 @@ begin
     end;
   end;
   for b : beat_t do
-    if b < writes[w].length then
+    if b < writes[w].taken then
       if writes[w].strobe[b] then
         settled[writes[w].start + b] := writes[w].data[b];
       end;
@@ -565,13 +579,15 @@ begin
     late[c] := 0;
   end;
   quiet := false;
+  w_index := 0;
+  w_phase := TAKING;
 end;
 
 -- ENGINE
-ruleset i : id_t; a : address_t; n : length_t do
+ruleset i : id_t; a : address_t; n : length_t; k : length_t do
   rule "engine sends AW"
     !quiet & write_count < MAX_WRITES & a + n <= ADDRESSES
-    & w_outstanding() < W_LEAD & permitted(AW)
+    & w_outstanding() < W_LEAD & permitted(AW) & (BAD_BURSTS | k = n)
   ==>
   var w : write_t;
   begin
@@ -582,7 +598,10 @@ ruleset i : id_t; a : address_t; n : length_t do
     writes[w].id := i;
     writes[w].start := a;
     writes[w].length := n;
+    writes[w].beats := k;
     writes[w].sent := 0;
+    writes[w].taken := 0;
+    writes[w].records := 0;
     writes[w].responded := false;
     writes[w].allocated := false;
     writes[w].merged := 0;
@@ -602,21 +621,48 @@ ruleset d : bit_t; s : boolean do
   var w : write_t;
       b : beat_t;
       a : address_t;
+      last : boolean;
+      final : boolean;
+      over : boolean;
   begin
     assert skid_level() < SKID_DEPTH "W skid overflow";
     count_late(W, throttle());
     w := 0;
-    while writes[w].sent = writes[w].length do
+    while writes[w].sent = writes[w].beats do
       w := w + 1;
     end;
-    b := writes[w].sent;
-    a := writes[w].start + b;
-    writes[w].data[b] := d;
-    writes[w].strobe[b] := s;
-    writes[w].sent := b + 1;
+    writes[w].sent := writes[w].sent + 1;
+
+    -- The block's W side sees only wlast and its own count. Beat len + 1
+    -- ends the burst, later beats are dropped, and one record is given at
+    -- the first of them or at a wlast that comes early.
+    last := writes[w].sent = writes[w].beats;
+    over := w_phase != TAKING;
+    final := !over & w_index + 1 = writes[w].length;
+    if w_phase = ENDED | (last & !over & !final) then
+      writes[w].records := writes[w].records + 1;
+    end;
+    if last then
+      w_index := 0;
+      w_phase := TAKING;
+    elsif over then
+      w_phase := DROPPING;
+    elsif final then
+      w_phase := ENDED;
+    else
+      w_index := w_index + 1;
+    end;
+
+    if !over then
+      b := writes[w].taken;
+      a := writes[w].start + b;
+      writes[w].data[b] := d;
+      writes[w].strobe[b] := s;
+      writes[w].taken := b + 1;
+    end;
 
     -- data that a read still waiting for this address may now see
-    if s then
+    if s & !over then
       for r : read_t do
         if r < read_count then
           for j : beat_t do
@@ -628,7 +674,7 @@ ruleset d : bit_t; s : boolean do
       end;
     end;
 
-    if writes[w].sent = writes[w].length then
+    if writes[w].sent = writes[w].beats then
       for r : read_t do
         writes[w].holds[r] := false;
       end;
@@ -664,7 +710,7 @@ ruleset i : id_t; a : address_t; n : length_t do
     if CONTROLLER_HOLDS_READS then
       for w : write_t do
         if w < write_count then
-          if writes[w].sent < writes[w].length & overlaps(w, r) then
+          if writes[w].sent < writes[w].beats & overlaps(w, r) then
             writes[w].holds[r] := true;
           end;
         end;
@@ -696,7 +742,7 @@ end;
 ruleset w : write_t do
   rule "controller sends B"
     w < write_count
-    & writes[w].sent = writes[w].length & !writes[w].responded
+    & writes[w].sent = writes[w].beats & !writes[w].responded
     & !exists v : write_t do
         v < w & writes[v].id = writes[w].id & !writes[v].responded
       end
@@ -753,7 +799,7 @@ end;
 -- SCOREBOARD
 -- The oldest beat in the skid merges once its AW is allocated
 rule "merge"
-  (exists w : write_t do w < write_count & writes[w].merged < writes[w].sent end)
+  (exists w : write_t do w < write_count & writes[w].merged < writes[w].taken end)
   & writes[oldest_in_skid()].allocated
 ==>
 var w : write_t;
@@ -822,6 +868,22 @@ invariant "shadow holds the last write"
       -> shadow[a] = settled[a]
   end;
 
+-- W BURST LENGTH
+invariant "burst takes its first len + 1 beats"
+  forall w : write_t do
+    w < write_count ->
+      writes[w].taken = (writes[w].sent < writes[w].length ? writes[w].sent : writes[w].length)
+  end;
+
+invariant "one record for each bad burst"
+  forall w : write_t do
+    w < write_count ->
+      (writes[w].records <= 1
+       & (writes[w].beats = writes[w].length -> writes[w].records = 0)
+       & (writes[w].sent = writes[w].beats & writes[w].beats != writes[w].length
+          -> writes[w].records = 1))
+  end;
+
 -- REACHED
 cover "entry held after its B"
   exists e : entry_t do entries[e].valid & entries[e].closed end;
@@ -836,13 +898,22 @@ cover "second write waits for its line"
   end;
 
 cover "B waits for its burst to merge"
-  exists w : write_t do w < write_count & writes[w].responded & writes[w].merged < writes[w].length end;
+  exists w : write_t do w < write_count & writes[w].responded & writes[w].merged < writes[w].taken end;
 
 cover "W skid full"
   skid_level() = SKID_DEPTH;
 
 cover "AW queue at its threshold"
   QUEUE_THRESHOLD > MAX_WRITES | queue_level() >= QUEUE_THRESHOLD;
+
+cover "long burst drops a beat"
+  !BAD_BURSTS | w_phase = ENDED;
+
+cover "short burst answered"
+  !BAD_BURSTS
+  | exists w : write_t do
+      w < write_count & writes[w].beats < writes[w].length & writes[w].responded
+    end;
 
 cover "read tapped after a B while its beats wait"
   exists r : read_t do r < read_count & exists b : beat_t do

@@ -7,15 +7,22 @@ MODEL_CC := cc -O2 -mcx16
 
 # Each run names its model, the constants it changes and the error it must
 # end on. A run without an error must finish clean within MODEL_LIMIT s.
-MODEL_RUNS := messages messages_long_reads pipeline
+MODEL_RUNS := messages messages_long_reads messages_bursts pipeline pipeline_bursts
 
 model_messages_long_reads_MODEL := messages
 model_messages_long_reads_SET := MAX_WRITES=2 MAX_READ_LENGTH=2
 
+# W bursts of another length than their AW's
+model_messages_bursts_MODEL := messages
+model_messages_bursts_SET := BAD_BURSTS=true MAX_WRITES=2
+
+model_pipeline_bursts_MODEL := pipeline
+model_pipeline_bursts_SET := BAD_BURSTS=true MAX_WRITES=1 MAX_WRITE_LENGTH=2
+
 # The variants show that each check can fail. The last one has no error:
 # it lets two writes to a line overlap so that the bypass is exercised.
 MODEL_VARIANTS := messages_held_reads messages_any_prior messages_strict \
-                  messages_queue_at_lead pipeline_lookup_flag pipeline_overlap
+                  messages_queue_at_lead pipeline_lookup_flag pipeline_short_early pipeline_overlap
 
 model_messages_held_reads_MODEL := messages
 model_messages_held_reads_SET := CONTROLLER_HOLDS_READS=true
@@ -36,6 +43,10 @@ model_messages_queue_at_lead_ERROR := deadlock
 model_pipeline_lookup_flag_MODEL := pipeline
 model_pipeline_lookup_flag_SET := MERGED_FLAG_AT_LOOKUP=true
 model_pipeline_lookup_flag_ERROR := false fail
+
+model_pipeline_short_early_MODEL := pipeline
+model_pipeline_short_early_SET := BAD_BURSTS=true MAX_WRITES=1 MAX_WRITE_LENGTH=2 SHORT_LAST_WAITS=false
+model_pipeline_short_early_ERROR := B applied before every line
 
 model_pipeline_overlap_MODEL := pipeline
 model_pipeline_overlap_SET := SECOND_WRITE_WAITS=false

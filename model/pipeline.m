@@ -18,6 +18,13 @@ const
   MERGED_FLAG_AT_LOOKUP : false;    -- half-merged flag sampled in c3, not c4
   SECOND_WRITE_WAITS : true;        -- false lets two writes to a line overlap
 
+-- W BURST LENGTH
+  -- A run of its own lets an AW of one beat have two and an AW of two beats
+  -- have one. Its variant lets the last beat of a short burst issue before
+  -- every line of its AW has an entry, and must end on an error.
+  BAD_BURSTS : false;
+  SHORT_LAST_WAITS : true;
+
 type
   address_t : 0..ADDRESSES-1;
   line_t : 0..LINES-1;
@@ -35,17 +42,23 @@ type
   slots_t : 0..SKID_DEPTH;
   span_t : 0..1;
   burst_t : 0..BURSTS;          -- 0 for none
-  event_t : 0..2*BURSTS+1;      -- none, an AW, an AR or a B
+  event_t : 0..3*BURSTS+1;      -- none, an AW, an AR, a B or an AW of a bad burst
   wbeat_t : 0..3;               -- none, strobe off, data 0, data 1
   stage_t : 1..4;               -- c1 to c4 of the read path
   b_t : enum { NO_B, B_TAPPED, B_POOLED };
+  records_t : 0..2;
+  phase_t : enum { TAKING, ENDED, DROPPING };   -- W side of the block
 
   write_rec : record
     start : address_t;
     length : length_t;
+    beats : length_t;                     -- W beats that the engine sends
     sent : beats_t;                       -- W beats on the pins
+    taken : beats_t;                      -- W beats that the block took
+    records : records_t;                  -- PROTOCOL records of the burst
     committed : beats_t;
-    allocated : boolean;
+    lines : beats_t;                      -- lines with an entry, one a cycle
+    allocated : boolean;                  -- every line
     entry : array[span_t] of entry_t;
     b : b_t;
     before_b : array[read_t] of boolean;  -- reads tapped in or before the B's cycle
@@ -60,6 +73,7 @@ type
     beat : beat_t;
     data : bit_t;
     strobe : boolean;
+    short : boolean;                      -- wlast before beat len + 1
     issued : boolean;
   end;
 
@@ -126,6 +140,8 @@ type
     check : array[stage_t] of check_rec;
     quiet : boolean;                      -- engine starts no AW or AR until drained
     bypassed : boolean;                   -- the last commit took the merge register
+    w_index : beats_t;                    -- beats of the current burst taken
+    w_phase : phase_t;
   end;
 
 var
@@ -279,7 +295,7 @@ begin
   for w : write_t do
     if w < t.write_count then
       if t.writes[w].b != NO_B & t.writes[w].start <= a
-         & a < t.writes[w].start + t.writes[w].length then
+         & a < t.writes[w].start + t.writes[w].taken then
         if t.writes[w].strobe[a - t.writes[w].start] then
           start := w + 1;
         end;
@@ -296,7 +312,7 @@ begin
   end;
   for w : write_t do
     if w >= start & w < t.write_count then
-      if t.writes[w].start <= a & a < t.writes[w].start + t.writes[w].sent then
+      if t.writes[w].start <= a & a < t.writes[w].start + t.writes[w].taken then
         if t.writes[w].strobe[a - t.writes[w].start] then
           values[t.writes[w].data[a - t.writes[w].start]] := true;
         end;
@@ -334,7 +350,7 @@ begin
   s.settled[a] := 1 - s.settled[a];
   for w : write_t do
     if w < s.write_count then
-      if s.writes[w].start <= a & a < s.writes[w].start + s.writes[w].sent then
+      if s.writes[w].start <= a & a < s.writes[w].start + s.writes[w].taken then
         if s.writes[w].strobe[a - s.writes[w].start] then
           s.writes[w].data[a - s.writes[w].start] := 1 - s.writes[w].data[a - s.writes[w].start];
         end;
@@ -414,7 +430,7 @@ procedure mark_response(var t : state_t; w : write_t);
 var e : entry_t;
 begin
   for k : span_t do
-    if k <= line_span(t, w) then
+    if k < t.writes[w].lines then
       e := t.writes[w].entry[k];
       t.entries[e].responded := true;
       for r : read_t do
@@ -425,56 +441,46 @@ begin
   end;
 end;
 
+-- The next line of the write waits while its address has an entry or no
+-- entry is free
 function can_allocate(var t : state_t; w : write_t) : boolean;
-var free : 0..ENTRIES;
 begin
   if SECOND_WRITE_WAITS then
-    for k : span_t do
-      if k <= line_span(t, w) then
-        for e : entry_t do
-          if t.entries[e].valid & t.entries[e].line = first_line(t, w) + k then
-            return false;
-          end;
-        end;
+    for e : entry_t do
+      if t.entries[e].valid & t.entries[e].line = first_line(t, w) + t.writes[w].lines then
+        return false;
       end;
     end;
   end;
-  free := 0;
-  for e : entry_t do
-    if !t.entries[e].valid then
-      free := free + 1;
-    end;
-  end;
-  return free > line_span(t, w);
+  return exists e : entry_t do !t.entries[e].valid end;
 end;
 
 procedure allocate(var t : state_t; w : write_t);
 var e : entry_t;
+    k : span_t;
     found : boolean;
 begin
-  for k : span_t do
-    if k <= line_span(t, w) then
-      found := false;
-      for f : entry_t do
-        if !found & !t.entries[f].valid then
-          e := f;
-          found := true;
-        end;
-      end;
-      t.entries[e].valid := true;
-      t.entries[e].line := first_line(t, w) + k;
-      t.entries[e].closed := false;
-      t.entries[e].responded := false;
-      for r : read_t do
-        t.entries[e].before_b[r] := false;
-      end;
-      for h : half_t do
-        t.entries[e].merged[h] := false;
-      end;
-      t.writes[w].entry[k] := e;
+  k := t.writes[w].lines;
+  found := false;
+  for f : entry_t do
+    if !found & !t.entries[f].valid then
+      e := f;
+      found := true;
     end;
   end;
-  t.writes[w].allocated := true;
+  t.entries[e].valid := true;
+  t.entries[e].line := first_line(t, w) + k;
+  t.entries[e].closed := false;
+  t.entries[e].responded := false;
+  for r : read_t do
+    t.entries[e].before_b[r] := false;
+  end;
+  for h : half_t do
+    t.entries[e].merged[h] := false;
+  end;
+  t.writes[w].entry[k] := e;
+  t.writes[w].lines := k + 1;
+  t.writes[w].allocated := k = line_span(t, w);
   if t.writes[w].b != NO_B then
     mark_response(t, w);
   end;
@@ -484,8 +490,9 @@ end;
 procedure apply_b(var t : state_t);
 var e : entry_t;
 begin
+  assert t.writes[0].allocated "B applied before every line of its AW has an entry";
   for b : beat_t do
-    if b < t.writes[0].length then
+    if b < t.writes[0].taken then
       if t.writes[0].strobe[b] then
         t.settled[t.writes[0].start + b] := t.writes[0].data[b];
       end;
@@ -570,19 +577,19 @@ begin
       end;
     end;
   end;
-  return count = s.writes[w].sent;
+  return count = s.writes[w].taken;
 end;
 
 -- ENGINE AND CONTROLLER
 function w_pending(var t : state_t) : boolean;
 begin
-  return exists w : write_t do w < t.write_count & t.writes[w].sent < t.writes[w].length end;
+  return exists w : write_t do w < t.write_count & t.writes[w].sent < t.writes[w].beats end;
 end;
 
 function b_ready(var t : state_t) : boolean;
 begin
   return exists w : write_t do
-    w < t.write_count & t.writes[w].b = NO_B & t.writes[w].sent = t.writes[w].length
+    w < t.write_count & t.writes[w].b = NO_B & t.writes[w].sent = t.writes[w].beats
     & !exists v : write_t do v < w & t.writes[v].b = NO_B end
   end;
 end;
@@ -622,6 +629,8 @@ begin
   end;
   s.quiet := false;
   s.bypassed := false;
+  s.w_index := 0;
+  s.w_phase := TAKING;
 end;
 
 -- CLOCK
@@ -637,15 +646,23 @@ begin
   elsif k <= 2 * BURSTS then
     return !s.quiet & s.read_count < MAX_READS & SECOND_WRITE_WAITS
          & burst_length(k - BURSTS) <= MAX_READ_LENGTH;
-  else
+  elsif k = 2 * BURSTS + 1 then
     return b_ready(s);
+  else
+    return BAD_BURSTS & !s.quiet & s.write_count < MAX_WRITES
+         & burst_length(k - 2 * BURSTS - 1) <= MAX_WRITE_LENGTH;
   end;
+end;
+
+function event_aw(k : event_t) : boolean;
+begin
+  return (k != 0 & k <= BURSTS) | k > 2 * BURSTS + 1;
 end;
 
 ruleset event : event_t; wbeat : wbeat_t; rvalid : boolean do
   rule "cycle"
     event_legal(event)
-    & (wbeat = 0 | w_pending(s) | (event != 0 & event <= BURSTS))
+    & (wbeat = 0 | w_pending(s) | event_aw(event))
     & (!rvalid | r_pending(s))
   ==>
   var n : state_t;
@@ -670,12 +687,20 @@ ruleset event : event_t; wbeat : wbeat_t; rvalid : boolean do
       slot : slot_t;
       accept : boolean;
       pushed : slots_t;
+      bad : boolean;
+      last : boolean;
+      final : boolean;
+      over : boolean;
   begin
     n := s;
     aw := 0;
     ar := 0;
     bvalid := false;
-    if event = 2 * BURSTS + 1 then
+    bad := false;
+    if event > 2 * BURSTS + 1 then
+      aw := event - 2 * BURSTS - 1;
+      bad := true;
+    elsif event = 2 * BURSTS + 1 then
       bvalid := true;
     elsif event > BURSTS then
       ar := event - BURSTS;
@@ -793,8 +818,13 @@ ruleset event : event_t; wbeat : wbeat_t; rvalid : boolean do
           end;
         end;
       end;
+      -- A beat issues once its own line has an entry. The last beat of a
+      -- short burst waits for every line of its AW, so that its B closes
+      -- them all.
       if found then
-        if s.writes[s.skid[slot].write].allocated then
+        w := s.skid[slot].write;
+        if line_of(beat_address(s, s.skid[slot])) - first_line(s, w) < s.writes[w].lines
+           & (s.writes[w].allocated | !s.skid[slot].short | !SHORT_LAST_WAITS) then
           a := beat_address(s, s.skid[slot]);
           h := half_of(a);
           if !(checked & checked_bank = h)
@@ -889,8 +919,16 @@ ruleset event : event_t; wbeat : wbeat_t; rvalid : boolean do
       undefine n.writes[w];
       n.writes[w].start := burst_start(aw);
       n.writes[w].length := burst_length(aw);
+      if bad then
+        n.writes[w].beats := 3 - burst_length(aw);
+      else
+        n.writes[w].beats := burst_length(aw);
+      end;
       n.writes[w].sent := 0;
+      n.writes[w].taken := 0;
+      n.writes[w].records := 0;
       n.writes[w].committed := 0;
+      n.writes[w].lines := 0;
       n.writes[w].allocated := false;
       n.writes[w].b := NO_B;
       for i : read_t do
@@ -916,25 +954,49 @@ ruleset event : event_t; wbeat : wbeat_t; rvalid : boolean do
     end;
 
     -- W PINS
+    -- The W side sees only wlast and its own count. Beat len + 1 ends the
+    -- burst, later beats are dropped before the skid, and one record is given
+    -- at the first of them or at a wlast that comes early.
     n.tap := empty_beat();
+    over := true;
     if wbeat != 0 then
       w := 0;
-      while n.writes[w].sent = n.writes[w].length do
+      while n.writes[w].sent = n.writes[w].beats do
         w := w + 1;
       end;
+      n.writes[w].sent := n.writes[w].sent + 1;
+      last := n.writes[w].sent = n.writes[w].beats;
+      over := s.w_phase != TAKING;
+      final := !over & s.w_index + 1 = n.writes[w].length;
+      if s.w_phase = ENDED | (last & !over & !final) then
+        n.writes[w].records := n.writes[w].records + 1;
+      end;
+      if last then
+        n.w_index := 0;
+        n.w_phase := TAKING;
+      elsif over then
+        n.w_phase := DROPPING;
+      elsif final then
+        n.w_phase := ENDED;
+      else
+        n.w_index := s.w_index + 1;
+      end;
+    end;
+    if !over then
       n.tap.valid := true;
       n.tap.write := w;
-      n.tap.beat := n.writes[w].sent;
+      n.tap.beat := n.writes[w].taken;
       n.tap.strobe := wbeat != 1;
       if wbeat = 3 then
         n.tap.data := 1;
       else
         n.tap.data := 0;
       end;
+      n.tap.short := last & !final;
       n.tap.issued := false;
       n.writes[w].data[n.tap.beat] := n.tap.data;
       n.writes[w].strobe[n.tap.beat] := n.tap.strobe;
-      n.writes[w].sent := n.writes[w].sent + 1;
+      n.writes[w].taken := n.writes[w].taken + 1;
 
       -- R beats still to come may carry it
       if n.tap.strobe then
@@ -999,7 +1061,7 @@ ruleset event : event_t; wbeat : wbeat_t; rvalid : boolean do
 
     -- B APPLY AND RECORD UPDATES
     if s.write_count > 0 then
-      if s.writes[0].b = B_POOLED & s.writes[0].committed = s.writes[0].length then
+      if s.writes[0].b = B_POOLED & s.writes[0].committed = s.writes[0].taken then
         apply_b(n);
       end;
     end;
@@ -1077,6 +1139,22 @@ invariant "every beat on the pins is waiting or committed once"
     w < s.write_count -> beats_accounted(w)
   end;
 
+-- W BURST LENGTH
+invariant "burst takes its first len + 1 beats"
+  forall w : write_t do
+    w < s.write_count ->
+      s.writes[w].taken = (s.writes[w].sent < s.writes[w].length ? s.writes[w].sent : s.writes[w].length)
+  end;
+
+invariant "one record for each bad burst"
+  forall w : write_t do
+    w < s.write_count ->
+      (s.writes[w].records <= 1
+       & (s.writes[w].beats = s.writes[w].length -> s.writes[w].records = 0)
+       & (s.writes[w].sent = s.writes[w].beats & s.writes[w].beats != s.writes[w].length
+          -> s.writes[w].records = 1))
+  end;
+
 -- REACHED
 -- Covers of reads and waiting writes hold trivially where reads are off.
 cover "check read displaces a commit"
@@ -1097,7 +1175,7 @@ cover "prior read at c4"
 
 cover "B pooled before its beat commits"
   exists w : write_t do
-    w < s.write_count & s.writes[w].b = B_POOLED & s.writes[w].committed < s.writes[w].length
+    w < s.write_count & s.writes[w].b = B_POOLED & s.writes[w].committed < s.writes[w].taken
   end;
 
 cover "second write waits for its line"
@@ -1109,3 +1187,12 @@ cover "second write waits for its line"
 
 cover "one-cycle bypass taken"
   SECOND_WRITE_WAITS | s.bypassed;
+
+cover "long burst drops a beat"
+  !BAD_BURSTS | s.w_phase = ENDED;
+
+cover "short burst waits for its second line"
+  !BAD_BURSTS
+  | exists i : slot_t do
+      i < s.skid_count & s.skid[i].short & !s.writes[s.skid[i].write].allocated
+    end;
