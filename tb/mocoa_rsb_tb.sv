@@ -33,6 +33,15 @@ module mocoa_rsb_tb;
   localparam int DRAIN_CYCLES = FREE_CYCLES + 9 * 11 + 12;
   localparam int RECORD_CYCLES = 16;             // fail FIFO, output and holding registers at one a cycle
 
+  // One-beat writes to distinct lines, each B a fixed number of cycles after its AW. A write holds its entry from
+  // three cycles after its AW until seven after its B, and a freed entry waits at most six cycles for the next AW
+  // once throttle falls.
+  function automatic real table_rate(int b_cycles);
+    real rate;
+    rate = real'(TABLE_DEPTH) / real'(b_cycles + 10);
+    return rate < 1.0 ? rate : 1.0;
+  endfunction
+
   // PLUSARGS
   string test_name;
   int seed = 0;
@@ -1364,6 +1373,7 @@ module mocoa_rsb_tb;
     int beats_before;
     int cycles_before;
     int b_cycles;
+    real rate;
     limit_cycles = 80000;
     setup(pick_window());
     read_counters(baseline);
@@ -1450,14 +1460,18 @@ module mocoa_rsb_tb;
     traffic.slow_count = 0;
     ctrl.b_deadline = 0;
 
-    // R11 outside the conditions: one-beat writes at a 64-byte stride open an
-    // entry a beat, so the table fills although each B comes within the limit
-    b_cycles = B_LIMIT - 16;
+    // R11 outside the conditions: one-beat writes at a 64-byte stride open
+    // an entry a beat, so the table fills although each B comes within the
+    // limit. With each B a fixed time after its AW the table still sustains
+    // its stated rate, which an entry freed late by the table's scan misses.
+    b_cycles = TABLE_DEPTH;
     ctrl.b_deadline = b_cycles;
-    for (int index = 0; index < 1200; index++) begin
+    writes.delete();
+    for (int index = 0; index < 1800; index++) begin
       burst = make_write(4'(index), line_addr(384 + index % 512), 1);
-      burst.b_delay = B_LIMIT;
+      burst.b_delay = 4 * B_LIMIT;
       issue(burst);
+      writes.push_back(burst);
     end
     cycles(600);
     beats_before = ctrl.w_beats;
@@ -1465,12 +1479,22 @@ module mocoa_rsb_tb;
     high_cycles = throttle_cycles;
     cycles(1000);
     high_cycles = throttle_cycles - high_cycles;
-    note($sformatf("one-beat writes with B at %0d cycles: %0d beats in %0d cycles (%.3f a cycle), throttle high for %0d",
-                   b_cycles, ctrl.w_beats - beats_before, now - cycles_before,
-                   real'(ctrl.w_beats - beats_before) / real'(now - cycles_before), high_cycles));
+    rate = real'(ctrl.w_beats - beats_before) / real'(now - cycles_before);
+    note($sformatf("one-beat writes with B at %0d cycles: %0d beats in %0d cycles (%.3f a cycle, at least %.3f), throttle high for %0d",
+                   b_cycles, ctrl.w_beats - beats_before, now - cycles_before, rate, table_rate(b_cycles),
+                   high_cycles));
     if (high_cycles == 0)
       fail("throttle never rose for one-beat writes that fill the table");
+    if (rate < table_rate(b_cycles))
+      fail($sformatf("one-beat writes with B at %0d cycles ran at %.3f beats a cycle, below %.3f", b_cycles, rate,
+                     table_rate(b_cycles)));
     drain();
+    foreach (writes[index])
+      if (writes[index].b_cycle - writes[index].issue_cycle != b_cycles) begin
+        fail($sformatf("bench: a B of the one-beat writes came %0d cycles after its AW",
+                       writes[index].b_cycle - writes[index].issue_cycle));
+        break;
+      end
     ctrl.b_deadline = 0;
     verify_lines(line_addr(384), 512, 3);
 
