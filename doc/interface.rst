@@ -187,8 +187,33 @@ Outside these conditions ``throttle`` rises and no beat is lost. Two cases are
 known and tested. Single-beat writes at a 256-byte stride all land in one bank
 and are limited to one beat every two cycles by the single-port macros.
 Writes of one line each at a 64-byte stride open an entry for every beat,
-so the table fills and the rate falls well below one beat a cycle even with
-every B inside the bound.
+so the table fills and the rate falls below one beat a cycle even with every
+B inside the bound. The write table then sets the rate, as below.
+
+Write table
+~~~~~~~~~~~
+
+A write holds one entry of the write table for each of its lines, from
+allocation until the entry is freed. Allocation takes one line a cycle, at the
+earliest three cycles after the AW is on the pins. An entry that no read holds
+is freed six cycles after the write's B is on the pins, and an AW that waits
+for an entry takes it in the next cycle. This holds when the write's beats
+have merged by then and no other B or newly closed entry is ahead of it.
+Entries that close together, such as the lines of one burst, are freed one a
+cycle. An entry held by a read is freed later, once that read ends.
+
+A one-line write whose B is on the pins N cycles after its AW therefore holds
+its entry for at most N + 4 cycles. While the engine is stopped by
+``throttle``, a freed entry can wait up to six cycles more for the next AW:
+one for ``throttle`` to fall, two for the engine and three from the AW on the
+pins to allocation. The table sustains at least 48 / (N + 10) beats a cycle
+(0.83 at N = 48) for writes that keep all of these:
+
+- Every write is a single beat to a distinct line, at a 64-byte stride, and
+  no read is outstanding.
+- Each W beat is in the cycle of its AW or the next.
+- The engine starts an AW in every cycle that ``throttle`` allows.
+- Each B is on the pins N cycles after its AW, with N from 48 to 96.
 
 Checking rules
 --------------
