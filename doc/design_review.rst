@@ -23,6 +23,8 @@ mutants, and measured 100% of lines and 99.5% of branches. With the bench of
 commit 0409ed6, whose drain waits out the free of C16, the sign-off's
 function checks on the same RTL caught 28 of 30 and 19 of 20, with the
 survivors of C19 to C21, and measured 100% of lines and 99.5% of branches.
+With the bench of commit ac272dc, which checks the rate of C21, they caught 29
+of 30 and 19 of 20, with the survivors of C19 and C20, and the same coverage.
 
 .. list-table::
    :header-rows: 1
@@ -452,20 +454,21 @@ survivors of C19 to C21, and measured 100% of lines and 99.5% of branches.
        picked as newly closed and are freed only by the scan of held
        entries. The 40-cycle drain had caught it as a missing record.
      - low
-     - None: the mutant changes when eight entries are freed, not what the
-       interface promises. Such an entry is freed within a round of the
-       scan, as a held entry is, and the runs of ``table`` keep one beat a
-       cycle with ``throttle`` low for B at 88 and 96 cycles. Outside the
-       throughput conditions it lowers the rate of one-beat writes that
-       fill the table (0.514 against 0.582 beats a cycle in ``table`` seed
-       4), for which the interface gives no figure. The check that had
-       caught it also failed the released RTL (C16). Mutant 26, a scan
-       that never visits entry 34, survived the mended drain too and is
-       now killed by ``table``, which writes every line again after its
-       slow read ends.
-     - Reproduced by hand on a copy of the RTL: seeds 1 to 10 of the
-       twelve tests pass with it. Mutant 26 by hand fails ``table`` in
-       seeds 1 to 10 of 10.
+     - Killed in the bench. The interface now states what the RTL keeps
+       (*Mocoa-RSB interface*, section Write table): an entry that no read
+       holds is freed six cycles after its B, and a waiting AW takes it in
+       the next cycle, so one-beat writes at a 64-byte stride with each B N
+       cycles after its AW sustain at least 48 / (N + 10) beats a cycle.
+       ``table`` now sends such writes with N = 48 and fails below 0.828.
+       The RTL gives 0.904, the mutant 0.686 to 0.692, since its eight
+       entries wait up to a round of the scan. Mutant 26, a scan that never
+       visits entry 34, is killed by ``table`` too, which writes every line
+       again after its slow read ends.
+     - bench: test=table. Mutant 23 by hand on a copy of the RTL fails
+       ``table`` in seeds 1 to 8 of 8 and the RTL passes them
+       (``make regress-cases``, case ``bench_regress_late_free``). The
+       sign-off's function checks on the bench of commit ac272dc catch it
+       in ``table`` seed 4.
 
 The first review also recomputed the budgets by reading. The runs have since
 replaced its figures.

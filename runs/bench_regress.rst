@@ -153,7 +153,7 @@ as a missed record. Commits 0478879 and 0409ed6 add a check for it to
 lines is written again and read with its old bytes. A leaked entry then
 stalls allocation and the port (``no transfer for 6000 cycles with traffic
 waiting``). Sign-off mutant 23, which frees eight entries by the scan alone,
-survives the longer drain and is answered in the design review (C21).
+survived the longer drain. It is killed by the rate check below.
 
 The sign-off's function checks on the bench of 0409ed6 (``signoff run
 signoff/mocoa_rsb.toml --only design,bench,coverage,mutants``) passed, with
@@ -167,6 +167,49 @@ the twelve runs in 8.7 seconds together::
 That is 28 of 30 mutants and 19 of 20 control mutants caught, against 29 and
 19 with the bench of release 1.1, and 100% of lines and 99.5% of branches
 (364 of 366) covered.
+
+Rate of the write table
+-----------------------
+
+*Mocoa-RSB interface* (section Write table) now gives the free of an entry
+that no read holds, six cycles after its B, and the rate that it keeps for
+one-beat writes at a 64-byte stride with each B N cycles after its AW, at
+least 48 / (N + 10) beats a cycle. Commit ac272dc makes the one-beat phase of
+``table`` send 1,800 such writes with N = 48 and fail below 0.828 beats a
+cycle. Mutant 23 leaves eight entries to the scan, which can take a round of
+the table. Measured over 1,000 cycles after 600 of warm-up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - RTL
+     - Seeds of ``table``
+     - Beats a cycle
+   * - ``rtl/`` of 8b3e45c
+     - 1 to 100
+     - 0.904 in every seed
+   * - Mutant 23 (case ``bench_regress_late_free``)
+     - 1 to 8
+     - 0.686 to 0.692, every seed fails
+
+``make regress`` at commit ac272dc passed all twelve tests over seeds 1 to
+100, and ``make regress-cases`` rejected both cases::
+
+    regress: 1200 runs in 412 s, 4 side by side, slowest 5.7 s
+    regress: PASS 1200 of 1200 runs passed
+    regress: FAILED test=table seed=8: BENCH FAIL cycle 14973: one-beat writes with B at 48 cycles ran at 0.687 beats a cycle, below 0.828
+    bench_regress_late_free: rejected as expected
+
+The sign-off's function checks on the same bench passed, with the twelve runs
+in 10.4 seconds together and mutant 23 caught in ``table`` seed 4::
+
+    PASS  mutants      2 of 2 items passed, 583 s
+            note: survivor 16 (all): rtl/rsb_rf_64x64.sv:13: g_bank[0].u_bank.u_data_gate.clk inverted at pin wclk of u_read_tracker.u_store.u_macro
+            note: survivor 93 (control): rtl/rsb_checker.sv:130: the value after 'valid2 <= 1'b0;' stuck at 1, in the logic of u_checker.valid2
+
+That is 29 of 30 and 19 of 20 caught, and again 100% of lines and 99.5% of
+branches.
 
 Bad input
 ---------
@@ -193,4 +236,7 @@ The regression runs the bench two-state from the simulator's random start,
 with the one random start of the sign-off (``+verilator+seed+1``) in every
 run. Seeds beyond 100 were not run. The bound of 166 cycles rests on the
 chain above, not on a proof over every traffic, and the measured 81 cycles
-come from the bench's own traffic.
+come from the bench's own traffic. The rate of the write table was checked at
+N = 48 only. A sweep outside the project at N from 48 to 96 gave 0.50 to 0.90
+beats a cycle, above 48 / (N + 10) at every N, and the six cycles of wait
+after ``throttle`` falls rest on reading the RTL, not on a proof.
