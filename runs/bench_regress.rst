@@ -237,6 +237,7 @@ with the one random start of the sign-off (``+verilator+seed+1``) in every
 run. Seeds beyond 100 were not run. The bound of 166 cycles rests on the
 chain above, not on a proof over every traffic, and the measured 81 cycles
 come from the bench's own traffic. The rate of the write table was checked at
-N = 48 only. A sweep outside the project at N from 48 to 96 gave 0.50 to 0.90
-beats a cycle, above 48 / (N + 10) at every N, and the six cycles of wait
+N = 48 only. A sweep outside the project, seeds 1 and 2 of ``table`` at N of
+48, 52, 56, 64, 72, 80 and 96, gave 0.50 to 0.90 beats a cycle, above
+48 / (N + 10) at each, and the six cycles of wait
 after ``throttle`` falls rest on reading the RTL, not on a proof.
