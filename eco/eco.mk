@@ -17,7 +17,7 @@ ECO_ENV := FLOW_BUILD=$(ECO) ECO_START=$(FLOW)/6_final ECO_PATCH=$(ECO)/patch.tc
 
 KEY_eco_source := $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f 2>/dev/null | sort)
 KEY_eco_synth := $(ECO_RTL_FILES) tools/synth.tcl $(SDC_FUNC)
-KEY_eco_patch := $(SYNTH_NETLIST) $(ECO_SYNTH) $(FLOW)/6_final.v eco/netlist_patch.py
+KEY_eco_patch := $(ECO_SYNTH) $(FLOW)/6_final.v eco/netlist_patch.py
 KEY_eco_functional := $(ECO)/patch.tcl $(FLOW)/6_final.odb eco/functional.tcl $(SDC_FUNC) $(SDC_SHIFT) \
   flow/settings.tcl flow/scenes.tcl flow/stage_checks.tcl
 KEY_eco_repair := $(ECO)/5_patch.odb eco/extract.tcl flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -48,13 +48,15 @@ $(ECO_SYNTH): $(ECO)/keys/eco_synth.key
 eco-patch: $(ECO)/patch.tcl
 $(ECO)/keys/eco_patch.key: $(ECO_SYNTH) $(FLOW)/6_final.gds
 $(ECO)/patch.tcl: $(ECO)/keys/eco_patch.key
-	python3 eco/netlist_patch.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --layout $(FLOW)/6_final.v \
+	python3 eco/netlist_patch.py --new $(ECO_SYNTH) --layout $(FLOW)/6_final.v \
 	  --lef $(ECO_LEF) --liberty $(LIBERTY_SS) --tcl $@ --report $(ECO)/patch.rpt
 
 # EDITS, PLACEMENT OF NEW CELLS, SCAN AND ROUTING OF THE CHANGED NETS
 $(ECO)/keys/eco_functional.key: $(ECO)/patch.tcl
 $(ECO)/5_patch.odb: $(ECO)/keys/eco_functional.key
 	$(ECO_ENV) $(LAYOUT) eco/functional.tcl 2>&1 | tee $(ECO)/5_patch.log
+	python3 eco/netlist_patch.py --check --new $(ECO_SYNTH) --layout $(ECO)/5_patch.v --lef $(ECO_LEF) \
+	  --liberty $(LIBERTY_SS) --report $(ECO)/patch_check.rpt
 
 # REPAIR ON THE EXTRACTED PATCH
 # The flow's own ECO round: slew, port buffers, setup and hold on the patch's parasitics, with start cells locked.

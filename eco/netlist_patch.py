@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Functional patch of a placed and routed netlist from two synthesized netlists.
+"""Functional patch of a placed and routed netlist from the synthesis of changed RTL.
 
-Every net of the old and the new synthesis gets a structural key: the cell, the output pin and the keys of its inputs,
-down to ports, constants and the outputs of registers, clock gates, latches and macros. A register, clock gate, macro
-pin or output port whose input key differs between the two netlists is an endpoint of the change. Its new cone is
-rebuilt in the layout from the leaves and from every net whose key the old synthesis already had and whose driver
-the layout still holds under the same name. The result is a Tcl file of edits for the layout stage.
+The layout's netlist and the new synthesis are simulated on the same random patterns at their leaves: ports,
+constants and the outputs of registers, clock gates, latches and macros, which keep their names. A register, clock gate
+or macro pin whose input differs between the two is an endpoint of the change, and a register that only the new
+synthesis has is new. Each endpoint's new cone is rebuilt in the layout from the leaves and from every layout net that
+already carries the same value. Values that are almost constant under random patterns are never matched. The result
+is a Tcl file of edits for the layout stage.
 """
 
 import argparse
@@ -15,6 +16,7 @@ import random
 import re
 import sys
 
+BUFFERS = ("BUF", "HB1", "HB2", "HB3", "HB4")
 STATE_PREFIXES = ("DFF", "SDF", "ICG", "DLL", "DHL", "DLH", "ASYNC")
 CLOCK_PINS = {"CLK"}
 
@@ -288,24 +290,70 @@ def function(master):
     return match.group(1) if match else master
 
 
+def check(arguments, directions):
+    """Random simulation of the patched layout against the new synthesis, pin by pin."""
+    new = Netlist(arguments.new, directions)
+    layout = Netlist(arguments.layout, directions)
+    simulation = Simulation(read_functions(arguments.liberty), arguments.patterns)
+    layout_keys = simulation.of_netlist(layout)
+    new_keys = simulation.of_netlist(new)
+    compared = 0
+    faults = []
+    for name, (master, pins) in new.instances.items():
+        if not state_master(master):
+            continue
+        if name not in layout.instances:
+            faults.append(f"{name} is missing from the layout")
+            continue
+        layout_pins = layout.instances[name][1]
+        for pin, net in sorted(pins.items()):
+            if new.direction(master, pin) == "OUTPUT":
+                continue
+            compared += 1
+            if layout_keys.get(layout_pins.get(pin)) != new_keys[net]:
+                faults.append(f"{name}/{pin} differs")
+    for bit, direction in new.port_bits.items():
+        if direction == "output" and not bit.startswith("scan_out"):
+            compared += 1
+            if layout_keys.get(bit) != new_keys.get(bit):
+                faults.append(f"output {bit} differs")
+    with open(arguments.report, "w") as report:
+        report.write(f"compared {compared} state cell inputs and outputs on {arguments.patterns} random patterns\n")
+        for fault in faults:
+            report.write(f"FAULT {fault}\n")
+    if compared == 0:
+        print("patch check: FAIL nothing was compared")
+        return 1
+    if faults:
+        print(f"patch check: FAIL {len(faults)} of {compared} pins differ, first {faults[0]}")
+        return 1
+    print(f"patch check: PASS {compared} state cell inputs and outputs equal on {arguments.patterns} patterns")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--old", required=True, help="synthesized netlist of the start layout")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--layout", required=True, help="netlist written from the start layout")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=8192)
-    parser.add_argument("--tcl", required=True, help="edits for the layout stage")
+    parser.add_argument("--tcl", help="edits for the layout stage")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--check", action="store_true",
+                        help="compare the inputs of every state cell and output of the patched layout with the new "
+                             "synthesis, and write no edits")
     arguments = parser.parse_args()
 
     directions = read_lef_pins(arguments.lef)
-    old = Netlist(arguments.old, directions)
+    if arguments.check:
+        sys.exit(check(arguments, directions))
+    if not arguments.tcl:
+        parser.error("--tcl is needed to write edits")
     new = Netlist(arguments.new, directions)
     layout = Netlist(arguments.layout, directions)
     simulation = Simulation(read_functions(arguments.liberty), arguments.patterns)
-    old_keys = simulation.of_netlist(old)
+    layout_keys = simulation.of_netlist(layout)
     new_keys = simulation.of_netlist(new)
     low = arguments.patterns // 50
     high = arguments.patterns - low
@@ -322,47 +370,52 @@ def main():
     for name, (master, pins) in new.instances.items():
         if not state_master(master):
             continue
-        if name not in old.instances:
+        if name not in layout.instances:
             new_states.append(name)
-            if name in layout.instances:
-                faults.append(f"new state cell {name} already stands in the layout")
             continue
-        old_master, old_pins = old.instances[name]
-        if function(old_master) != function(master):
+        old_master, old_pins = layout.instances[name]
+        if function(old_master).replace("SDFH", "DFFHQN") != function(master):
             faults.append(f"{name} is {old_master} in the start and {master} now")
             continue
         for pin, net in sorted(pins.items()):
             if new.direction(master, pin) == "OUTPUT":
                 continue
-            if old_keys.get(old_pins.get(pin)) != new_keys[net]:
+            if pin not in old_pins:
+                faults.append(f"{name} has no pin {pin} in the start")
+                continue
+            if layout_keys.get(old_pins[pin]) != new_keys[net]:
                 if pin in CLOCK_PINS:
                     faults.append(f"the clock of {name} changed")
                 endpoints.append((name, pin, net))
-    removed_states = [name for name, (master, _) in old.instances.items()
-                      if state_master(master) and name not in new.instances]
+    removed_states = [name for name, (master, _) in layout.instances.items()
+                      if state_master(master) and name not in new.instances and not name.startswith("scan_lockup_")]
     for name in removed_states:
         faults.append(f"state cell {name} is gone from the new synthesis")
     changed_ports = []
     for bit, direction in new.port_bits.items():
         if direction != "output":
             continue
-        if old_keys.get(bit) != new_keys.get(bit):
+        if bit.startswith("scan_out"):
+            continue
+        if layout_keys.get(bit) != new_keys.get(bit):
             changed_ports.append(bit)
 
     # SOURCES IN THE LAYOUT
-    # A key that the old synthesis drives from a cell that the layout still holds is taken from that cell's pin.
+    # The layout is simulated on the same patterns, so a value that one of its nets already carries is taken from
+    # that net's driver, a logic cell ahead of a buffer. Its own names are not trusted: repair may have rebuilt
+    # logic under an old name.
     available = {}
-    for net, (kind, *rest) in ((n, d) for n, d in old.driver.items()):
-        if kind in ("port", "assign"):
+    for net, driver in layout.driver.items():
+        if driver[0] in ("port", "assign"):
             continue
-        name, pin = kind, rest[0]
-        if name not in layout.instances:
+        name, pin = driver
+        key = layout_keys[net]
+        if not trusted(key):
             continue
-        if function(layout.instances[name][0]) != function(old.instances[name][0]):
-            continue
-        key = old_keys[net]
-        if trusted(key) and key not in available:
-            available[key] = ("pin", name, pin)
+        rank = 1 if function(layout.instances[name][0]) in BUFFERS else 0
+        if key not in available or rank < available[key][0]:
+            available[key] = (rank, ("pin", name, pin))
+    available = {key: source for key, (rank, source) in available.items()}
 
     # Input ports reach the logic through their buffer in the layout.
     port_source = {}
@@ -448,7 +501,9 @@ def main():
         if key in available:
             return " ".join(available[key])
         driver = new.driver.get(net)
-        if driver and driver[0] in new.instances and driver[0] not in old.instances:
+        if driver and driver[0] in new.instances and state_master(new.instances[driver[0]][0]):
+            if driver[0] in layout.instances:
+                return " ".join(("pin", driver[0], driver[1]))
             return " ".join(("pin", build(driver[0]), driver[1]))
         faults.append(f"clock net {net} has no source in the layout")
         return "none"
