@@ -328,7 +328,7 @@ diff -ruN a/rtl/rsb_write_path.sv b/rtl/rsb_write_path.sv
  
    always_ff @(posedge clk)
      if (!rst_n) begin
-@@ -327,8 +381,38 @@
+@@ -327,8 +381,39 @@
      end
  
    always_ff @(posedge clk)
@@ -357,18 +357,19 @@ diff -ruN a/rtl/rsb_write_path.sv b/rtl/rsb_write_path.sv
 +    else
 +      protocol_valid <= w_accept & w_fault;
 +
-+  always_ff @(posedge clk)
-+    if (w_accept && w_fault) begin
-+      protocol_id <= w_id;
-+      protocol_address <= {w_start, w_address_low};
-+      protocol_short <= ~w_ended;
-+    end
++  // The fields are taken in every cycle, since the fail output reads them
++  // only with protocol_valid. An enable on the fault arrives too late.
++  always_ff @(posedge clk) begin
++    protocol_id <= w_id;
++    protocol_address <= {w_start, w_address_low};
++    protocol_short <= ~w_ended;
++  end
 +
 +  assign protocol_record = {3'd6, protocol_id, 4'd0, 5'd0, protocol_address, 30'd0, 1'b1, protocol_short};
  
    // ALLOCATION
    // One line a cycle. A line that already has an entry waits for it to be
-@@ -428,7 +512,7 @@
+@@ -428,7 +513,7 @@
        offset <= w_offset;
        sequence_number <= w_sequence;
        id <= w_id;
@@ -377,7 +378,7 @@ diff -ruN a/rtl/rsb_write_path.sv b/rtl/rsb_write_path.sv
        null_beat <= w_null;
      end
  
-@@ -546,6 +630,7 @@
+@@ -546,6 +631,7 @@
        assert (!(aw_valid && queue_valid[queue_tail] && !(queue_pop && queue_head == queue_tail)));
        assert (!(skid_write && skid_valid[skid_tail]));
        assert (!(w_valid && !w_has_aw));
