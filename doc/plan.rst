@@ -206,16 +206,21 @@ time, so one count serves them all.
   beats that the burst lacks are never written, so their bytes keep the old
   shadow value and their entry halves are never merged.
 - ``w_ended`` on an accepted beat (a long burst) or ``wlast`` before beat
-  ``len`` + 1 (a short one) loads the record registers: ``protocol_valid``,
-  the AW's ID, its address bits [15:0] and the source bit. The record is
+  ``len`` + 1 (a short one) sets ``protocol_valid``. The AW's ID, its address
+  bits [15:0] and the source bit are loaded in every cycle, since the fail
+  output reads them only with ``protocol_valid``. The record is
   formed from them and enters ``rsb_fail_out`` as source 5, with a holding
   register like the other sources. Source 5 ranks after the B record of
   source 2 and ahead of sources 3 and 4, which keep their numbers.
 
 None of this touches the write table, whose per-ID burst list update is the
-heaviest core stage. The count adds a compare of eight bits after the queue
-multiplexer to the skid write enable, beside the line offset subtraction
-that is already there.
+heaviest core stage. The skid write enable is late already, since it follows
+the queue's valid bit at the W pointer. The compare of ``w_count`` with
+``len`` is therefore made a cycle ahead into ``w_next_final``, and a first
+beat takes its one-beat case from ``aw_single``, which the tap registers
+with the AW and each queue entry keeps. The enable then gains only a two-way
+choice. With the compare on the enable, the first layout of the change missed
+setup by 573 ps at SS (run record *Release 1.2 as a functional ECO*).
 
 ==========================  ====  ==================================================
 Register                    Bits  Use
@@ -223,7 +228,10 @@ Register                    Bits  Use
 AW queue ``length`` (x9)    8     ``len`` of the AW
 AW queue ``address_low``    5     Address bits [4:0] of the AW
 (x9)
+AW queue ``single`` (x9)    1     ``len`` is 0
+``aw_single`` in the tap    1     ``len`` is 0, registered with the AW
 ``w_count``                 8     Beats of the current W burst taken
+``w_next_final``            1     The next beat of the burst is beat ``len`` + 1
 ``w_ended``                 1     Beat ``len`` + 1 came without ``wlast``
 ``w_drop``                  1     Beats are dropped until ``wlast``
 ``protocol_valid``          1     Record of a bad burst
@@ -977,3 +985,47 @@ Timing across levels
 The block is one level with no hardened blocks inside it, so its own timing is
 its flat timing. Chip integration times it through its Liberty views, and the
 port budgets above are the contract between the two levels.
+
+Release 1.2 as a functional ECO
+-------------------------------
+
+Release 1.2 adds the W burst length rule to release 1.1 without a new layout.
+Eight copies of release 1.1 are already placed on the chip, so the outline,
+the pins and every placed cell stay where they are. The RTL and the flow of
+release 1.1 stay frozen, and ``make`` still builds release 1.1's routed
+database from them. The change is a patch, ``eco/release_1_2.patch``, of the
+RTL and the testbench, which ``make eco-source`` applies to a copy in
+``build/eco/source``.
+
+The ECO stage works on release 1.1's final database:
+
+- The patched copy is synthesized with the same script.
+- ``eco/netlist_patch.py`` simulates the old and the new synthesis on the same
+  8,192 random patterns at their leaves (ports, constants and the outputs of
+  registers, clock gates and macros). A register, clock gate or macro pin
+  whose input differs is an endpoint of the change, and a register that only
+  the new synthesis has is new. Gate and net names differ between the two
+  syntheses, so nets are matched by their simulated values. Each endpoint's
+  new cone is built in the layout from the leaves and from every existing net
+  of the same value whose driver the layout still holds. Values that are
+  almost constant under random patterns are never matched, and the sign-off's
+  equivalence check proves the result against the new synthesis.
+- ``eco/functional.tcl`` takes out the fill, makes the new cells, moves the
+  endpoint pins to them and sweeps the cells left without a load. A new
+  register takes the leaf net of its clock gate's tree whose registers lie
+  closest, so the tree is not built again, and joins the scan chain of the
+  nearest register on that leaf, just ahead of it. Start cells are locked,
+  an incremental global placement spreads the new cells among them, and the
+  detailed placer makes them legal. The changed nets are routed again, and
+  the nets of any router marker are routed once more, up to three rounds.
+  The chains are traced again from their ports into ``scan_chains.rpt``.
+- The flow's own ECO round (``flow/eco.tcl``) then repairs slew, setup and
+  hold on the extracted patch, with start cells locked, and the finish stage
+  fills the rows and writes the GDS.
+
+The sign-off configuration of release 1.2, ``signoff/mocoa_rsb_eco.toml``,
+has the same limits and settings as release 1.1's and a ``[frozen]`` table
+with release 1.1's final DEF as its start. It keeps ports, pins, pin order,
+outline and placement. The start cells that the ECO removes are listed under
+``except``, as ``eco/frozen_except.py`` writes them from the two DEFs.
+Resized cells and new cells pass, and a moved start cell fails.
