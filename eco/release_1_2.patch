@@ -387,10 +387,10 @@ diff -ruN a/rtl/rsb_write_path.sv b/rtl/rsb_write_path.sv
        assert (!(issue_valid && pending_valid && !issue_null && !pending_null && issue_beat == pending_beat));
      end
 diff --git a/tb/mocoa_rsb_tb.sv b/tb/mocoa_rsb_tb.sv
-index 65e6acc..9d22740 100644
+index 9a1612b..197523f 100644
 --- a/tb/mocoa_rsb_tb.sv
 +++ b/tb/mocoa_rsb_tb.sv
-@@ -377,7 +377,7 @@ module mocoa_rsb_tb;
+@@ -386,7 +386,7 @@ module mocoa_rsb_tb;
        axi_wready = w_go;
        axi_wdata = w_burst.wdata[w_index];
        axi_wstrb = w_burst.wstrb[w_index];
@@ -399,7 +399,7 @@ index 65e6acc..9d22740 100644
      end else begin
        axi_wvalid = 1'b0;
        axi_wready = junk.chance(50);
-@@ -428,7 +428,7 @@ module mocoa_rsb_tb;
+@@ -437,7 +437,7 @@ module mocoa_rsb_tb;
      if (aw_go)
        model.aw(aw_burst.id, aw_burst.addr, aw_burst.len, aw_burst.size, aw_burst.kind, now);
      if (w_go)
@@ -408,7 +408,7 @@ index 65e6acc..9d22740 100644
      if (ar_go)
        model.ar(ar_burst.id, ar_burst.addr, ar_burst.len, ar_burst.size, ar_burst.kind, now);
      if (model.tracking && !model.uncertain(now) && model.reads_open >= READS_THRESHOLD)
-@@ -460,7 +460,7 @@ module mocoa_rsb_tb;
+@@ -469,7 +469,7 @@ module mocoa_rsb_tb;
      end
      if (errors + model.errors >= 30)
        fail_and_stop("too many errors");
@@ -417,7 +417,7 @@ index 65e6acc..9d22740 100644
        fail_and_stop($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit_cycles));
    endtask
  
-@@ -2384,38 +2384,222 @@ module mocoa_rsb_tb;
+@@ -2408,38 +2408,259 @@ module mocoa_rsb_tb;
      check_log("mixed", 0);
    endtask
  
@@ -462,6 +462,8 @@ index 65e6acc..9d22740 100644
 +    rsb_burst second;
 +    rsb_burst burst;
 +    rsb_burst long_burst;
++    rsb_burst held_line;
++    rsb_burst short_burst;
 +    rsb_burst bad[$];
 +    bit [255:0] old_data[$];
 +    bit [255:0] others[$];
@@ -557,6 +559,41 @@ index 65e6acc..9d22740 100644
 +    drain();
 +    verify_lines(line_addr(0), 32, 5);
 +    verify_lines(line_addr(256), 512, 2);
++
++    // SHORT BURST BEHIND A HELD LINE
++    // The short burst covers lines 40 to 42, and line 42 is held by an
++    // earlier write whose B comes late. The burst's own B is given first, so
++    // the block must keep it until line 42 is allocated, or that entry is
++    // never closed and the rewrite below waits at allocation for good.
++    held_line = make_write(9, line_addr(42), 2);
++    held_line.b_delay = 200;
++    held_line.w_lag = 0;
++    issue(held_line);
++    short_burst = bad_write(10, line_addr(40) + 36'h20, 4, 3);
++    short_burst.b_delay = 2;
++    short_burst.w_lag = 0;
++    issue(short_burst);
++    wait_done(held_line);
++    wait_done(short_burst);
++    if (short_burst.b_cycle >= held_line.b_cycle)
++      fail("bench: the short burst's B came after the B of the write that holds its last line");
++    drain();
++    if (model.w_protocol_received != model.w_protocol_expected || model.w_protocol_expected != bad.size() + 1)
++      fail($sformatf("%0d PROTOCOL records for W bursts, expected %0d", model.w_protocol_received, bad.size() + 1));
++    verify_lines(line_addr(40), 4, 0);
++
++    // every line of the short burst takes a new write that merges
++    snapshot(line_addr(40), 16, old_data);
++    burst = make_write(11, line_addr(40), 16);
++    foreach (burst.wdata[index])
++      burst.wdata[index] = distinct_beat(old_data[index], old_data[index]);
++    issue(burst);
++    drain();
++    while (old_data.size() > 6)
++      void'(old_data.pop_back());
++    stale_read(12, line_addr(40), old_data, burst);
++    drain();
++    verify_lines(line_addr(40), 8, 0);
 +    check_counters(baseline, "wburst");
 +    check_log("wburst");
 +  endtask
@@ -843,10 +880,11 @@ index 5d61502..f31096c 100644
      if (log_records.size() < LOG_DEPTH)
        log_records.push_back(value);
      else
-diff -ruN a/tb/write_path/rsb_write_path_tb.sv b/tb/write_path/rsb_write_path_tb.sv
+diff --git a/tb/write_path/rsb_write_path_tb.sv b/tb/write_path/rsb_write_path_tb.sv
+index 2979d08..c6a40c4 100644
 --- a/tb/write_path/rsb_write_path_tb.sv
 +++ b/tb/write_path/rsb_write_path_tb.sv
-@@ -138,6 +138,7 @@
+@@ -138,6 +138,7 @@ module rsb_write_path_tb;
      .aw_id              (aw_id),
      .aw_addr            (aw_addr),
      .aw_len             (aw_len),
