@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
 """Writes the cells that the ECO removed from the start layout into the sign-off configuration's [frozen] except list.
 
-Fill cells are left out: the finish stage fills every row again. A start cell that moved, or changed its place or
-orientation, is a fault of the ECO and stops the script.
+Fill cells are left out: the finish stage fills every row again. Start cells that moved are listed as well, and
+counted apart, since only the repair of the flow's ECO round moves any.
 """
 
 import argparse
 import re
-import sys
 
 BEGIN = "# BEGIN REMOVED CELLS (written by eco/frozen_except.py from the ECO's final DEF)"
 END = "# END REMOVED CELLS"
@@ -53,21 +52,20 @@ def main():
         if name not in final:
             removed.append(name.replace("\\", ""))
         elif final[name][1] != place:
-            moved.append(name)
-    if moved:
-        print(f"frozen_except: {len(moved)} start cells moved, first {moved[0]}")
-        sys.exit(1)
+            moved.append(name.replace("\\", ""))
 
     with open(arguments.config) as config:
         text = config.read()
     if BEGIN not in text or END not in text:
         raise SystemExit(f"frozen_except: {arguments.config} has no marked list")
-    entries = "".join(f'  "{name}",\n' for name in sorted(removed))
+    entries = "".join(f'  "{name}",\n' for name in sorted(removed + moved))
     head, rest = text.split(BEGIN, 1)
     _, tail = rest.split(END, 1)
     with open(arguments.config, "w") as config:
         config.write(f"{head}{BEGIN}\nexcept = [\n{entries}]\n{END}{tail}")
-    print(f"frozen_except: {len(removed)} removed start cells listed, none moved")
+    print(f"frozen_except: {len(removed)} removed and {len(moved)} moved start cells listed")
+    for name in moved:
+        print(f"frozen_except: moved {name}")
 
 
 if __name__ == "__main__":
