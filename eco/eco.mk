@@ -13,7 +13,7 @@ ECO_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/l
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 ECO_ENV := FLOW_BUILD=$(ECO) ECO_START=$(FLOW)/6_final ECO_PATCH=$(ECO)/patch.tcl
 
-.PHONY: eco-source eco-synth eco-patch eco-finish eco-views eco-signoff
+.PHONY: eco-source eco-synth eco-patch eco-finish eco-views eco-signoff signoff
 
 KEY_eco_source := $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f 2>/dev/null | sort)
 KEY_eco_synth := $(ECO_RTL_FILES) tools/synth.tcl $(SDC_FUNC)
@@ -87,9 +87,11 @@ $(ECO)/views/$(DESIGN_TOP).lef: $(ECO)/keys/eco_views.key
 	@ls $(ECO)/views
 
 # SIGN-OFF OF RELEASE 1.2
+# make signoff builds release 1.1 from the frozen sources, the ECO on it, and signs off release 1.2.
 # The own checks and the read-back of the views run on the ECO's database even when the sign-off command fails.
 ECO_CHECKS := FLOW=$(ECO) SYNTH_NETLIST=$(ECO_SYNTH) CHECKS_BUILD=$(ECO)/checks VIEW_CHECK_BUILD=$(ECO)/view_readback \
   CHECK_PARASITICS=$(BUILD)/signoff/eco/parasitics/{corner}.spef
+signoff: eco-signoff
 eco-signoff: $(ECO)/6_final.gds $(ECO)/views/$(DESIGN_TOP).lef $(ECO)/6_final.png
 	status=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \

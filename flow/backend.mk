@@ -6,7 +6,7 @@ VIEW_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/views.tcl
 VIEW_CORNERS := ss tt ff
 VIEWS := $(FLOW)/views
 
-.PHONY: cts route eco finish views signoff
+.PHONY: cts route eco finish views signoff-1.1
 
 # STAGE KEYS
 KEY_cts := $(FLOW)/3_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)
@@ -57,12 +57,12 @@ $(VIEWS)/$(DESIGN_TOP).lef: $(FLOW)/keys/views.key
 	done
 	@ls $(VIEWS)
 
-# SIGN-OFF
+# SIGN-OFF OF RELEASE 1.1
 # The own checks and the read-back of the views run even when the sign-off command fails, so that every figure comes
 # out of one call.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW)/6_final.gds $(VIEWS)/$(DESIGN_TOP).lef $(FLOW)/6_final.png
+signoff-1.1: $(FLOW)/6_final.gds $(VIEWS)/$(DESIGN_TOP).lef $(FLOW)/6_final.png
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
