@@ -4,8 +4,7 @@
 The layout's netlist and the new synthesis are simulated on the same random patterns at their leaves: ports,
 constants and the outputs of registers, clock gates, latches and macros, which keep their names. A register, clock gate
 or macro pin whose input differs between the two is an endpoint of the change, and a register that only the new
-synthesis has is new. Each endpoint's new cone is rebuilt in the layout from the leaves and from every layout net that
-already carries the same value. Values that are almost constant under random patterns are never matched. The result
+synthesis has is new. Each endpoint's cone of the new synthesis is built in the layout from those leaves. The result
 is a Tcl file of edits for the layout stage.
 """
 
@@ -234,13 +233,22 @@ def read_functions(paths):
 class Simulation:
     """Values of every net over the same random patterns at the leaves of several netlists."""
 
-    def __init__(self, functions, width):
+    def __init__(self, functions, width, salt=""):
         self.functions = functions
+        self.salt = salt
         self.width = width
         self.mask = (1 << width) - 1
 
     def leaf(self, name):
-        return random.Random(name).getrandbits(self.width)
+        generator = random.Random(name + self.salt)
+        if not self.salt:
+            return generator.getrandbits(self.width)
+        # Biased patterns: each leaf is 1 with its own probability, so that rare conditions occur.
+        value = generator.getrandbits(self.width)
+        for _ in range(generator.choice((0, 1, 2, 3))):
+            value = (value & generator.getrandbits(self.width)) if generator.random() < 0.5 else \
+                (value | generator.getrandbits(self.width))
+        return value
 
     def of_netlist(self, netlist):
         values = {}
@@ -401,21 +409,24 @@ def main():
             changed_ports.append(bit)
 
     # SOURCES IN THE LAYOUT
-    # The layout is simulated on the same patterns, so a value that one of its nets already carries is taken from
-    # that net's driver, a logic cell ahead of a buffer. Its own names are not trusted: repair may have rebuilt
-    # logic under an old name.
+    # The layout is simulated on the same patterns. A changed cone is rebuilt from the outputs of registers, clock
+    # gates and macros, which keep their names, and from the ports. Its logic is never taken from the layout's
+    # logic: a layout net can carry the same values on every pattern and still differ on a rare state (a net that
+    # also depends on the 48 write table entries being all free did so), or where the RTL leaves a value open.
+    # Clocks are taken from the layout's tree, which only buffers them.
     available = {}
+    clock_sources = {}
     for net, driver in layout.driver.items():
         if driver[0] in ("port", "assign"):
             continue
         name, pin = driver
         key = layout_keys[net]
-        if not trusted(key):
-            continue
         rank = 1 if function(layout.instances[name][0]) in BUFFERS else 0
-        if key not in available or rank < available[key][0]:
-            available[key] = (rank, ("pin", name, pin))
-    available = {key: source for key, (rank, source) in available.items()}
+        if key not in clock_sources or rank < clock_sources[key][0]:
+            clock_sources[key] = (rank, ("pin", name, pin))
+        if state_master(layout.instances[name][0]) and trusted(key):
+            available.setdefault(key, ("pin", name, pin))
+    clock_sources = {key: source for key, (rank, source) in clock_sources.items()}
 
     # Input ports reach the logic through their buffer in the layout.
     port_source = {}
@@ -498,13 +509,13 @@ def main():
 
     def source_of_clock(net):
         key = new_keys[net]
-        if key in available:
-            return " ".join(available[key])
         driver = new.driver.get(net)
         if driver and driver[0] in new.instances and state_master(new.instances[driver[0]][0]):
             if driver[0] in layout.instances:
                 return " ".join(("pin", driver[0], driver[1]))
             return " ".join(("pin", build(driver[0]), driver[1]))
+        if key in clock_sources:
+            return " ".join(clock_sources[key])
         faults.append(f"clock net {net} has no source in the layout")
         return "none"
 
