@@ -8,8 +8,9 @@ plan. C6 to C11 were found later, while the RTL, the models and the layout
 were built, C12 to C14 in a review of the late changes to the floorplan and
 the clock mux, C15 while answering the review of C6 (section Review of the
 write bypass departure), C16 and C17 while the bench was built with
-assertions, C18 from a warning of synthesis, and C19 to C21 from the mutants
-that the sign-off leaves alive on the RTL of release 1.1. All are kept in the
+assertions, C18 from a warning of synthesis, C19 to C21 from the mutants
+that the sign-off leaves alive on the RTL of release 1.1, and C22 from one
+that it left alive on release 1.2. All are kept in the
 same form. The fixes below are those now
 built.
 
@@ -515,6 +516,22 @@ of 30 and 19 of 20, with the survivors of C19 and C20, and the same coverage.
        (``make regress-cases``, case ``bench_regress_late_free``). The
        sign-off's function checks on the bench of commit ac272dc catch it
        in ``table`` seed 4.
+   * - C22
+     - On release 1.2's RTL, sign-off leaves mutant 22 of its draw alive:
+       ``w_short`` stuck at 0 where the line offset is chosen, so the last
+       beat of a short burst issues once its own line has an entry. No run
+       of the bench failed with it, since every short burst of ``wburst``
+       had all its lines allocated before its B.
+     - low
+     - Killed in the bench. ``wburst`` adds a short burst over lines 40 to
+       42 whose line 42 is held by an earlier write with a late B, so the
+       burst's B comes before that line is allocated. The lines are then
+       written again and read back, and an entry that the B left open
+       stalls the port.
+     - bench: test=wburst. The mutant by hand fails ``wburst`` in seeds 1 to
+       24 of 24, and the RTL passes them. The sign-off's function checks on
+       release 1.2's sources catch it in ``errors,wburst`` seed 7, and every
+       mutant drawn in the W burst logic is caught.
 
 The first review also recomputed the budgets by reading. The runs have since
 replaced its figures.

@@ -1000,16 +1000,18 @@ RTL and the testbench, which ``make eco-source`` applies to a copy in
 The ECO stage works on release 1.1's final database:
 
 - The patched copy is synthesized with the same script.
-- ``eco/netlist_patch.py`` simulates the old and the new synthesis on the same
-  8,192 random patterns at their leaves (ports, constants and the outputs of
-  registers, clock gates and macros). A register, clock gate or macro pin
-  whose input differs is an endpoint of the change, and a register that only
-  the new synthesis has is new. Gate and net names differ between the two
-  syntheses, so nets are matched by their simulated values. Each endpoint's
-  new cone is built in the layout from the leaves and from every existing net
-  of the same value whose driver the layout still holds. Values that are
-  almost constant under random patterns are never matched, and the sign-off's
-  equivalence check proves the result against the new synthesis.
+- ``eco/netlist_patch.py`` simulates the layout's netlist and the new
+  synthesis on the same 8,192 random patterns at their leaves (ports,
+  constants and the outputs of registers, clock gates and macros, which keep
+  their names). A register, clock gate or macro pin whose input differs is an
+  endpoint of the change, and a register that only the new synthesis has is
+  new. Each endpoint's cone of the new synthesis is built in the layout from
+  those leaves. No logic of the layout is shared with it, since a layout net
+  can carry the same values on every pattern and still differ on a rare
+  state, or where the RTL leaves a value open. After the edits, the same
+  simulation compares every input of every register, clock gate and macro of
+  the patched layout with the new synthesis, and the sign-off's equivalence
+  check proves it.
 - ``eco/functional.tcl`` takes out the fill, makes the new cells, moves the
   endpoint pins to them and sweeps the cells left without a load. A new
   register takes the leaf net of its clock gate's tree whose registers lie
