@@ -233,8 +233,11 @@ short:
 - W beats never precede their AW, and at most four AWs have W data
   outstanding.
 - Each W burst has ``len`` + 1 beats with ``wlast`` on the last, as AXI4
-  requires. The block ends a burst on ``wlast``, does not count its beats and
-  does not report a burst of the wrong length (case C15).
+  requires. From release 1.2 the block counts the beats: it drops the beats
+  of a longer burst past ``len`` + 1, keeps the old bytes where a shorter one
+  lacks beats, closes every line of either with its B, and gives one
+  ``PROTOCOL`` record for each (*Mocoa-RSB interface*, W burst length).
+  Release 1.1 did none of this (case C15).
 - No burst crosses a 4 KB boundary, and a read ends before 512 later reads
   are tapped.
 - The controller never holds an accepted read for W beats that the engine
@@ -289,21 +292,19 @@ each exception.
 Known weaknesses
 ----------------
 
-These cases of *Mocoa-RSB design review* stay open in the frozen design.
+These cases of *Mocoa-RSB design review* stay open in release 1.2. Case C15,
+the W burst length, is closed in release 1.2 and open in release 1.1.
 
 - C2. A read tapped after a B whose W beats still wait in the W skid buffer
   may pass with old bytes. A memory that loses such a write is reported only
   once the beats have merged.
 - C7. Read sequence numbers are 10 bits. A read that stays outstanding while
   512 later reads are tapped may have its legal old bytes reported.
-- C15. A W burst with extra beats writes them into lines that its AW did not
-  allocate and can lose bytes from the shadow. A burst with too few beats
-  leaves an entry that no B closes, and allocation waits until a stop or a
-  core reset.
 - C16. *Mocoa-RSB interface* gives no bound on the time to free a write-table
-  entry that a read holds, which can take about 53 cycles. A
-  chip-level test must not assume that ``throttle`` falls, or that a write is
-  settled, within a fixed time after the port goes quiet.
+  entry that a read holds, which can take about 55 cycles after the read's
+  last beat. A chip-level test must not assume that ``throttle`` falls, or
+  that a write is settled, within a fixed time after the port goes quiet.
+  The block's own testbench waits up to 166 cycles after the last transfer.
 - C17. ``fail_data`` has no reset and is unknown in four-state simulation
   until the first record, in shift mode too. It is qualified by
   ``fail_valid``, and a chip-level check for unknown outputs must mask it.

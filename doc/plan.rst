@@ -1006,9 +1006,9 @@ The ECO stage works on release 1.1's final database:
   their names). A register, clock gate or macro pin whose input differs is an
   endpoint of the change, and a register that only the new synthesis has is
   new. Each endpoint's cone of the new synthesis is built in the layout from
-  those leaves. No logic of the layout is shared with it, since a layout net
-  can carry the same values on every pattern and still differ on a rare
-  state, or where the RTL leaves a value open. After the edits, the same
+  those leaves, gate for gate. Nothing is matched by its simulated values,
+  since a net can carry the same values on every pattern and still differ on
+  a rare state, or where the RTL leaves a value open. After the edits, the same
   simulation compares every input of every register, clock gate and macro of
   the patched layout with the new synthesis, and the sign-off's equivalence
   check proves it.

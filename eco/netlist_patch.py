@@ -363,11 +363,6 @@ def main():
     simulation = Simulation(read_functions(arguments.liberty), arguments.patterns)
     layout_keys = simulation.of_netlist(layout)
     new_keys = simulation.of_netlist(new)
-    low = arguments.patterns // 50
-    high = arguments.patterns - low
-
-    def trusted(key):
-        return low <= bin(key).count("1") <= high
 
     faults = []
 
@@ -409,12 +404,11 @@ def main():
             changed_ports.append(bit)
 
     # SOURCES IN THE LAYOUT
-    # The layout is simulated on the same patterns. A changed cone is rebuilt from the outputs of registers, clock
-    # gates and macros, which keep their names, and from the ports. Its logic is never taken from the layout's
-    # logic: a layout net can carry the same values on every pattern and still differ on a rare state (a net that
-    # also depends on the 48 write table entries being all free did so), or where the RTL leaves a value open.
-    # Clocks are taken from the layout's tree, which only buffers them.
-    available = {}
+    # A changed cone is rebuilt from the outputs of registers, clock gates and macros, by their names, and from the
+    # ports. Nothing is matched by value: a net can carry the same values on every pattern and still differ on a rare
+    # state (a layout net that also depended on the 48 write table entries being all free did so, and a gate of
+    # the new synthesis that equals the register allocating but for a rare state). Clocks are taken from the
+    # layout's tree, which only buffers them.
     clock_sources = {}
     for net, driver in layout.driver.items():
         if driver[0] in ("port", "assign"):
@@ -424,8 +418,6 @@ def main():
         rank = 1 if function(layout.instances[name][0]) in BUFFERS else 0
         if key not in clock_sources or rank < clock_sources[key][0]:
             clock_sources[key] = (rank, ("pin", name, pin))
-        if state_master(layout.instances[name][0]) and trusted(key):
-            available.setdefault(key, ("pin", name, pin))
     clock_sources = {key: source for key, (rank, source) in clock_sources.items()}
 
     # Input ports reach the logic through their buffer in the layout.
@@ -447,9 +439,6 @@ def main():
     counts = collections.Counter()
 
     def source_of(net):
-        key = new_keys[net]
-        if key in available:
-            return available[key]
         if net.startswith("1'b"):
             return tie(net[-1])
         driver = new.driver.get(net)
