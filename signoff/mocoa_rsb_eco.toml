@@ -1513,8 +1513,7 @@ except = [
   "_070916_",
   "_070917_",
   "_070918_",
-  "_072213_",
-  "_073630_",
+  "_073121_",
   "_075271_",
   "_075272_",
   "_075273_",
@@ -1659,7 +1658,6 @@ except = [
   "hold35965",
   "hold36132",
   "hold36140",
-  "hold36264",
   "hold36287",
   "hold36306",
   "hold36388",
@@ -1697,7 +1695,6 @@ except = [
   "hold38360",
   "hold38387",
   "load_slew22718",
-  "load_slew33774",
   "rebuffer10278",
   "rebuffer10641",
   "rebuffer10642",
@@ -1797,6 +1794,5 @@ except = [
   "remap26205",
   "remap26331",
   "remap26368",
-  "u_checker.data7[154]$_DFF_P_",
 ]
 # END REMOVED CELLS
