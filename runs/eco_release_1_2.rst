@@ -7,7 +7,7 @@ was built from the frozen RTL of commit 8b3e45c with the flow of commit
 c4d3ed4, through ``make finish`` on a clean clone of commit 5aead06, whose
 inputs equal c4d3ed4's. Its ``6_final.def`` has the SHA-256
 63ba35e4e47bdbdb1bdbe4c70366f92a9e40572e019a0b58b95732c0f8e01b44, the hash
-that an earlier clean build of 5aead06 gave. The runs eco-1 to eco-5 below
+that an earlier clean build of 5aead06 gave. The runs eco-1 to eco-7 below
 were made on working builds with 8 threads, on that start database. The ECO
 stage is described in *Mocoa-RSB plan*, section Release 1.2 as a functional
 ECO.
@@ -140,32 +140,46 @@ eco-5
   come from the layout's tree.
 
 eco-6
+  Every changed cone built from registers, clock gates, macros and ports,
+  3,827 cells. A partial sign-off run passed ``frozen`` and failed ``equiv``
+  and ``rtl`` on one register:
+
+  ::
+
+      fail registers: 1 of 19623 registers' next states differ from the synthesised netlist: u_write_path.alloc_null
+      fail registers: 1 of 19623 registers' next states differ from the RTL: u_write_path.alloc_null
+
+  A gate of the new synthesis in that register's cone (an ``AO32``) carried
+  the values of the register ``allocating`` on every pattern, and the patch
+  took the register's output for it. Nothing is matched by value since: a net
+  of the new synthesis comes from a register, clock gate, macro or port only
+  when one of those drives it in the new synthesis.
+
+eco-7
   The final patch, run stage by stage by hand on a working build, as the
   sign-off run of the closing commit repeats it (run record *Sign-off of
   release 1.2 from a clean checkout*).
 
   ::
 
-      patch: 807 changed state cells, 807 endpoint pins, 221 new state cells, 0 output ports, 3827 cells created
-      eco: 3827 cells added, 807 pins moved to new logic
+      patch: 807 changed state cells, 807 endpoint pins, 221 new state cells, 0 output ports, 3983 cells created
+      eco: 3983 cells added, 807 pins moved to new logic
       eco: 1777 cells swept
-      eco: 6000 nets touched, wires of 2156 destroyed
+      eco: 6156 nets touched, wires of 2156 destroyed
       eco: round 1: 0 router markers inside the die, on 0 nets
       patch check: PASS 43505 state cell inputs and outputs equal on 8192 patterns
 
-  The flow's ECO round read 1,051 slew misses, -160.5 ps at SS and -6.2 ps of
-  hold at FF on the extracted patch, and left 0 slew misses, +11.4 ps at SS
-  and +13.2 ps of hold at FF, with 84 buffers, 35 resized cells and 121 hold
+  The flow's ECO round read 1,919 slew misses, -168.5 ps at SS and -10.3 ps
+  of hold at FF on the extracted patch, and left 0 slew misses, +15.3 ps at
+  SS and +13.1 ps of hold at FF, with 90 buffers, 36 resizes and 143 hold
   buffers. The 221 new registers took leaf nets of their own clock gates'
-  trees, at most 25.9 um from a register already on the leaf, and lengthened
-  chains 1, 3, 4 and 7 to 1,214, 1,294, 1,343 and 1,222 flops.
+  trees, and the new scan flops lengthened chains 1, 3, 4 and 7.
 
-  That round's repair moved eight start cells by at most 0.81 um, among them
-  a register of the checker and two hold buffers. The flow's ECO round locks
-  only the cells that keep their master and place before its repairs, and the
-  moves come from the repairs themselves. They are listed under
-  ``[frozen] except`` with the 1,777 removed cells. The ECO's own stage moves
-  no start cell.
+  That round's repair moved four start cells by at most 0.81 um. The flow's
+  ECO round locks only the cells that keep their master and place before its
+  repairs, and the moves come from the repairs themselves. They are listed
+  under ``[frozen] except`` with the 1,777 removed cells. The ECO's own stage
+  moves no start cell.
 
 ============  ===========  ==========  ===========  =============  ============
 Run           Setup SS     Setup TNS   Hold FF      Inner markers  Cause next
@@ -181,7 +195,9 @@ eco-4         +10.7 ps     0           +13.1        0              wrong
 eco-5         +9.4 ps      0           +13.1        0              shared logic
                                                                    wrong on a
                                                                    rare state
-eco-6         +11.4 ps     0           +13.2        0
+eco-6         +11.4 ps     0           +13.2        0              register taken
+                                                                   for a gate
+eco-7         +15.3 ps     0           +13.1        0
 ============  ===========  ==========  ===========  =============  ============
 
 All setup and hold figures in the table are the flow's, with its own

@@ -48,3 +48,10 @@ route-29,"RTL 8b3e45c, route-23's routed database through the ECO with its Vt st
 route-30,"RTL 8b3e45c, clean checkout of c4d3ed4",full sign-off (PASS; own checks 5 of 5; core skew 66.6/57.2/52.1 ps),0.096,0.000,0.013,,0,12738,signoff_route30.rst
 route-31,"RTL 8b3e45c, clean checkout of c4d3ed4 (repeat of route-30 on the next day)",full sign-off (PASS; own checks 5 of 5; runs/signoff.csv equal to route-30's),0.096,0.000,0.013,,0,12738,signoff_route30.rst
 regress-1,"RTL 8b3e45c, bench of 0409ed6, seeds 1 to 100 of the twelve tests (make regress)",bench regression (1200 of 1200 runs pass; 1184 with the bench of 5aead06),,,,,,,bench_regress.rst
+eco-1,"release 1.2 draft RTL (compare on the skid write enable) laid into release 1.1's final database, cones matched by name (working build)",ECO round (setup missed),-0.573,-22.969,0.013,,,,eco_release_1_2.rst
+eco-2,"release 1.2 RTL with the compare a cycle ahead, new cells at the centre of their connections (working build)",ECO routing (775 markers inside the die),,,,,775,,eco_release_1_2.rst
+eco-3,"as eco-2, new cells spread by incremental global placement (working build)",ECO round (setup missed),-0.041,-0.399,0.013,,0,,eco_release_1_2.rst
+eco-4,"as eco-3, one-beat flag from the tap (working build)",finish and partial sign-off (equiv fails: 4375 registers; patch check fails: 632 pins),0.011,0.000,0.013,,0,,eco_release_1_2.rst
+eco-5,"final RTL, cones from layout nets of equal simulated value (working build)",finish and partial sign-off (equiv fails: 3803 registers),0.009,0.000,0.013,,0,,eco_release_1_2.rst
+eco-6,"final RTL, cones built whole, registers matched by value (working build)",finish and partial sign-off (equiv and rtl fail on alloc_null),0.011,0.000,0.013,,0,,eco_release_1_2.rst
+eco-7,"final RTL, cones built gate for gate (working build)",finish (patch check passes),0.015,0.000,0.013,,0,,eco_release_1_2.rst
