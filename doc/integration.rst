@@ -15,6 +15,12 @@ the project's own checks pass. Figures measured on a layout come from
 route-30 and are kept in one table (section Figures of run route-30).
 Release 1.0 was route-23's layout, whose core skew missed the target.
 
+Release 1.2 adds the W burst length rule as a functional ECO of release 1.1's
+routed database (*Mocoa-RSB plan*, Release 1.2 as a functional ECO). Its
+outline, pins, pin order and the places of release 1.1's cells are those of
+release 1.1, so the abstract and the placement on the chip stay valid. Its
+timing models, netlist and scan chains are new.
+
 Outline and pins
 ----------------
 
@@ -273,7 +279,10 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` and shift at
-100 MHz with ``test_mode`` and ``scan_en`` high. Chain 0 starts with the ring
+100 MHz with ``test_mode`` and ``scan_en`` high. In release 1.2 they hold
+1,212 to 1,343 flops: the ECO's 221 new flops joined chains 1, 3, 4 and 7
+(1,214, 1,294, 1,343 and 1,222 flops), and the others kept release 1.1's
+1,212 or 1,213. Chain 0 starts with the ring
 flops and passes the block's one lockup latch. Chain order is in the layout's
 scan report. Each ``scan_out`` passes an AND with ``test_mode``, so it is low
 in functional mode (case C11), and a buffer drives the pin.

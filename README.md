@@ -12,76 +12,68 @@ hardened once and placed eight times beside the subchannel controllers.
 
 ![Routed layout](doc/images/mocoa_rsb.png)
 
-The picture is drawn by `flow/image.py` from the routed DEF of run route-30:
-the L outline, the 21 macros outlined and labelled by size, and the standard
-cells coloured by the top-level unit they belong to, with routing hidden. The
-shadow bank row runs along the south, the prior and strobe stores and the
-tracker stand in the northwest, the log in the southwest, and the controller
-takes the notch in the northeast.
+The picture is drawn by `flow/image.py` from the routed DEF of run route-30
+(release 1.1): the L outline, the 21 macros outlined and labelled by size, and
+the standard cells coloured by the top-level unit they belong to, with routing
+hidden. The shadow bank row runs along the south, the prior and strobe stores
+and the tracker stand in the northwest, the log in the southwest, and the
+controller takes the notch in the northeast.
 
-**Release 1.1** is the commit tagged `v1.1`. It adds the records of runs
-route-30 and route-31 to commit c4d3ed4. Both are `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of c4d3ed4 (record
-`runs/signoff_route30.rst`, figures in `runs/signoff.csv`, which both runs
-wrote alike). Nothing that the run builds from changed between the two
-commits, only documents and run records. The block is **signed off**: the
-sign-off command reads SIGNOFF PASS with 28 checks passed, all five own checks
-pass, and `signoff/pending` is empty. Core clock skew over all core sinks is
-66.6 ps at SS against 80, hold is met in both modes at SS, TT and FF, every
-macro clock pin is ahead of the mean register at every corner (case C12,
-closed), and the hold buffers take 4.46% of the cell area. Release 1.0
-(route-23, the records at commit c0d4a1a) missed the skew target with 82.2 ps.
+## Releases
 
-The RTL is frozen at commit 8b3e45c. The outline is the box of 383.292 x
-239.76 um less its northeast quarter, 68,924 um2, which gives 51.9% starting
-utilization (derived in *Mocoa-RSB plan*, Floorplan). Later RTL changes need a
-reason from a report, a review or a failing test. The block is one flat level,
-so no flat timing across a hierarchy applies. The limit of 94,000 cells is a
-ceiling, twice the first estimate; the planned size is in doc/plan.rst.
+**Release 1.2** adds the W burst length rule (*Mocoa-RSB interface*, W burst
+length): the block counts each W burst's beats against its AW's `len`, drops
+the beats past `len` + 1, closes every line of a short burst with its B, and
+gives one `PROTOCOL` record for each bad burst (case C15 of *Mocoa-RSB design
+review*). It is a functional ECO of release 1.1: the frozen RTL and flow still
+build release 1.1's routed database, the change is the patch
+`eco/release_1_2.patch` of the RTL and the testbench, and `eco/` lays the
+patched RTL's changed logic into that database with every start cell locked
+(*Mocoa-RSB plan*, Release 1.2 as a functional ECO; run record
+`runs/eco_release_1_2.rst`). The outline, the pins and the placement of release
+1.1 are kept, which the sign-off's `frozen` check judges. The release commit
+is 67e8605. Its sign-off run from a clean checkout, route-32, had not
+finished when this was written, so release 1.2 is **not signed off** yet, and
+`signoff/pending` says so.
+
+**Release 1.1** is the commit tagged `v1.1` (route-30 of commit c4d3ed4). It is
+signed off: SIGNOFF PASS with 28 checks passed and all five own checks
+(`runs/signoff_route30.rst`).
+
+The testbench was mended on release 1.1's RTL before the change: its drain
+waits for every answer with a bound from the free latency (case C16), and
+`make regress` runs the twelve tests over seeds 1 to 100, 1,200 of 1,200
+passing (`runs/bench_regress.rst`). Sign-off's surviving mutants are named and
+answered in cases C19 to C22. The directed bench of the write path, write
+table and banks (`tb/write_path/`, `make directed`) backs case C6 and the W
+burst cases: its `long_burst` and `short_burst` fail on release 1.1 and pass
+on release 1.2 in every CI run.
 
 ## Targets and results
 
-Every figure below comes from run route-30, the RTL of commit 8b3e45c through
-GDS with the flow of commit c4d3ed4, from a clean checkout (`runs/signoff.csv`,
-record `runs/signoff_route30.rst`), unless its row names another source.
-Route-31 repeated it and gave the same figures. Macro timing and power rest on
-the macros' typical-only views and are estimates.
+The release 1.1 column comes from run route-30 (`runs/signoff_route30.rst`).
+The release 1.2 column comes from run eco-7, the ECO's stages on a working
+build, with the flow's own extraction, and gives only what that run measured
+(`runs/eco_release_1_2.rst`). Macro timing and power rest on the macros'
+typical-only views and are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.2 | Release 1.1 |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | met, +95.9 ps in func; shift +884.0 ps | route-30 sign-off |
-| Hold, both modes, SS, TT and FF | >= 0 | +32.3 / +21.3 / +12.5 ps at SS / TT / FF; TT +21.3 ps in func and in shift (`make hold-budget`) | route-30 |
-| Hold buffers per corner | < 10% of cell area | 4.46% placed (8,599 cells, 567.7 um2); 0.50 / 0.59 / 1.12% needed at SS / TT / FF | route-30 |
-| Core tree skew / insertion at SS, all sinks | 80 ps / 350 ps | 66.6 ps / 305.8 ps (57.2 / 236.2 ps at TT, 52.1 / 199.1 ps at FF) | route-30 |
-| Macro clock pins against the mean register (C12) | none after it | every pin ahead at every corner (least lead 1.8 / 1.8 / 2.1 ps at SS / TT / FF) | route-30 |
-| Ring tree skew | 80 ps | 17.5 ps at SS | route-30 |
-| Port registers against the mean arrival | sign-off limit 62.5 ps | 23.1 ps at SS | route-30 sign-off |
-| Clock slew at TT | 60 ps | 49.8 ps | route-30 sign-off |
-| SLVT share | <= 25% | 3.4% (2,612 of 77,657 cells) | route-30 |
-| Static IR drop per rail | <= 3% | 1.62% VDD, 1.53% VSS (estimate: macro power as stated) | route-30 sign-off |
-| Outline (box of the L) | <= 91,900 um2 | 91,898.1 um2, 383.292 x 239.76 um | route-30 sign-off |
-| Starting utilization of the L | 52% | 51.9% | route-30 |
-| Signal layers | M1 to M7 | M1 to M7; supply pins on M8 | route-30 |
-| Throughput, stated conditions | 25.6 GB/s | 25.6 GB/s | bench `test=workload`, route-30 sign-off |
-| Fail record after the beat | <= 10 cycles | 10 cycles | bench `test=latency`, route-30 sign-off |
-| Synthesized cells (planned about 54,000) | ceiling 94,000 | 53,507 at 48 entries | route-30 sign-off |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.5% | route-30 sign-off |
-| Mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | route-30 sign-off |
-| Assertions in the testbench | none fires | 12 of 12 runs pass; the second-write case fires the no-bypass assertion | `make bench-assert`, `make bench-assert-cases` (CI on c4d3ed4, 4.6 minutes) |
-| Equivalence, RTL match, gate simulation, crossings | pass | pass | route-30 sign-off |
-| Routing, DRC (kit deck, rules stock blocks keep), LVS trace | clean | 0 markers, 0 markers, 0 shorts and 0 opens | route-30 sign-off |
-| Slew and load, both modes, three corners | clean | 0 pins over; worst slew 274.2 ps at SS | route-30 sign-off |
-| A buffer at every switching port | every port | every port, one clock mux per clock | route-30 sign-off |
-| Scan shift through every chain, four-state reset | pass | 16 chains shift; no control output unknown after reset | route-30 |
-| Views read back against flat timing | 5 ps or 3% | 6 of 6 mode and corner pairs, 807 ports, worst 2.6 ps | route-30 (`make views-check`) |
-| Power at TT | figure | 99.3 mW (macros 82.0 mW, estimate) | route-30 sign-off |
-
-Sign-off also records a figure `clock_skew_ns` of 94.2 ps, which none of its
-limits judges; the requirements' skew is the own check's figure above
-(record `runs/signoff_route30.rst`).
+| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | +15.3 ps (flow, eco-7) | +95.9 ps in func; shift +884.0 ps |
+| Hold, both modes, SS, TT and FF | >= 0 | +33.1 / +22.5 / +13.1 ps (flow, eco-7) | +32.3 / +21.3 / +12.5 ps |
+| Hold buffers per corner | < 10% of cell area | 143 added by the ECO | 4.46% placed (8,599 cells); 0.50 / 0.59 / 1.12% needed at SS / TT / FF |
+| Outline, pins, pin order, placement of release 1.1 | unchanged | start cells locked; 1,777 removed, 4 moved by at most 0.81 um by the repair (eco-7) | |
+| Changed logic | figure | 807 endpoints, 221 new registers, 3,983 cells added (eco-7) | |
+| Throughput, stated conditions | 25.6 GB/s | 25.6 GB/s (bench) | 25.6 GB/s |
+| Fail record after the beat | <= 10 cycles | 10 cycles (bench) | 10 cycles |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (CI on 843d6bf) | 29 of 30 / 19 of 20 (bench of ac272dc) |
+| Seeds 1 to 100 of the twelve tests | all pass | not run on release 1.2 | 1,200 of 1,200 (regress-1) |
+| Scan chains | 16 | 1,212 to 1,343 flops (eco-7) | 1,212 to 1,213 flops |
 
 ## Open items
 
+- Release 1.2's sign-off run from a clean checkout (route-32) is listed in
+  `signoff/pending` until it has finished and been recorded.
 - The chip must confirm the engine and controller rules of
   [doc/integration.rst](doc/integration.rst).
 - The macros have typical-only views, so macro timing, power and drop are
@@ -96,22 +88,25 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with assertions and its bad case, the directed bench of the write path and its bad case, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off run, and the floorplan and scan check. `.ci/run` installs what is missing and calls it. |
-| `make place` | Synthesis, floorplan and placement into `build/flow/` |
-| `make cts route eco finish views` | Clock trees, routing, the ECO repairs on the routed database, GDS and the hand-off views |
-| `make signoff` | Every stage from a clean checkout, the routed picture, the sign-off command, the own checks and the read-back of the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make views-check` | The hand-off views read back by a small top, port by port against flat timing, both modes at SS, TT and FF |
-| `make image-final` | The picture of the routed layout, cells coloured by unit |
+| `make ci` | The test command, on release 1.2's patched sources: the bench with assertions, the directed bench, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off run, and the floorplan and scan check; then the bad cases on the frozen RTL, where the directed bench's burst tests must fail. `.ci/run` installs what is missing and calls it. |
+| `make signoff` | Release 1.2 from a clean checkout: release 1.1's stages from the frozen sources, the ECO, views and picture, the sign-off command with `signoff/mocoa_rsb_eco.toml`, the own checks and the views' read-back on the ECO's database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff-1.1` | Release 1.1's own sign-off with `signoff/mocoa_rsb.toml` |
+| `make eco-source eco-synth eco-patch eco-finish eco-views` | The ECO's stages into `build/eco/`: patched copy, its synthesis, the edit list, the edits with routing, repair and GDS, and the views |
+| `make place`, `make cts route eco finish views` | Release 1.1's stages into `build/flow/` |
 | `make own-checks` | Scan shift through every chain, four-state reset, clock skew, insertion and macro clocks against the mean, SLVT share, hold budget and TT hold; `make own-check-cases` shows each failing on a bad input |
-| `make directed` | The directed bench of the write path, write table and banks on the RTL in `DIRECTED_RTL` (default `rtl`), with the tests expected to pass and to fail in `DIRECTED_PASS` and `DIRECTED_FAIL`; `make directed-cases` shows it failing on a bad RTL |
+| `make directed` | The directed bench of the write path, write table and banks on the RTL in `DIRECTED_RTL`, with the tests expected to pass and to fail in `DIRECTED_PASS` and `DIRECTED_FAIL`; `make directed-cases` shows it failing on a bad RTL |
+| `make regress` | The twelve tests over seeds 1 to 100, four runs side by side, outside sign-off; `make regress-cases` shows it failing on a bad RTL |
 | `make model` | The Murphi models of the messages and of the write and check pipeline (needs Debian's rumur) |
 
-`build/` is a link to a folder under `/var/cache` on the development machine.
-Every result is rebuilt from the committed files.
+To rebuild release 1.1, check out `v1.1` and run `make signoff`, or run
+`make signoff-1.1` on a later commit, whose frozen sources are the same. To
+rebuild release 1.2, run `make signoff` on its commit. `build/` is a link to a
+folder under `/var/cache` on the development machine. Every result is rebuilt
+from the committed files.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with floorplan and clocking
+- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking and the ECO
 - [doc/interface.rst](doc/interface.rst): ports, registers, records and every
   collision's outcome, complete enough to verify from
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and covering runs
