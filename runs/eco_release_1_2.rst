@@ -181,6 +181,16 @@ eco-7
   under ``[frozen] except`` with the 1,777 removed cells. The ECO's own stage
   moves no start cell.
 
+  A partial sign-off run of this database (``--only frozen,equiv,rtl``, the
+  configuration pointed at the working build) passed all three:
+
+  ::
+
+      PASS  equiv        6 of 6 items passed
+      PASS  rtl          6 of 6 items passed
+      PASS  frozen       6 of 6 items passed
+      cells_added 4216, cells_removed 1777, cells_resized 12, cells_moved 4, nets_rerouted 9940
+
 ============  ===========  ==========  ===========  =============  ============
 Run           Setup SS     Setup TNS   Hold FF      Inner markers  Cause next
               after round  (ps)        (ps)         after patch
