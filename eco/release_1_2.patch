@@ -387,7 +387,7 @@ diff -ruN a/rtl/rsb_write_path.sv b/rtl/rsb_write_path.sv
        assert (!(issue_valid && pending_valid && !issue_null && !pending_null && issue_beat == pending_beat));
      end
 diff --git a/tb/mocoa_rsb_tb.sv b/tb/mocoa_rsb_tb.sv
-index 9a1612b..197523f 100644
+index 9a1612b..bbcad53 100644
 --- a/tb/mocoa_rsb_tb.sv
 +++ b/tb/mocoa_rsb_tb.sv
 @@ -386,7 +386,7 @@ module mocoa_rsb_tb;
@@ -417,7 +417,7 @@ index 9a1612b..197523f 100644
        fail_and_stop($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit_cycles));
    endtask
  
-@@ -2408,38 +2408,259 @@ module mocoa_rsb_tb;
+@@ -2408,38 +2408,268 @@ module mocoa_rsb_tb;
      check_log("mixed", 0);
    endtask
  
@@ -469,9 +469,11 @@ index 9a1612b..197523f 100644
 +    bit [255:0] others[$];
 +    bit [35:0] outside;
 +    counters_t baseline;
++    int drops_reported;
 +    limit_cycles = 40000;
 +    setup(pick_window());
 +    read_counters(baseline);
++    drops_reported = model.drops_reported;
 +    outside = base ^ 36'h0_0001_0000;
 +
 +    // random traffic in lines 256 to 767 throughout
@@ -524,13 +526,13 @@ index 9a1612b..197523f 100644
 +    wait_done(second);
 +    cycles(1000);
 +    drain();
-+    note($sformatf("%0d PROTOCOL records for W bursts, %0d expected", model.w_protocol_received,
-+                   model.w_protocol_expected));
++    note($sformatf("%0d PROTOCOL records for W bursts and %0d dropped behind an earlier one, %0d expected",
++                   model.w_protocol_received, model.w_protocol_dropped, model.w_protocol_expected));
 +    if (model.w_protocol_expected != bad.size())
 +      fail($sformatf("bench: %0d PROTOCOL records expected for %0d bad bursts", model.w_protocol_expected, bad.size()));
-+    if (model.w_protocol_received != model.w_protocol_expected)
-+      fail($sformatf("%0d PROTOCOL records for W bursts, expected %0d", model.w_protocol_received,
-+                     model.w_protocol_expected));
++    if (model.w_protocol_received + model.w_protocol_dropped != model.w_protocol_expected)
++      fail($sformatf("%0d PROTOCOL records for W bursts and %0d dropped, expected %0d", model.w_protocol_received,
++                     model.w_protocol_dropped, model.w_protocol_expected));
 +
 +    // The shadow holds what the model holds. The reads carry no injected
 +    // lanes, so a single MISMATCH fails the test.
@@ -578,8 +580,10 @@ index 9a1612b..197523f 100644
 +    if (short_burst.b_cycle >= held_line.b_cycle)
 +      fail("bench: the short burst's B came after the B of the write that holds its last line");
 +    drain();
-+    if (model.w_protocol_received != model.w_protocol_expected || model.w_protocol_expected != bad.size() + 1)
-+      fail($sformatf("%0d PROTOCOL records for W bursts, expected %0d", model.w_protocol_received, bad.size() + 1));
++    if (model.w_protocol_received + model.w_protocol_dropped != model.w_protocol_expected ||
++        model.w_protocol_expected != bad.size() + 1)
++      fail($sformatf("%0d PROTOCOL records for W bursts and %0d dropped, expected %0d", model.w_protocol_received,
++                     model.w_protocol_dropped, bad.size() + 1));
 +    verify_lines(line_addr(40), 4, 0);
 +
 +    // every line of the short burst takes a new write that merges
@@ -594,6 +598,11 @@ index 9a1612b..197523f 100644
 +    stale_read(12, line_addr(40), old_data, burst);
 +    drain();
 +    verify_lines(line_addr(40), 8, 0);
++
++    // a dropped W burst record is counted in the next record that enters
++    if (model.drops_reported - drops_reported != model.dropped_records - baseline.dropped)
++      fail($sformatf("wburst: the records carry %0d drops, %0d records went missing",
++                     model.drops_reported - drops_reported, model.dropped_records - baseline.dropped));
 +    check_counters(baseline, "wburst");
 +    check_log("wburst");
 +  endtask
@@ -776,10 +785,18 @@ index 8058907..0d32f91 100644
      return index;
    endfunction
 diff --git a/tb/rsb_ref_model.sv b/tb/rsb_ref_model.sv
-index 5d61502..f31096c 100644
+index 5d61502..bbf89e1 100644
 --- a/tb/rsb_ref_model.sv
 +++ b/tb/rsb_ref_model.sv
-@@ -18,6 +18,13 @@ class rsb_ref_model;
+@@ -5,6 +5,7 @@ class rsb_ref_model;
+     bit optional;
+     int expire;
+     bit timed;                       // held to the record latency limit
++    bit droppable;                   // its holding register may still hold an earlier record
+   } expect_t;
+ 
+   typedef struct {
+@@ -18,6 +19,13 @@ class rsb_ref_model;
      int cycle;
    } request_t;
  
@@ -793,7 +810,7 @@ index 5d61502..f31096c 100644
    localparam bit [63:0] DROP_FIELD = 64'h01E0_0000_0000_0000;
    localparam int LATENCY_LIMIT = 10;
    localparam int LOG_DEPTH = 128;
-@@ -25,6 +32,7 @@ class rsb_ref_model;
+@@ -25,6 +33,7 @@ class rsb_ref_model;
    expect_t expected[$];
    request_t reads[16][$];
    request_t writes[16][$];
@@ -801,16 +818,17 @@ index 5d61502..f31096c 100644
    int last_w_cycle[bit [29:0]];
  
    bit tracking = 0;
-@@ -39,6 +47,8 @@ class rsb_ref_model;
+@@ -39,6 +48,9 @@ class rsb_ref_model;
    int records_received = 0;
    int checked_beats = 0;
    int unsupported_bursts = 0;
 +  int w_protocol_expected = 0;       // PROTOCOL records of bad W bursts
 +  int w_protocol_received = 0;
++  int w_protocol_dropped = 0;
    int drops_reported = 0;
    int dropped_records = 0;
    int worst_latency = -1;
-@@ -68,6 +78,7 @@ class rsb_ref_model;
+@@ -68,6 +80,7 @@ class rsb_ref_model;
        reads[id].delete();
        writes[id].delete();
      end
@@ -818,7 +836,15 @@ index 5d61502..f31096c 100644
      reads_ended += reads_open;
      reads_open = 0;
    endfunction
-@@ -159,6 +170,7 @@ class rsb_ref_model;
+@@ -127,6 +140,7 @@ class rsb_ref_model;
+     entry.optional = optional || uncertain(cyc);
+     entry.expire = cyc + 2000;
+     entry.timed = timed && !entry.optional;
++    entry.droppable = 0;
+     expected.push_back(entry);
+   endfunction
+ 
+@@ -159,6 +173,7 @@ class rsb_ref_model;
        return;
      request = describe(1, addr, len, size, kind);
      writes[id].push_back(request);
@@ -826,7 +852,7 @@ index 5d61502..f31096c 100644
      if (!request.supported) begin
        expect_record(unsupported_record(4, id, request), cyc, !armed, 0);
        unsupported_bursts++;
-@@ -170,9 +182,42 @@ class rsb_ref_model;
+@@ -170,9 +185,62 @@ class rsb_ref_model;
      end
    endfunction
  
@@ -845,6 +871,30 @@ index 5d61502..f31096c 100644
 +    return value;
 +  endfunction
 +
++  static function bit is_w_protocol(bit [63:0] value);
++    return value[63:61] == 3'd6 && value[1];
++  endfunction
++
++  // The W burst records share one holding register in the block. While an
++  // earlier one has not left the stream that register may still be full, so
++  // the new record may be dropped and counted instead.
++  function void expect_w_protocol(bit [63:0] value, int cyc);
++    bit waiting;
++    waiting = 0;
++    foreach (expected[index])
++      if (is_w_protocol(expected[index].value))
++        waiting = 1;
++    expect_record(value, cyc, 0, 0);
++    expected[expected.size() - 1].droppable = waiting && !expected[expected.size() - 1].optional;
++    w_protocol_expected++;
++  endfunction
++
++  function void record_dropped(int index);
++    dropped_records++;
++    if (is_w_protocol(expected[index].value))
++      w_protocol_dropped++;
++  endfunction
++
 +  function void w(bit [35:0] addr, bit last, int cyc);
 +    int expected_beats;
 +    if (!tracking)
@@ -857,29 +907,50 @@ index 5d61502..f31096c 100644
 +    expected_beats = int'(w_order[0].len) + 1;
 +    if (w_order[0].count <= expected_beats)
        last_w_cycle[addr[35:6]] = cyc;
-+    if (w_order[0].count == expected_beats + 1) begin
-+      expect_record(w_burst_record(w_order[0], 2'd2), cyc, 0, 0);
-+      w_protocol_expected++;
-+    end
++    if (w_order[0].count == expected_beats + 1)
++      expect_w_protocol(w_burst_record(w_order[0], 2'd2), cyc);
 +    if (last) begin
-+      if (w_order[0].count < expected_beats) begin
-+        expect_record(w_burst_record(w_order[0], 2'd3), cyc, 0, 0);
-+        w_protocol_expected++;
-+      end
++      if (w_order[0].count < expected_beats)
++        expect_w_protocol(w_burst_record(w_order[0], 2'd3), cyc);
 +      void'(w_order.pop_front());
 +    end
    endfunction
  
    function void b(bit [3:0] id, bit [1:0] resp, int cyc);
-@@ -264,6 +309,8 @@ class rsb_ref_model;
+@@ -264,6 +332,8 @@ class rsb_ref_model;
          found = index;
      drops_reported += int'(value[56:53]);
      records_received++;
-+    if (value[63:61] == 3'd6 && value[1])
++    if (is_w_protocol(value))
 +      w_protocol_received++;
      if (log_records.size() < LOG_DEPTH)
        log_records.push_back(value);
      else
+@@ -294,8 +364,11 @@ class rsb_ref_model;
+   function void check_overdue(int cyc, int limit);
+     for (int index = expected.size() - 1; index >= 0; index--)
+       if (!expected[index].optional && expected[index].cycle + limit < cyc) begin
+-        error($sformatf("no fail record %016h for the event in cycle %0d", expected[index].value,
+-                        expected[index].cycle));
++        if (expected[index].droppable)
++          record_dropped(index);
++        else
++          error($sformatf("no fail record %016h for the event in cycle %0d", expected[index].value,
++                          expected[index].cycle));
+         expected.delete(index);
+       end
+   endfunction
+@@ -321,8 +394,8 @@ class rsb_ref_model;
+   function void settle();
+     for (int index = expected.size() - 1; index >= 0; index--) begin
+       if (!expected[index].optional) begin
+-        if (allow_drops)
+-          dropped_records++;
++        if (allow_drops || expected[index].droppable)
++          record_dropped(index);
+         else
+           error($sformatf("no fail record %016h for the event in cycle %0d", expected[index].value,
+                           expected[index].cycle));
 diff --git a/tb/write_path/rsb_write_path_tb.sv b/tb/write_path/rsb_write_path_tb.sv
 index 2979d08..c6a40c4 100644
 --- a/tb/write_path/rsb_write_path_tb.sv
