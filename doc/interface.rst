@@ -258,7 +258,10 @@ ends at its ``wlast`` beat as sent on the bus.
   taken.
 - Each bad burst gives exactly one ``PROTOCOL`` record, when the fault is
   seen: a long burst at its first beat past ``len`` + 1, a short one at its
-  ``wlast`` beat. Its cycle is not specified beyond that.
+  ``wlast`` beat. Its cycle is not specified beyond that. The records of W
+  bursts share one holding register on their way to the fail FIFO, so a
+  record that meets an earlier one still waiting there is dropped and
+  counted, as any record that can't wait.
 
 Shadow and open writes
 ~~~~~~~~~~~~~~~~~~~~~~
