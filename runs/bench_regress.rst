@@ -211,6 +211,39 @@ in 10.4 seconds together and mutant 23 caught in ``table`` seed 4::
 That is 29 of 30 and 19 of 20 caught, and again 100% of lines and 99.5% of
 branches.
 
+Release 1.2
+-----------
+
+The same regression ran on release 1.2's patched sources, with the
+configuration's seventh run ``+test=errors,wburst``
+(``python3 checks/bench_regress.py --design eco/design.json``, 3 runs side by
+side). With the bench of commit 67e8605 it passed 1,199 of 1,200 runs:
+
+::
+
+    regress: FAILED test=errors,wburst seed=24: BENCH FAIL cycle 13055: no fail record c600060000000003 for the event in cycle 12654
+    regress: FAIL 1199 of 1200 runs passed
+
+The block had dropped and counted a W burst record, which the interface
+allows: two short bursts ended in consecutive cycles, and the second record
+met the first still in source 5's holding register while an R-beat record of
+higher rank entered the FIFO. Each burst raised one record and the drop
+reached ``DROP_COUNT``. The reference model had expected every W burst
+record. Seed 69 of ``wburst`` alone failed the same way. The model now takes
+a W burst record that meets an earlier one still waiting as one that may be
+dropped, and the test checks that received and dropped records add up and
+that the records' drop counts equal the missing ones. A copy of the RTL that
+leaves that drop out of the count, and one that throws away every second W
+burst record, both fail seed 24. With the bench of commit 0685d94:
+
+::
+
+    regress: 1200 runs in 604 s, 3 side by side, slowest 4.1 s
+    regress: errors,wburst  100 of 100 seeds pass
+    regress: PASS 1200 of 1200 runs passed
+
+Every other test passed 100 of 100 in both runs.
+
 Bad input
 ---------
 

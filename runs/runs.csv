@@ -55,3 +55,5 @@ eco-4,"as eco-3, one-beat flag from the tap (working build)",finish and partial 
 eco-5,"final RTL, cones from layout nets of equal simulated value (working build)",finish and partial sign-off (equiv fails: 3803 registers),0.009,0.000,0.013,,0,,eco_release_1_2.rst
 eco-6,"final RTL, cones built whole, registers matched by value (working build)",finish and partial sign-off (equiv and rtl fail on alloc_null),0.011,0.000,0.013,,0,,eco_release_1_2.rst
 eco-7,"final RTL, cones built gate for gate (working build)",finish (patch check passes),0.015,0.000,0.013,,0,,eco_release_1_2.rst
+regress-2,"release 1.2 patched sources, bench of 67e8605, seeds 1 to 100 of the twelve runs",bench regression (1199 of 1200; errors+wburst seed 24 fails on a legal drop of a W burst record),,,,,,,bench_regress.rst
+regress-3,"release 1.2 patched sources, bench of 0685d94, seeds 1 to 100 of the twelve runs",bench regression (1200 of 1200),,,,,,,bench_regress.rst
