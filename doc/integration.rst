@@ -370,8 +370,37 @@ Fail stream                                     633.1 / 430.4 ps
 Ring outputs                                    452.4 / 279.2 ps
 ==============  ==============================  ==============================
 
+Figures of run route-32
+-----------------------
+
+Run route-32 is release 1.2 from a clean checkout of commit 67e8605 (run
+record *Sign-off of release 1.2 from a clean checkout*). It keeps release
+1.1's outline, pins and placement, and it is not signed off: clock slew reads
+70.0 ps at TT against 60 and core skew 81.2 ps at SS against 80, both at the
+ECO's new registers.
+
+=================================  =============================================
+Figure                             route-32
+=================================  =============================================
+Core mean arrival, port registers  271.4 / 205.6 / 171.4 ps at SS / TT / FF
+Port registers, worst from mean    23.9 ps at SS (limit 62.5)
+Core insertion, all sinks          321.8 / 247.3 / 209.3 ps at SS / TT / FF
+Core skew, all sinks               81.2 / 67.4 / 61.5 ps at SS / TT / FF
+                                   (limit 80)
+Ring mean arrival, port registers  95.8 ps at SS
+View read-back, worst difference   2.9 ps (``fail_data[60]`` late, func TT),
+                                   6 of 6 pairs within the limit
+Power, ``func``, TT, workload      99.4 mW (estimate)
+Scan chains                        16 of 1,212 to 1,343 flops
+Rows in ``signoff/pending``        clock slew in both modes, core skew
+=================================  =============================================
+
 Open items
 ----------
+
+Release 1.2 is not signed off (section Figures of run route-32). Its port
+budgets moved by less than 2 ps against release 1.1's at the port registers,
+but the chip should take release 1.2's own views.
 
 The sign-off command and the five own checks pass route-30, and
 ``signoff/pending`` is empty. Chip integration must confirm the engine and

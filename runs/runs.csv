@@ -57,3 +57,4 @@ eco-6,"final RTL, cones built whole, registers matched by value (working build)"
 eco-7,"final RTL, cones built gate for gate (working build)",finish (patch check passes),0.015,0.000,0.013,,0,,eco_release_1_2.rst
 regress-2,"release 1.2 patched sources, bench of 67e8605, seeds 1 to 100 of the twelve runs",bench regression (1199 of 1200; errors+wburst seed 24 fails on a legal drop of a W burst record),,,,,,,bench_regress.rst
 regress-3,"release 1.2 patched sources, bench of 0685d94, seeds 1 to 100 of the twelve runs",bench regression (1200 of 1200),,,,,,,bench_regress.rst
+route-32,"release 1.2: RTL 8b3e45c with eco/release_1_2.patch as a functional ECO of release 1.1, clean checkout of 67e8605",full sign-off (FAIL on clocks: clock slew 70.0 ps at TT; own checks 4 of 5: core skew 81.2 ps at SS; frozen/equiv/rtl pass),0.040,0.000,0.013,,0,13012,signoff_route32.rst
