@@ -398,9 +398,9 @@ Rows in ``signoff/pending``        clock slew in both modes, core skew
 Open items
 ----------
 
-Release 1.2 is not signed off (section Figures of run route-32). Its port
-budgets moved by less than 2 ps against release 1.1's at the port registers,
-but the chip should take release 1.2's own views.
+Release 1.2 is not signed off (section Figures of run route-32). Its views
+are written from the ECO's database, and the chip should take them in place
+of release 1.1's.
 
 The sign-off command and the five own checks pass route-30, and
 ``signoff/pending`` is empty. Chip integration must confirm the engine and
