@@ -12,8 +12,8 @@ hardened once and placed eight times beside the subchannel controllers.
 
 ![Routed layout](doc/images/mocoa_rsb.png)
 
-The picture is drawn by `flow/image.py` from the routed DEF of run route-30
-(release 1.1): the L outline, the 21 macros outlined and labelled by size, and
+The picture is drawn by `flow/image.py` from the final DEF of run route-32
+(release 1.2, whose placement keeps release 1.1's): the L outline, the 21 macros outlined and labelled by size, and
 the standard cells coloured by the top-level unit they belong to, with routing
 hidden. The shadow bank row runs along the south, the prior and strobe stores
 and the tracker stand in the northwest, the log in the southwest, and the
