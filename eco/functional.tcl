@@ -248,7 +248,21 @@ proc nearest_sink {net x y} {
     list $best $best_distance
 }
 
+# The fullest leaf that the tree builder made bounds the load that a leaf may carry after the patch.
+proc sink_count {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr sinks
+        }
+    }
+    return $sinks
+}
+set fullest_leaf [tcl::mathfunc::max {*}[lmap net [$block getNets] { sink_count $net }]]
+puts "eco: the fullest leaf of the tree clocks $fullest_leaf registers"
+
 set stitch_before {}
+set leaf_groups {}
 foreach {inst pin root} $clock_hookups {
     lassign [$inst getLocation] x y
     set choice ""
@@ -268,10 +282,84 @@ foreach {inst pin root} $clock_hookups {
         set choice_distance 0
     }
     if {$choice eq ""} { error "eco: no tree leaf for [$inst getName] under [$root getName]" }
-    [$inst findITerm $pin] connect $choice
-    touch $choice
+    dict lappend leaf_groups [$choice getName] [list $inst $pin]
     puts [format "eco: %s clocked from %s, %.1f um from its nearest register" [$inst getName] [$choice getName] \
         [expr {$choice_distance / double($dbu)}]]
+}
+
+# A leaf that the new registers would load past the fullest leaf keeps its own registers, and its new ones get leaf
+# buffers of their own, each with no more registers than the fullest leaf: copies of the leaf's driver, fed from the
+# net that feeds it, so that they arrive with their neighbours. Route-32 hung 71 new registers on a leaf of 58, and
+# its clock slew reached 70 ps at TT.
+set clock_buffers {}
+dict for {leaf_name group} $leaf_groups {
+    set leaf [$block findNet $leaf_name]
+    set old_sinks [sink_count $leaf]
+    set driver [$leaf getFirstOutput]
+    set split 0
+    if {$old_sinks + [llength $group] > $fullest_leaf} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+            error "eco: $leaf_name would clock [expr {$old_sinks + [llength $group]}] registers, and its driver is no buffer"
+        }
+        set split 1
+    }
+    if {!$split} {
+        foreach member $group {
+            lassign $member inst pin
+            [$inst findITerm $pin] connect $leaf
+        }
+        touch $leaf
+        puts "eco: $leaf_name clocks $old_sinks + [llength $group] registers"
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set feed ""
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set feed [$iterm getNet] }
+    }
+    if {$feed eq ""} { error "eco: the driver of $leaf_name has no input net" }
+    touch $feed
+    # A group larger than the fullest leaf is cut into equal parts along its longer side.
+    set parts [expr {([llength $group] + $fullest_leaf - 1) / $fullest_leaf}]
+    set xs [lmap member $group { lindex [[lindex $member 0] getLocation] 0 }]
+    set ys [lmap member $group { lindex [[lindex $member 0] getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set group [lsort -command [list apply {{axis a b} {
+        set da [lindex [[lindex $a 0] getLocation] $axis]
+        set db [lindex [[lindex $b 0] getLocation] $axis]
+        expr {$da < $db ? -1 : $da > $db ? 1 : [string compare [[lindex $a 0] getName] [[lindex $b 0] getName]]}
+    }} $axis] $group]
+    for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * [llength $group] / $parts}]
+        set last [expr {($part + 1) * [llength $group] / $parts - 1}]
+        set members [lrange $group $first $last]
+        set number [llength $clock_buffers]
+        set buffer [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_buffer_$number]
+        set net [odb::dbNet_create $block eco_clock_net_$number]
+        $net setSigType CLOCK
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $feed }
+            if {[$iterm isOutputSignal]} { $iterm connect $net }
+        }
+        set xs {}
+        set ys {}
+        foreach member $members {
+            lassign $member inst pin
+            [$inst findITerm $pin] connect $net
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $buffer setPlacementStatus PLACED
+        lappend new_cells $buffer
+        lappend clock_buffers $buffer
+        touch $net
+        puts "eco: $leaf_name keeps its $old_sinks registers; [llength $members] of its new ones take\
+            eco_clock_buffer_$number ([[$driver_inst getMaster] getName]) from [$feed getName]"
+    }
 }
 
 # SCAN
@@ -309,6 +397,27 @@ foreach inst [$block getInsts] {
 set eco_density 0.7
 global_placement -incremental -density $eco_density
 detailed_placement
+# Each new leaf buffer then goes to the centre of its registers as they were placed, and only it moves.
+foreach inst $new_cells {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $clock_buffers} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+foreach buffer $clock_buffers {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+if {[llength $clock_buffers]} {
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

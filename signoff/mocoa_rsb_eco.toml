@@ -10,7 +10,7 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.2 lays the W burst length rule into release 1.1's routed database, whose outline, pins and placement the chip has already taken; the cells listed under except are the start cells that the change left without a load (the old cones of the changed registers and the hold and repair buffers in them), which the ECO removes, and the start cells that the timing repair of the flow's ECO round moved by at most 0.81 um (run record Release 1.2 as a functional ECO)"
+reason = "release 1.2 lays the W burst length rule into release 1.1's routed database, whose outline, pins and placement the chip has already taken; the cells listed under except are the start cells that the change left without a load (the old cones of the changed registers and the hold and repair buffers in them), which the ECO removes, and the start cells that the timing repair of the flow's ECO round moved, by at most 1.08 um along a row and 0.81 um across (run record Release 1.2 as a functional ECO)"
 # BEGIN REMOVED CELLS (written by eco/frozen_except.py from the ECO's final DEF)
 except = [
   "_060912_",
@@ -37,6 +37,7 @@ except = [
   "_061016_",
   "_061017_",
   "_061018_",
+  "_062020_",
   "_065179_",
   "_065180_",
   "_065181_",
@@ -450,7 +451,6 @@ except = [
   "_067086_",
   "_067087_",
   "_067088_",
-  "_067123_",
   "_067126_",
   "_067128_",
   "_067130_",
@@ -469,6 +469,8 @@ except = [
   "_067146_",
   "_069537_",
   "_069538_",
+  "_069623_",
+  "_069661_",
   "_069875_",
   "_069876_",
   "_069877_",
@@ -1541,6 +1543,7 @@ except = [
   "_075298_",
   "_075299_",
   "_075300_",
+  "_076603_",
   "_083193_",
   "_083194_",
   "_083195_",
@@ -1584,7 +1587,6 @@ except = [
   "_083341_",
   "_083342_",
   "_083343_",
-  "_086505_",
   "_087411_",
   "_087412_",
   "_087413_",
@@ -1794,5 +1796,6 @@ except = [
   "remap26205",
   "remap26331",
   "remap26368",
+  "u_checker.data7[154]$_DFF_P_",
 ]
 # END REMOVED CELLS
