@@ -1016,9 +1016,14 @@ The ECO stage works on release 1.1's final database:
   endpoint pins to them and sweeps the cells left without a load. A new
   register takes the leaf net of its clock gate's tree whose registers lie
   closest, so the tree is not built again, and joins the scan chain of the
-  nearest register on that leaf, just ahead of it. Start cells are locked,
-  an incremental global placement spreads the new cells among them, and the
-  detailed placer makes them legal. The changed nets are routed again, and
+  nearest register on that leaf, just ahead of it. A leaf that its new
+  registers would load past the fullest leaf that the tree builder made (64
+  registers) keeps its own registers, and its new ones take leaf buffers of
+  their own, copies of the leaf's driver fed from the net that feeds it, at
+  most 64 registers each, so that they arrive with their neighbours and the
+  old leaf keeps its slew. Start cells are locked, an incremental global
+  placement spreads the new cells among them, the detailed placer makes them
+  legal, and each new leaf buffer is then placed at its registers' centre. The changed nets are routed again, and
   the nets of any router marker are routed once more, up to three rounds.
   The chains are traced again from their ports into ``scan_chains.rpt``.
 - The flow's own ECO round (``flow/eco.tcl``) then repairs slew, setup and
@@ -1028,6 +1033,7 @@ The ECO stage works on release 1.1's final database:
 The sign-off configuration of release 1.2, ``signoff/mocoa_rsb_eco.toml``,
 has the same limits and settings as release 1.1's and a ``[frozen]`` table
 with release 1.1's final DEF as its start. It keeps ports, pins, pin order,
-outline and placement. The start cells that the ECO removes are listed under
-``except``, as ``eco/frozen_except.py`` writes them from the two DEFs.
-Resized cells and new cells pass, and a moved start cell fails.
+outline and placement. The start cells that the ECO removes, and the few that
+the repair of the flow's ECO round moves, are listed under ``except``, as
+``eco/frozen_except.py`` writes them from the two DEFs. Resized cells and new
+cells pass, and any other moved start cell fails.

@@ -7,7 +7,7 @@ was built from the frozen RTL of commit 8b3e45c with the flow of commit
 c4d3ed4, through ``make finish`` on a clean clone of commit 5aead06, whose
 inputs equal c4d3ed4's. Its ``6_final.def`` has the SHA-256
 63ba35e4e47bdbdb1bdbe4c70366f92a9e40572e019a0b58b95732c0f8e01b44, the hash
-that an earlier clean build of 5aead06 gave. The runs eco-1 to eco-7 below
+that an earlier clean build of 5aead06 gave. The runs eco-1 to eco-9 below
 were made on working builds with 8 threads, on that start database. The ECO
 stage is described in *Mocoa-RSB plan*, section Release 1.2 as a functional
 ECO.
@@ -191,6 +191,70 @@ eco-7
       PASS  frozen       6 of 6 items passed
       cells_added 4216, cells_removed 1777, cells_resized 12, cells_moved 4, nets_rerouted 9940
 
+eco-8
+  The clocks of the new registers, after route-32 (run record *Sign-off of
+  release 1.2 from a clean checkout*, route-32) had read 70.0 ps of clock
+  slew at TT on 129 pins and 81.2 ps of core skew at SS. Route-32's layout,
+  timed at TT with sign-off's extraction, showed the cause on one net:
+  ``clknet_leaf_72__022156_``, a leaf of the core root with 58 registers in
+  release 1.1 (32.6 ps of slew, arrivals 237.7 to 240.8 ps), clocked 129
+  after the patch (69.8 ps, arrivals 250.4 to 259.7 ps). The queue entries'
+  clock gates' trees took 14 new registers each and stayed at 40 to 49 ps.
+  The fullest leaf that the tree builder made clocks 64 registers.
+
+  Fix: a leaf that its new registers would load past 64 keeps its own
+  registers, and its new ones take a leaf buffer of their own, a copy of the
+  leaf's driver fed from the net that feeds it, placed at their centre once
+  they are legal. Two leaves qualified: 70 new registers beside the leaf of
+  58 took one ``BUFx12f``, 8 beside a leaf of 61 one ``BUFx16f``. With the
+  flow's extraction, the worst clock slew at TT fell to 49.3 ps, on a leaf
+  that the ECO does not touch (49.2 ps in release 1.1); the buffer of 70 read
+  47.0 ps and arrivals of 248.9 to 253.3 ps, the latest core sinks. The own
+  clock tree check read 73.1 / 60.9 / 55.5 ps of core skew at SS / TT / FF
+  (route-32's layout reads 83.0 ps at SS on the flow's extraction and 81.2 on
+  sign-off's). Setup at SS after the flow's round +6.5 ps, hold at FF
+  +13.1 ps, 133 hold buffers.
+
+eco-9
+  A group of new registers larger than the fullest leaf is now cut into equal
+  parts along its longer side, each with its own buffer, so that no leaf of
+  the ECO clocks more than 64 registers: the 70 took two ``BUFx12f`` of 35
+  each. Worst clock slew at TT 49.3 ps on the untouched leaf, 30.4 and
+  27.3 ps on the two new leaves, whose arrivals (242.4 to 247.2 ps) now lie
+  with the old leaf's (245.0 to 248.7 ps). The own clock tree check on the
+  flow's extraction read 68.0 / 57.7 / 53.8 ps of core skew at SS / TT / FF,
+  insertion 312.5 ps at SS, with the latest sink a register of release 1.1
+  (``u_write_table.write_error_record[6]``); release 1.1 read 66.6 ps in
+  route-30.
+
+  ::
+
+      eco: the fullest leaf of the tree clocks 64 registers
+      eco: clknet_leaf_75__022156_ keeps its 61 registers; 8 of its new ones take eco_clock_buffer_0 (BUFx16f_ASAP7_75t_SL) from clknet_5_2__f__022156_
+      eco: clknet_leaf_72__022156_ keeps its 58 registers; 35 of its new ones take eco_clock_buffer_1 (BUFx12f_ASAP7_75t_SL) from clknet_5_2__f__022156_
+      eco: clknet_leaf_72__022156_ keeps its 58 registers; 35 of its new ones take eco_clock_buffer_2 (BUFx12f_ASAP7_75t_SL) from clknet_5_2__f__022156_
+      patch check: PASS 43505 state cell inputs and outputs equal on 8192 patterns
+
+  The flow's ECO round read 1,886 slew misses, -168.2 ps at SS and -9.2 ps of
+  hold at FF on the extracted patch, and left 0 slew misses, +3.5 ps at SS
+  (a skid gate's enable from ``u_config_sync.core_window[5]``) and +13.1 ps
+  of hold at FF, with 88 buffers, 33 resizes and 119 hold buffers. Its repair
+  moved seven start cells, by at most 1.08 um along a row and 0.81 um across;
+  ``eco/frozen_except.py`` lists them with the 1,777 removed cells. The same
+  stages run a second time on another working build, after a change of the
+  script's form only, gave byte-equal ``5_patch.def``, ``5_eco.def`` and
+  ``6_final.def``. A partial sign-off run of that database (``--only
+  frozen,equiv,clocks``, the configuration pointed at the working build)
+  gave:
+
+  ::
+
+      PASS  equiv        6 of 6 items passed
+      PASS  frozen       6 of 6 items passed
+              note: placement: frozen.except allows 1784 changes
+      PASS  clocks       13 of 13 items passed
+      slew/func/TT pass 49.988 ps (at most 60), u_write_path.g_skid[0].data[139]$_DFF_P_/CLK; 0 of 19624 pins over
+
 ============  ===========  ==========  ===========  =============  ============
 Run           Setup SS     Setup TNS   Hold FF      Inner markers  Cause next
               after round  (ps)        (ps)         after patch
@@ -207,7 +271,11 @@ eco-5         +9.4 ps      0           +13.1        0              shared logic
                                                                    rare state
 eco-6         +11.4 ps     0           +13.2        0              register taken
                                                                    for a gate
-eco-7         +15.3 ps     0           +13.1        0
+eco-7         +15.3 ps     0           +13.1        0              clock leaf
+                                                                   loaded
+eco-8         +6.5 ps      0           +13.1        0              a new leaf
+                                                                   of 70
+eco-9         +3.5 ps      0           +13.1        0
 ============  ===========  ==========  ===========  =============  ============
 
 All setup and hold figures in the table are the flow's, with its own

@@ -55,6 +55,8 @@ eco-4,"as eco-3, one-beat flag from the tap (working build)",finish and partial 
 eco-5,"final RTL, cones from layout nets of equal simulated value (working build)",finish and partial sign-off (equiv fails: 3803 registers),0.009,0.000,0.013,,0,,eco_release_1_2.rst
 eco-6,"final RTL, cones built whole, registers matched by value (working build)",finish and partial sign-off (equiv and rtl fail on alloc_null),0.011,0.000,0.013,,0,,eco_release_1_2.rst
 eco-7,"final RTL, cones built gate for gate (working build)",finish (patch check passes),0.015,0.000,0.013,,0,,eco_release_1_2.rst
+eco-8,"final RTL, new registers past the fullest leaf (64) on a leaf buffer of their own (working build)",finish and own clock tree check (core skew 73.1 ps at SS on the flow's extraction; a new leaf of 70),0.007,0.000,0.013,,0,,eco_release_1_2.rst
+eco-9,"final RTL, new leaves of at most 64 registers (working build)",finish and partial sign-off (frozen equiv clocks pass; clock slew 49.988 ps at TT),0.004,0.000,0.013,,0,,eco_release_1_2.rst
 regress-2,"release 1.2 patched sources, bench of 67e8605, seeds 1 to 100 of the twelve runs",bench regression (1199 of 1200; errors+wburst seed 24 fails on a legal drop of a W burst record),,,,,,,bench_regress.rst
 regress-3,"release 1.2 patched sources, bench of 0685d94, seeds 1 to 100 of the twelve runs",bench regression (1200 of 1200),,,,,,,bench_regress.rst
 route-32,"release 1.2: RTL 8b3e45c with eco/release_1_2.patch as a functional ECO of release 1.1, clean checkout of 67e8605",full sign-off (FAIL on clocks: clock slew 70.0 ps at TT; own checks 4 of 5: core skew 81.2 ps at SS; frozen/equiv/rtl pass),0.040,0.000,0.013,,0,13012,signoff_route32.rst
