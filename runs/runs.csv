@@ -60,3 +60,5 @@ eco-9,"final RTL, new leaves of at most 64 registers (working build)",finish and
 regress-2,"release 1.2 patched sources, bench of 67e8605, seeds 1 to 100 of the twelve runs",bench regression (1199 of 1200; errors+wburst seed 24 fails on a legal drop of a W burst record),,,,,,,bench_regress.rst
 regress-3,"release 1.2 patched sources, bench of 0685d94, seeds 1 to 100 of the twelve runs",bench regression (1200 of 1200),,,,,,,bench_regress.rst
 route-32,"release 1.2: RTL 8b3e45c with eco/release_1_2.patch as a functional ECO of release 1.1, clean checkout of 67e8605",full sign-off (FAIL on clocks: clock slew 70.0 ps at TT; own checks 4 of 5: core skew 81.2 ps at SS; frozen/equiv/rtl pass),0.040,0.000,0.013,,0,13012,signoff_route32.rst
+route-33,"release 1.2 with the ECO's own clock leaves, clean checkout of 2320e77",full sign-off (FAIL only on two pending rows under which nothing failed; clock slew 49.988 ps at TT; own checks 5 of 5),0.031,0.000,0.012,,0,13011,signoff_route33.rst
+route-34,"release 1.2, clean checkout of 73ef531",stopped after sign-off ERROR on mutants (the bench script could not be executed: Text file busy); lock to frozen passed,,,,,,,signoff_route34.rst
