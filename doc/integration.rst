@@ -110,7 +110,8 @@ controller's tree. The tap budgets count from the mean clock arrival at the
 block's port registers, so the controller's launching registers must be
 balanced to that arrival at SS, TT and FF, and not to the block's clock pin.
 The arrival, the spread of the port registers around it and the insertion
-over all core sinks are in the table of route-30 figures. The timing models
+over all core sinks are in the tables of route-30 (release 1.1) and route-35
+(release 1.2) figures. The timing models
 carry the insertion as minimum and maximum clock-tree-path arcs on each clock
 pin.
 
@@ -126,6 +127,15 @@ The block has two modes, each with its own SDC and timing models. In ``func``,
 AO22 behind an inverter on the select, and a change of the select with both of
 its clocks high gives the tree a short low pulse (case C13 of *Mocoa-RSB
 design review*).
+
+Sign-off records ``clock_skew_ns``, 94.4 ps in route-35 (94.2 ps in
+route-30), which none of its limits judges. It is the spread of ``scan_clk``
+in ``shift`` at SS over the ring and core trees together, from
+``u_config_sync.unsupported_count_ring[23]`` at 248.9 ps to
+``g_bank[5].u_bank.row[202]`` at 343.3 ps. In ``func`` at SS the same table
+reads 52.3 ps on ``core_clk`` and 5.3 ps on ``ring_clk``. The requirements
+set no skew for scan shift, and its hold is met (+32.0 / +21.1 / +12.4 ps at
+SS / TT / FF in route-35).
 
 Port budgets
 ------------
@@ -370,41 +380,43 @@ Fail stream                                     633.1 / 430.4 ps
 Ring outputs                                    452.4 / 279.2 ps
 ==============  ==============================  ==============================
 
-Figures of run route-32
+Figures of run route-35
 -----------------------
 
-Run route-32 is release 1.2 from a clean checkout of commit 67e8605 (run
-record *Sign-off of release 1.2 from a clean checkout*). It keeps release
-1.1's outline, pins and placement, and it is not signed off: clock slew reads
-70.0 ps at TT against 60 and core skew 81.2 ps at SS against 80, both at the
-ECO's new registers.
+Run route-35 is release 1.2 from a clean checkout of commit 73ef531 (run
+record *Sign-off of release 1.2, route-35*). It keeps release 1.1's outline,
+pins and placement, and reads SIGNOFF PASS with all five own checks and the
+views' read-back.
 
 =================================  =============================================
-Figure                             route-32
+Figure                             route-35
 =================================  =============================================
-Core mean arrival, port registers  271.4 / 205.6 / 171.4 ps at SS / TT / FF
-Port registers, worst from mean    23.9 ps at SS (limit 62.5)
-Core insertion, all sinks          321.8 / 247.3 / 209.3 ps at SS / TT / FF
-Core skew, all sinks               81.2 / 67.4 / 61.5 ps at SS / TT / FF
-                                   (limit 80)
-Ring mean arrival, port registers  95.8 ps at SS
-View read-back, worst difference   2.9 ps (``fail_data[60]`` late, func TT),
+Core mean arrival, port registers  273.9 / 206.4 / 171.1 ps at SS / TT / FF
+Port registers, worst from mean    22.9 ps at SS (limit 62.5)
+Core insertion, all sinks          310.7 / 238.4 / 201.3 ps at SS / TT / FF,
+                                   no derates (limit 350 at SS)
+Core skew, all sinks               66.5 / 56.9 / 54.2 ps at SS / TT / FF, no
+                                   derates (limit 80)
+Clock slew at TT                   49.988 ps (limit 60)
+Ring mean arrival, port registers  95.7 ps at SS
+View read-back, worst difference   1.7 ps (``fail_data[60]`` late, func SS),
                                    6 of 6 pairs within the limit
 Power, ``func``, TT, workload      99.4 mW (estimate)
 Scan chains                        16 of 1,212 to 1,343 flops
-Rows in ``signoff/pending``        clock slew in both modes, core skew
+Rows in ``signoff/pending``        none
 =================================  =============================================
 
 Open items
 ----------
 
-Release 1.2 is not signed off (section Figures of run route-32). Its views
-are written from the ECO's database, and the chip should take them in place
-of release 1.1's.
+Release 1.2 is signed off (section Figures of run route-35). Its views are
+written from the ECO's database, and the chip should take them in place of
+release 1.1's.
 
-The sign-off command and the five own checks pass route-30, and
-``signoff/pending`` is empty. Chip integration must confirm the engine and
-controller rules above, and that the controller's launching registers are
-balanced to the port registers' mean arrival at each corner, which moved
-0.7 ps earlier at SS than in route-23. The macros' typical-only views make
-every figure through a macro an estimate.
+The sign-off command and the five own checks pass route-30 (release 1.1)
+and route-35 (release 1.2), and ``signoff/pending`` is empty. Chip
+integration must confirm the engine and controller rules above, and that the
+controller's launching registers are balanced to the port registers' mean
+arrival at each corner, which moved 0.7 ps earlier at SS than in route-23.
+The macros' typical-only views make every figure through a macro an
+estimate.

@@ -62,3 +62,4 @@ regress-3,"release 1.2 patched sources, bench of 0685d94, seeds 1 to 100 of the 
 route-32,"release 1.2: RTL 8b3e45c with eco/release_1_2.patch as a functional ECO of release 1.1, clean checkout of 67e8605",full sign-off (FAIL on clocks: clock slew 70.0 ps at TT; own checks 4 of 5: core skew 81.2 ps at SS; frozen/equiv/rtl pass),0.040,0.000,0.013,,0,13012,signoff_route32.rst
 route-33,"release 1.2 with the ECO's own clock leaves, clean checkout of 2320e77",full sign-off (FAIL only on two pending rows under which nothing failed; clock slew 49.988 ps at TT; own checks 5 of 5),0.031,0.000,0.012,,0,13011,signoff_route33.rst
 route-34,"release 1.2, clean checkout of 73ef531",stopped after sign-off ERROR on mutants (the bench script could not be executed: Text file busy); lock to frozen passed,,,,,,,signoff_route34.rst
+route-35,"release 1.2, clean checkout of 73ef531",full sign-off (SIGNOFF PASS 29 passed; frozen judged; own checks 5 of 5; views read back),0.031,0.000,0.012,,0,13011,signoff_route35.rst

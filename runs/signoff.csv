@@ -16,16 +16,16 @@ mocoa_rsb,timed_endpoints,84475
 mocoa_rsb,wire_length_um,1.46656e+06
 mocoa_rsb_eco,bench_fail_latency_cycles,10
 mocoa_rsb_eco,bench_throughput_gbps,25.6
-mocoa_rsb_eco,cell_area_um2,13012.1
+mocoa_rsb_eco,cell_area_um2,13011.3
 mocoa_rsb_eco,core_area_um2,89225.2
 mocoa_rsb_eco,die_area_um2,91898.1
 mocoa_rsb_eco,excepted_endpoints,394
 mocoa_rsb_eco,exceptions,18
-mocoa_rsb_eco,hold_slack_ns,0.012732
+mocoa_rsb_eco,hold_slack_ns,0.01244
 mocoa_rsb_eco,max_delays_ns,1.25
 mocoa_rsb_eco,period_ns,1.25
-mocoa_rsb_eco,power_mw,99.3719
-mocoa_rsb_eco,setup_slack_ns,0.039577
+mocoa_rsb_eco,power_mw,99.4041
+mocoa_rsb_eco,setup_slack_ns,0.030807
 mocoa_rsb_eco,synth_cells,54383
 mocoa_rsb_eco,timed_endpoints,85359
-mocoa_rsb_eco,wire_length_um,1.48835e+06
+mocoa_rsb_eco,wire_length_um,1.48809e+06

@@ -12,7 +12,7 @@ hardened once and placed eight times beside the subchannel controllers.
 
 ![Routed layout](doc/images/mocoa_rsb.png)
 
-The picture is drawn by `flow/image.py` from the final DEF of run route-32
+The picture is drawn by `flow/image.py` from the final DEF of run route-35
 (release 1.2, whose placement keeps release 1.1's): the L outline, the 21 macros outlined and labelled by size, and
 the standard cells coloured by the top-level unit they belong to, with routing
 hidden. The shadow bank row runs along the south, the prior and strobe stores
@@ -31,17 +31,24 @@ build release 1.1's routed database, the change is the patch
 patched RTL's changed logic into that database with every start cell locked
 (*Mocoa-RSB plan*, Release 1.2 as a functional ECO; run record
 `runs/eco_release_1_2.rst`). The outline, the pins and the placement of release
-1.1 are kept, which the sign-off's `frozen` check judges. The release commit
-is 67e8605. Its sign-off run from a clean checkout, route-32
-(`runs/signoff_route32.rst`), reads SIGNOFF FAIL on one check: the new
-registers loaded leaves of the clock tree, so 129 clock pins see 70.0 ps of
-slew at TT against 60, and the own clock tree check reads 81.2 ps of core skew
-at SS against 80. Every other check passes, `frozen`, `equiv` and `rtl`
-among them, and so do four of the five own checks and the views' read-back.
-Release 1.2 is therefore **not signed off**; `signoff/pending` holds the two
-misses with their cause and the next step.
+1.1 are kept, which the sign-off's `frozen` check judges. A leaf of the clock
+tree that the new registers would load past the fullest leaf that the tree
+builder made gets leaf buffers of its own for them.
 
-**Release 1.1** is the commit tagged `v1.1` (route-30 of commit c4d3ed4). It is
+The release commit is 73ef531. Its sign-off run from a clean checkout,
+route-35 (`runs/signoff_route35.rst`), reads **SIGNOFF PASS** with `frozen`
+judged, all five own checks and the views' read-back in both modes at SS, TT
+and FF. Release 1.2 is signed off. The three runs before it are recorded:
+route-32 of 67e8605 missed clock slew (70.0 ps at TT) and core skew (81.2 ps
+at SS), since the new registers loaded a leaf of the tree
+(`runs/signoff_route32.rst`); route-33 of 2320e77, with the leaf buffers,
+passed every item and failed only on the pending rows of those misses, which
+were still in place (`runs/signoff_route33.rst`); route-34 of 73ef531 was
+stopped after the sign-off's mutants check could not start its bench ("Text
+file busy", `runs/signoff_route34.rst`), and route-35 ran the same commit
+again.
+
+**Release 1.1** is commit c4d3ed4 (run route-30). It is
 signed off: SIGNOFF PASS with 28 checks passed and all five own checks
 (`runs/signoff_route30.rst`).
 
@@ -56,24 +63,24 @@ on release 1.2 in every CI run.
 
 ## Targets and results
 
-The release 1.2 column comes from run route-32, a clean `make signoff
-SIGNOFF_FLAGS=--record` of commit 67e8605 (`runs/signoff_route32.rst`,
+The release 1.2 column comes from run route-35, a clean `make signoff
+SIGNOFF_FLAGS=--record` of commit 73ef531 (`runs/signoff_route35.rst`,
 `runs/signoff.csv`), the release 1.1 column from run route-30 of commit
 c4d3ed4 (`runs/signoff_route30.rst`). Macro timing and power rest on the
 macros' typical-only views and are estimates.
 
-| Target | Limit | Release 1.2 (route-32) | Release 1.1 (route-30) |
+| Target | Limit | Release 1.2 (route-35) | Release 1.1 (route-30) |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | +39.6 ps in func; shift +868.8 ps | +95.9 ps; shift +884.0 ps |
-| Hold, both modes, SS, TT and FF | >= 0 | +32.3 / +21.4 / +12.7 ps; TT +21.4 ps in both modes | +32.3 / +21.3 / +12.5 ps |
-| Hold buffers per corner | < 10% of cell area | 4.39% placed (8,669 cells, 571.9 um2); 0.49 / 0.58 / 1.08% needed | 4.46% (8,599 cells); 0.50 / 0.59 / 1.12% needed |
-| Core tree skew / insertion at SS, all sinks | 80 ps / 350 ps | **81.2 ps, missed** / 321.8 ps (67.4 / 61.5 ps skew at TT / FF) | 66.6 ps / 305.8 ps |
-| Clock slew at TT | 60 ps | **70.0 ps, missed** (129 pins) | 49.8 ps |
-| Macro clock pins against the mean register | none after it | all ahead, least lead 2.6 / 2.4 / 2.6 ps | least lead 1.8 / 1.8 / 2.1 ps |
-| Ring tree skew | 80 ps | 17.5 ps | 17.5 ps |
-| Port registers against the mean arrival | 62.5 ps | 23.9 ps | 23.1 ps |
+| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | +30.8 ps in func; shift +864.3 ps | +95.9 ps; shift +884.0 ps |
+| Hold, both modes, SS, TT and FF | >= 0 | +32.0 / +21.1 / +12.4 ps; TT +21.1 ps in both modes | +32.3 / +21.3 / +12.5 ps |
+| Hold buffers per corner | < 10% of cell area | 4.38% placed (8,645 cells, 570.3 um2); 0.48 / 0.57 / 1.13% needed | 4.46% (8,599 cells); 0.50 / 0.59 / 1.12% needed |
+| Core tree skew / insertion at SS, all sinks | 80 ps / 350 ps | 66.5 ps / 310.7 ps (56.9 / 54.2 ps skew at TT / FF) | 66.6 ps / 305.8 ps |
+| Clock slew at TT | 60 ps | 49.988 ps (0 of 19,624 pins over) | 49.8 ps |
+| Macro clock pins against the mean register | none after it | all ahead, least lead 2.7 / 2.5 / 2.6 ps | least lead 1.8 / 1.8 / 2.1 ps |
+| Ring tree skew | 80 ps | 17.4 ps | 17.5 ps |
+| Port registers against the mean arrival | 62.5 ps | 22.9 ps | 23.1 ps |
 | Release 1.1's ports, pins, pin order, outline, placement | unchanged | 0 changes (sign-off `frozen`) | |
-| ECO cells added / removed / resized / moved, nets rerouted | figures | 4,216 / 1,777 / 12 / 4 (at most 0.81 um, listed), 9,940 | |
+| ECO cells added / removed / resized / moved, nets rerouted | figures | 4,193 / 1,777 / 8 / 7 (at most 1.08 um, listed), 10,022 | |
 | SLVT share | <= 25% | 3.4% | 3.4% |
 | Static IR drop per rail | <= 3% | 1.62% VDD, 1.53% VSS | 1.62%, 1.53% |
 | Outline (box of the L) | <= 91,900 um2 | 91,898.1 um2 | 91,898.1 um2 |
@@ -82,26 +89,23 @@ macros' typical-only views and are estimates.
 | Synthesized cells (planned about 54,000) | ceiling 94,000 | 54,383 | 53,507 |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.5% | 100% / 99.5% |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 (survivors 16 and 93, cases C19 and C20) | 29 of 30 / 19 of 20 |
-| Seeds 1 to 100 of the twelve runs | all pass | 1,200 of 1,200 with the bench of 0685d94 (1,199 with that of 67e8605) | 1,200 of 1,200 |
+| Seeds 1 to 100 of the twelve runs | all pass | 1,200 of 1,200 with the bench of 0685d94, which 73ef531 carries (1,199 with that of 67e8605) | 1,200 of 1,200 |
 | Equivalence with the new synthesis, RTL match, gate simulation, crossings | pass | pass | pass |
-| Routing, DRC, LVS | clean | 0 violations, 0 of 83,910 nets open, 0 shorts | clean |
+| Routing, DRC, LVS | clean | 0 violations, 0 of 83,887 nets open, 0 shorts | clean |
 | Scan shift through every chain, four-state reset | pass | 16 chains of 1,212 to 1,343 flops shift; no control output unknown | 1,212 to 1,213 flops |
-| Views read back against flat timing | 5 ps or 3% | 6 of 6 pairs, worst 2.9 ps | worst 2.6 ps |
+| Views read back against flat timing | 5 ps or 3% | 6 of 6 pairs, worst 1.7 ps | worst 2.6 ps |
 | Power at TT | figure | 99.4 mW (macros 82.0 mW) | 99.3 mW |
 
-Sign-off also records `clock_skew_ns`, 105.9 ps in route-32 (94.2 ps in
+Sign-off also records `clock_skew_ns`, 94.4 ps in route-35 (94.2 ps in
 route-30), which none of its limits judges. It is the spread of `scan_clk` in
 `shift` at SS over the ring and core trees together, from
-`u_config_sync.unsupported_count_ring[23]` at 248.8 ps to
-`u_write_path.protocol_address[4]` at 354.7 ps. The requirements set no skew
-for scan shift, and its hold is met. In `func` at SS the same table reads
-65.1 ps on `core_clk`.
+`u_config_sync.unsupported_count_ring[23]` at 248.9 ps to
+`g_bank[5].u_bank.row[202]` at 343.3 ps. The requirements set no skew for scan
+shift, and its hold is met. In `func` at SS the same table reads 52.3 ps on
+`core_clk` and 5.3 ps on `ring_clk`.
 
 ## Open items
 
-- Release 1.2's clock slew (70.0 ps at TT) and core skew (81.2 ps at SS) miss
-  their limits; the cause and the next step are in `signoff/pending` and the
-  record of route-32. Release 1.2 is not signed off.
 - The chip must confirm the engine and controller rules of
   [doc/integration.rst](doc/integration.rst).
 - The macros have typical-only views, so macro timing, power and drop are
@@ -126,9 +130,9 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 | `make regress` | The twelve tests over seeds 1 to 100, four runs side by side, outside sign-off; `make regress-cases` shows it failing on a bad RTL |
 | `make model` | The Murphi models of the messages and of the write and check pipeline (needs Debian's rumur) |
 
-To rebuild release 1.1, check out `v1.1` and run `make signoff`, or run
-`make signoff-1.1` on a later commit, whose frozen sources are the same. To
-rebuild release 1.2, run `make signoff` on its commit. `build/` is a link to a
+To rebuild release 1.1, check out commit c4d3ed4 and run `make signoff`, or
+run `make signoff-1.1` on a later commit, whose frozen sources are the same.
+To rebuild release 1.2, run `make signoff` on commit 73ef531 or later. `build/` is a link to a
 folder under `/var/cache` on the development machine. Every result is rebuilt
 from the committed files.
 
