@@ -77,7 +77,7 @@
       "+test=table +seed=4",
       "+test=onebank +seed=5",
       "+test=throttle +seed=6",
-      "+test=errors +seed=7",
+      "+test=errors,wburst +seed=7",
       "+test=resets +seed=8",
       "+test=ring +seed=9",
       "+test=backpressure +seed=10",

@@ -71,6 +71,7 @@ module mocoa_rsb #(
   logic [3:0]   aw_id;
   logic [35:0]  aw_addr;
   logic [7:0]   aw_len;
+  logic         aw_single;                // one-beat burst, for the W burst length count
   logic [2:0]   aw_size;
   logic [1:0]   aw_burst;
   logic         w_valid;
@@ -119,6 +120,8 @@ module mocoa_rsb #(
   logic         read_throttle;
   logic         unsupported_write_valid;
   logic [63:0]  unsupported_write_record;
+  logic         burst_protocol_valid;
+  logic [63:0]  burst_protocol_record;
   logic         alloc_valid;
   logic [9:0]   alloc_line;
   logic         alloc_null;
@@ -206,8 +209,8 @@ module mocoa_rsb #(
   logic [255:0] commit_prior;
 
   // FAIL OUTPUT AND LOG
-  logic [4:0]       source_valid;
-  logic [4:0][63:0] source_record;
+  logic [5:0]       source_valid;
+  logic [5:0][63:0] source_record;
   logic             log_write;
   logic [63:0]      log_record;
   logic [31:0]      fail_count;
@@ -291,6 +294,7 @@ module mocoa_rsb #(
     .aw_id       (aw_id),
     .aw_addr     (aw_addr),
     .aw_len      (aw_len),
+    .aw_single   (aw_single),
     .aw_size     (aw_size),
     .aw_burst    (aw_burst),
     .w_valid     (w_valid),
@@ -332,6 +336,7 @@ module mocoa_rsb #(
     .aw_id              (aw_id),
     .aw_addr            (aw_addr),
     .aw_len             (aw_len),
+    .aw_single          (aw_single),
     .aw_size            (aw_size),
     .aw_burst           (aw_burst),
     .w_valid            (w_valid),
@@ -342,6 +347,8 @@ module mocoa_rsb #(
     .queue_throttle     (queue_throttle),
     .unsupported_valid  (unsupported_write_valid),
     .unsupported_record (unsupported_write_record),
+    .protocol_valid     (burst_protocol_valid),
+    .protocol_record    (burst_protocol_record),
     .alloc_valid        (alloc_valid),
     .alloc_line         (alloc_line),
     .alloc_null         (alloc_null),
@@ -574,8 +581,8 @@ module mocoa_rsb #(
   assign commit_prior = prior_chain[3] | prior_chain[4];
 
   // FAIL OUTPUT
-  assign source_valid = {unsupported_read_valid, unsupported_write_valid, protocol_valid, write_error_valid, check_record_valid};
-  assign source_record = {unsupported_read_record, unsupported_write_record, protocol_record, write_error_record, check_record};
+  assign source_valid = {burst_protocol_valid, unsupported_read_valid, unsupported_write_valid, protocol_valid, write_error_valid, check_record_valid};
+  assign source_record = {burst_protocol_record, unsupported_read_record, unsupported_write_record, protocol_record, write_error_record, check_record};
 
   rsb_fail_out u_fail_out (
     .clk           (core_clock),

@@ -4,8 +4,8 @@ module rsb_fail_out #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [4:0]       source_valid,
-  input  logic [4:0][63:0] source_record,
+  input  logic [5:0]       source_valid,
+  input  logic [5:0][63:0] source_record,
   output logic             fail_valid,
   output logic [63:0]      fail_data,
   input  logic             fail_ready,
@@ -20,13 +20,13 @@ module rsb_fail_out #(
   localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(DEPTH);
 
-  // HOLDING REGISTERS OF SOURCES 1 TO 4
-  logic [4:1]       hold_valid;
-  logic [4:1][63:0] hold_record;
-  logic [4:1]       hold_first;
-  logic [4:1]       hold_leave;
-  logic [4:1]       hold_load;
-  logic [4:1]       hold_drop;
+  // HOLDING REGISTERS OF SOURCES 1 TO 5
+  logic [5:1]       hold_valid;
+  logic [5:1][63:0] hold_record;
+  logic [5:1]       hold_first;
+  logic [5:1]       hold_leave;
+  logic [5:1]       hold_load;
+  logic [5:1]       hold_drop;
 
   // FIFO
   logic [63:0]              storage [DEPTH];
@@ -54,19 +54,22 @@ module rsb_fail_out #(
   assign fifo_full = occupancy == FULL_COUNT;
   assign fifo_empty = occupancy == '0;
 
+  // Source 5 ranks after source 2 and ahead of sources 3 and 4, which keep
+  // their numbers and registers.
   assign hold_first[1] = hold_valid[1];
   assign hold_first[2] = hold_valid[2] & ~hold_valid[1];
-  assign hold_first[3] = hold_valid[3] & ~|hold_valid[2:1];
-  assign hold_first[4] = hold_valid[4] & ~|hold_valid[3:1];
+  assign hold_first[5] = hold_valid[5] & ~|hold_valid[2:1];
+  assign hold_first[3] = hold_valid[3] & ~|hold_valid[2:1] & ~hold_valid[5];
+  assign hold_first[4] = hold_valid[4] & ~|hold_valid[3:1] & ~hold_valid[5];
 
   assign enter = (source_valid[0] | |hold_valid) & ~fifo_full;
-  assign hold_leave = (~source_valid[0] & ~fifo_full) ? hold_first : 4'b0000;
+  assign hold_leave = (~source_valid[0] & ~fifo_full) ? hold_first : 5'b00000;
 
   // The sources leave the DROPPED field at zero, and it is filled in here.
   always_comb begin
     stamped_record = source_record[0];
     if (!source_valid[0]) begin
-      for (int i = 4; i >= 1; i--)
+      for (int i = 5; i >= 1; i--)
         if (hold_first[i])
           stamped_record = hold_record[i];
     end
@@ -74,8 +77,8 @@ module rsb_fail_out #(
   end
 
   // A holding register that empties in this cycle takes a new record at once.
-  assign hold_load = source_valid[4:1] & (~hold_valid | hold_leave);
-  assign hold_drop = source_valid[4:1] & hold_valid & ~hold_leave;
+  assign hold_load = source_valid[5:1] & (~hold_valid | hold_leave);
+  assign hold_drop = source_valid[5:1] & hold_valid & ~hold_leave;
   assign source_drop = source_valid[0] & fifo_full;
 
   always_ff @(posedge clk)
@@ -85,7 +88,7 @@ module rsb_fail_out #(
       hold_valid <= hold_load | (hold_valid & ~hold_leave);
 
   always_ff @(posedge clk)
-    for (int i = 1; i <= 4; i++)
+    for (int i = 1; i <= 5; i++)
       if (hold_load[i])
         hold_record[i] <= source_record[i];
 
@@ -145,7 +148,7 @@ module rsb_fail_out #(
   // Drops are registered before they are added up, which keeps the adder
   // off the arbitration path. A drop in the cycle of an entry goes into the
   // next record.
-  assign drops_now = {2'b00, source_drop} + {2'b00, hold_drop[1]} + {2'b00, hold_drop[2]} + {2'b00, hold_drop[3]} + {2'b00, hold_drop[4]};
+  assign drops_now = {2'b00, source_drop} + {2'b00, hold_drop[1]} + {2'b00, hold_drop[2]} + {2'b00, hold_drop[3]} + {2'b00, hold_drop[4]} + {2'b00, hold_drop[5]};
   assign drops_total = {1'b0, drops_unreported} + {2'b00, dropped_last};
   assign drops_since = (drops_total > 5'd15) ? 4'd15 : drops_total[3:0];
 

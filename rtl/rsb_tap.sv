@@ -43,6 +43,7 @@ module rsb_tap (
   output logic [3:0]   aw_id,
   output logic [35:0]  aw_addr,
   output logic [7:0]   aw_len,
+  output logic         aw_single,
   output logic [2:0]   aw_size,
   output logic [1:0]   aw_burst,
 
@@ -115,6 +116,7 @@ module rsb_tap (
     aw_id <= axi_awid;
     aw_addr <= axi_awaddr;
     aw_len <= axi_awlen;
+    aw_single <= axi_awlen == 8'd0;
     aw_size <= axi_awsize;
     aw_burst <= axi_awburst;
   end

@@ -9,6 +9,7 @@ module rsb_write_path (
   input  logic [3:0]   aw_id,
   input  logic [35:0]  aw_addr,
   input  logic [7:0]   aw_len,
+  input  logic         aw_single,
   input  logic [2:0]   aw_size,
   input  logic [1:0]   aw_burst,
 
@@ -22,6 +23,8 @@ module rsb_write_path (
 
   output logic         unsupported_valid,
   output logic [63:0]  unsupported_record,
+  output logic         protocol_valid,
+  output logic [63:0]  protocol_record,
 
   output logic         alloc_valid,
   output logic [9:0]   alloc_line,
@@ -68,6 +71,7 @@ module rsb_write_path (
   localparam int QUEUE_DEPTH = 9;
   localparam logic [3:0] SKID_LAST = 4'(SKID_DEPTH - 1);
   localparam logic [3:0] QUEUE_LAST = 4'(QUEUE_DEPTH - 1);
+  localparam logic [3:0] SHORT_OFFSET = 4'd15;
 
   // AW DECODE
   logic        aw_incr;
@@ -92,6 +96,9 @@ module rsb_write_path (
   logic [9:0]             queue_line [QUEUE_DEPTH];
   logic [3:0]             queue_lines [QUEUE_DEPTH];
   logic [5:0]             queue_sequence [QUEUE_DEPTH];
+  logic [7:0]             queue_length [QUEUE_DEPTH];
+  logic                   queue_single [QUEUE_DEPTH];
+  logic [4:0]             queue_address_low [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_clk;
   logic [3:0]             queue_tail;
   logic [3:0]             queue_head;
@@ -118,6 +125,24 @@ module rsb_write_path (
   logic [10:0] w_step;
   logic [3:0]  w_offset;
   logic        skid_write;
+
+  // W BURST LENGTH
+  logic [7:0]  w_length;
+  logic [4:0]  w_address_low;
+  logic [7:0]  w_count;
+  logic [7:0]  w_index;
+  logic        w_single;
+  logic        w_next_final;
+  logic        w_final;
+  logic        w_end;
+  logic        w_short;
+  logic        w_ended;
+  logic        w_drop;
+  logic        w_over;
+  logic        w_fault;
+  logic [3:0]  protocol_id;
+  logic [15:0] protocol_address;
+  logic        protocol_short;
 
   // ALLOCATION
   logic       allocating;
@@ -199,8 +224,8 @@ module rsb_write_path (
       unsupported_record <= {3'd4, aw_id, 4'd0, 4'd0, aw_burst, aw_size, aw_len, aw_addr};
 
   // AW QUEUE
-  // An AW leaves the queue once it is allocated and all its beats have
-  // entered the skid. Beats in the skid carry what they need of it.
+  // An AW leaves the queue once it is allocated and its W burst has ended
+  // on wlast. Beats in the skid carry what they need of it.
   assign queue_pop = queue_valid[queue_head] & queue_allocated[queue_head] & queue_done[queue_head];
 
   always_ff @(posedge clk)
@@ -252,6 +277,9 @@ module rsb_write_path (
     logic [9:0]  line;
     logic [3:0]  lines;
     logic [5:0]  sequence_number;
+    logic [7:0]  length;
+    logic        single;
+    logic [4:0]  address_low;
 
     always_ff @(posedge queue_clk[i]) begin
       id <= aw_id;
@@ -262,6 +290,9 @@ module rsb_write_path (
       line <= aw_line;
       lines <= aw_lines;
       sequence_number <= aw_sequence;
+      length <= aw_len;
+      single <= aw_single;
+      address_low <= aw_addr[4:0];
     end
 
     assign queue_id[i] = id;
@@ -272,6 +303,9 @@ module rsb_write_path (
     assign queue_line[i] = line;
     assign queue_lines[i] = lines;
     assign queue_sequence[i] = sequence_number;
+    assign queue_length[i] = length;
+    assign queue_single[i] = single;
+    assign queue_address_low[i] = address_low;
   end
 
   // The head that pops in this cycle has all its beats in the skid and is
@@ -294,6 +328,9 @@ module rsb_write_path (
       w_line = aw_line;
       w_sequence = aw_sequence;
       w_id = aw_id;
+      w_length = aw_len;
+      w_single = aw_single;
+      w_address_low = aw_addr[4:0];
     end else begin
       w_null = queue_null[w_slot];
       w_start = queue_start[w_slot];
@@ -302,16 +339,33 @@ module rsb_write_path (
       w_line = queue_line[w_slot];
       w_sequence = queue_sequence[w_slot];
       w_id = queue_id[w_slot];
+      w_length = queue_length[w_slot];
+      w_single = queue_single[w_slot];
+      w_address_low = queue_address_low[w_slot];
     end
   end
 
   assign w_beat = w_first ? w_start : w_next_beat;
   assign w_step = w_wrap ? ((w_beat & ~{7'd0, w_mask}) | ((w_beat + 11'd1) & {7'd0, w_mask})) : w_beat + 11'd1;
-  assign w_offset = 4'(w_beat[10:1] - w_line);
+  // W BURST LENGTH
+  // Beat len + 1 ends the burst for the block, with or without wlast, and
+  // the beats after it are dropped up to wlast. The last beat of a burst
+  // that ends early takes an offset past every line of its AW, so it waits
+  // until the AW is allocated and its B then closes every line.
+  // Whether a beat is its burst's last by length is known a cycle ahead, so
+  // that the compare stays off the skid write, which is late already.
+  assign w_index = w_first ? 8'd0 : w_count;
+  assign w_final = w_first ? w_single : w_next_final;
+  assign w_end = w_last | w_final;
+  assign w_short = w_last & ~w_final;
+  assign w_over = w_ended | w_drop;
+  assign w_fault = w_ended | (w_short & ~w_over);
 
-  // Beats of a null write are dropped, except the last, which marks the end
-  // of its burst in order with the other beats.
-  assign skid_write = w_accept & (~w_null | w_last);
+  assign w_offset = w_short ? SHORT_OFFSET : 4'(w_beat[10:1] - w_line);
+
+  // Beats of a null write are dropped, except the one that ends its burst,
+  // which marks the end in order with the other beats.
+  assign skid_write = w_accept & ~w_over & (~w_null | w_end);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -327,8 +381,39 @@ module rsb_write_path (
     end
 
   always_ff @(posedge clk)
-    if (w_accept)
+    if (w_accept) begin
       w_next_beat <= w_step;
+      w_count <= w_index + 8'd1;
+      w_next_final <= w_index + 8'd1 == w_length;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      w_ended <= 1'b0;
+      w_drop <= 1'b0;
+    end else if (w_accept) begin
+      w_ended <= ~w_over & w_final & ~w_last;
+      w_drop <= w_over & ~w_last;
+    end
+
+  // W BURST LENGTH RECORD
+  // A long burst is reported at its first beat past len + 1, a short one at
+  // its wlast beat.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      protocol_valid <= 1'b0;
+    else
+      protocol_valid <= w_accept & w_fault;
+
+  // The fields are taken in every cycle, since the fail output reads them
+  // only with protocol_valid. An enable on the fault arrives too late.
+  always_ff @(posedge clk) begin
+    protocol_id <= w_id;
+    protocol_address <= {w_start, w_address_low};
+    protocol_short <= ~w_ended;
+  end
+
+  assign protocol_record = {3'd6, protocol_id, 4'd0, 5'd0, protocol_address, 30'd0, 1'b1, protocol_short};
 
   // ALLOCATION
   // One line a cycle. A line that already has an entry waits for it to be
@@ -428,7 +513,7 @@ module rsb_write_path (
       offset <= w_offset;
       sequence_number <= w_sequence;
       id <= w_id;
-      last <= w_last;
+      last <= w_end;
       null_beat <= w_null;
     end
 
@@ -546,6 +631,7 @@ module rsb_write_path (
       assert (!(aw_valid && queue_valid[queue_tail] && !(queue_pop && queue_head == queue_tail)));
       assert (!(skid_write && skid_valid[skid_tail]));
       assert (!(w_valid && !w_has_aw));
+      assert (!(candidate_valid && skid_last[issue_pointer] && candidate_distance == 6'd0));
       assert (!(commit_valid && commit_index != skid_head));
       assert (!(issue_valid && pending_valid && !issue_null && !pending_null && issue_beat == pending_beat));
     end

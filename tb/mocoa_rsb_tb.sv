@@ -386,7 +386,7 @@ module mocoa_rsb_tb;
       axi_wready = w_go;
       axi_wdata = w_burst.wdata[w_index];
       axi_wstrb = w_burst.wstrb[w_index];
-      axi_wlast = w_index == w_burst.beats() - 1;
+      axi_wlast = w_index == w_burst.w_beats() - 1;
     end else begin
       axi_wvalid = 1'b0;
       axi_wready = junk.chance(50);
@@ -437,7 +437,7 @@ module mocoa_rsb_tb;
     if (aw_go)
       model.aw(aw_burst.id, aw_burst.addr, aw_burst.len, aw_burst.size, aw_burst.kind, now);
     if (w_go)
-      model.w(w_burst.beat_addr(w_index), now);
+      model.w(w_burst.beat_addr(w_index), w_index == w_burst.w_beats() - 1, now);
     if (ar_go)
       model.ar(ar_burst.id, ar_burst.addr, ar_burst.len, ar_burst.size, ar_burst.kind, now);
     if (model.tracking && !model.uncertain(now) && model.reads_open >= READS_THRESHOLD)
@@ -469,7 +469,7 @@ module mocoa_rsb_tb;
     end
     if (errors + model.errors >= 30)
       fail_and_stop("too many errors");
-    if (now > limit_cycles && limit_cycles > 0)
+    if (now - test_start > limit_cycles && limit_cycles > 0)
       fail_and_stop($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit_cycles));
   endtask
 
@@ -2408,38 +2408,268 @@ module mocoa_rsb_tb;
     check_log("mixed", 0);
   endtask
 
+  // W BURST LENGTH
+  // Write data whose every byte differs from each of the given beats
+  function automatic bit [255:0] unlike(bit [255:0] others[$]);
+    bit [255:0] value;
+    bit clash;
+    value = rng.beat();
+    for (int lane = 0; lane < 32; lane++)
+      do begin
+        clash = rsb_random::is_reserved(value[lane*8 +: 8]);
+        foreach (others[index])
+          if (value[lane*8 +: 8] == others[index][lane*8 +: 8])
+            clash = 1;
+        if (clash)
+          value[lane*8 +: 8] = value[lane*8 +: 8] + 8'd37;
+      end while (clash);
+    return value;
+  endfunction
+
+  // A write whose W burst has sent beats where its AW has len + 1 = beats.
+  // Each beat sent differs in every byte from the old bytes of every beat
+  // address it could land on, and from the other beats sent.
+  function automatic rsb_burst bad_write(bit [3:0] id, bit [35:0] addr, int beats, int sent);
+    rsb_burst burst;
+    bit [255:0] others[$];
+    burst = make_write(id, addr, beats);
+    burst.w_count = sent;
+    burst.complete();
+    for (int index = 0; index < beats + sent; index++)
+      others.push_back(ctrl.peek(burst.beat_addr(index)));
+    for (int index = 0; index < sent; index++) begin
+      burst.wdata[index] = unlike(others);
+      others.push_back(burst.wdata[index]);
+    end
+    return burst;
+  endfunction
+
+  task automatic test_wburst();
+    rsb_burst first;
+    rsb_burst second;
+    rsb_burst burst;
+    rsb_burst long_burst;
+    rsb_burst held_line;
+    rsb_burst short_burst;
+    rsb_burst bad[$];
+    bit [255:0] old_data[$];
+    bit [255:0] others[$];
+    bit [35:0] outside;
+    counters_t baseline;
+    int drops_reported;
+    limit_cycles = 40000;
+    setup(pick_window());
+    read_counters(baseline);
+    drops_reported = model.drops_reported;
+    outside = base ^ 36'h0_0001_0000;
+
+    // random traffic in lines 256 to 767 throughout
+    background_traffic();
+    traffic.inject_percent = 2;
+    cycles(300);
+
+    // C15: AW ID 0 and AW ID 1 of one beat each, then three W beats for ID 0
+    // and one for ID 1. The traffic pauses and the first W beat is held
+    // until both AWs are sent, because throttle can delay the second AW.
+    traffic.enabled = 0;
+    while (!engine.idle())
+      cycles(1);
+    first = bad_write(0, line_addr(0), 1, 3);
+    first.w_lag = limit_cycles;
+    second = make_write(1, line_addr(1), 1);
+    others = first.wdata;
+    others.push_back(ctrl.peek(line_addr(1)));
+    second.wdata[0] = unlike(others);
+    second.w_lag = 0;
+    issue(first);
+    issue(second);
+    bad.push_back(first);
+    wait_issued(second);
+    first.w_lag = 0;
+    traffic.enabled = 1;
+
+    // short bursts, one of them a null write outside the window
+    burst = bad_write(2, line_addr(8), 4, 3);
+    issue(burst);
+    bad.push_back(burst);
+    burst = bad_write(3, line_addr(24), 16, 1);
+    burst.w_lag = 0;
+    issue(burst);
+    bad.push_back(burst);
+    burst = bad_write(4, outside + 36'h800, 4, 2);
+    issue(burst);
+    bad.push_back(burst);
+
+    // long bursts, whose extra beats would run on into the next line
+    long_burst = bad_write(5, line_addr(16), 2, 5);
+    long_burst.w_lag = 0;
+    issue(long_burst);
+    bad.push_back(long_burst);
+    burst = bad_write(6, outside + 36'h400, 2, 4);
+    issue(burst);
+    bad.push_back(burst);
+    foreach (bad[index])
+      wait_done(bad[index]);
+    wait_done(second);
+    cycles(1000);
+    drain();
+    note($sformatf("%0d PROTOCOL records for W bursts and %0d dropped behind an earlier one, %0d expected",
+                   model.w_protocol_received, model.w_protocol_dropped, model.w_protocol_expected));
+    if (model.w_protocol_expected != bad.size())
+      fail($sformatf("bench: %0d PROTOCOL records expected for %0d bad bursts", model.w_protocol_expected, bad.size()));
+    if (model.w_protocol_received + model.w_protocol_dropped != model.w_protocol_expected)
+      fail($sformatf("%0d PROTOCOL records for W bursts and %0d dropped, expected %0d", model.w_protocol_received,
+                     model.w_protocol_dropped, model.w_protocol_expected));
+
+    // The shadow holds what the model holds. The reads carry no injected
+    // lanes, so a single MISMATCH fails the test.
+    verify_lines(line_addr(0), 4, 0);
+    verify_lines(line_addr(8), 4, 0);
+    verify_lines(line_addr(16), 4, 0);
+    verify_lines(line_addr(24), 8, 0);
+
+    // the dropped beats read back where they could have landed must fail
+    for (int index = 0; index < 4; index++) begin
+      old_data.delete();
+      old_data.push_back(first.wdata[1 + index % 2]);
+      stale_read(4'(1 + index), line_addr(0) + 36'(32 + 32 * (index / 2)), old_data, burst);
+    end
+    old_data.delete();
+    for (int index = 2; index < 5; index++)
+      old_data.push_back(long_burst.wdata[index]);
+    stale_read(7, line_addr(17), old_data, burst);
+    drain();
+
+    // every line of a bad burst takes a new write, so none was left open
+    for (int line = 0; line < 32; line += 8) begin
+      burst = make_write(4'(8 + line / 8), line_addr(line), line == 24 ? 16 : 4);
+      issue(burst);
+    end
+    drain();
+    verify_lines(line_addr(0), 32, 5);
+    verify_lines(line_addr(256), 512, 2);
+
+    // SHORT BURST BEHIND A HELD LINE
+    // The short burst covers lines 40 to 42, and line 42 is held by an
+    // earlier write whose B comes late. The burst's own B is given first, so
+    // the block must keep it until line 42 is allocated, or that entry is
+    // never closed and the rewrite below waits at allocation for good.
+    held_line = make_write(9, line_addr(42), 2);
+    held_line.b_delay = 200;
+    held_line.w_lag = 0;
+    issue(held_line);
+    short_burst = bad_write(10, line_addr(40) + 36'h20, 4, 3);
+    short_burst.b_delay = 2;
+    short_burst.w_lag = 0;
+    issue(short_burst);
+    wait_done(held_line);
+    wait_done(short_burst);
+    if (short_burst.b_cycle >= held_line.b_cycle)
+      fail("bench: the short burst's B came after the B of the write that holds its last line");
+    drain();
+    if (model.w_protocol_received + model.w_protocol_dropped != model.w_protocol_expected ||
+        model.w_protocol_expected != bad.size() + 1)
+      fail($sformatf("%0d PROTOCOL records for W bursts and %0d dropped, expected %0d", model.w_protocol_received,
+                     model.w_protocol_dropped, bad.size() + 1));
+    verify_lines(line_addr(40), 4, 0);
+
+    // every line of the short burst takes a new write that merges
+    snapshot(line_addr(40), 16, old_data);
+    burst = make_write(11, line_addr(40), 16);
+    foreach (burst.wdata[index])
+      burst.wdata[index] = distinct_beat(old_data[index], old_data[index]);
+    issue(burst);
+    drain();
+    while (old_data.size() > 6)
+      void'(old_data.pop_back());
+    stale_read(12, line_addr(40), old_data, burst);
+    drain();
+    verify_lines(line_addr(40), 8, 0);
+
+    // a dropped W burst record is counted in the next record that enters
+    if (model.drops_reported - drops_reported != model.dropped_records - baseline.dropped)
+      fail($sformatf("wburst: the records carry %0d drops, %0d records went missing",
+                     model.drops_reported - drops_reported, model.dropped_records - baseline.dropped));
+    check_counters(baseline, "wburst");
+    check_log("wburst");
+  endtask
+
   // RUN
+  // +test takes a list such as errors,wburst. Each test after the first
+  // starts from a reset of both domains, with new bench objects seeded as
+  // when it runs alone.
+  int test_start = 0;
+
+  function automatic void split_tests(string list, ref string names[$]);
+    int first;
+    first = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list.getc(index) == ",") begin
+        if (index > first)
+          names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  function automatic void renew_bench();
+    rng = new(seed);
+    junk = new(seed + 1000);
+    engine = new(rng);
+    ctrl = new(rng);
+    traffic = new(rng, engine, ctrl);
+    traffic.b_limit = B_LIMIT;
+    model = new();
+    throttle_lag = 2;
+    ready_stall_percent = 0;
+    shared_bus = 0;
+    sink_mode = 0;
+  endfunction
+
   initial begin
+    string test_list;
+    string tests[$];
     limit_cycles = 400000;
     #0.05;
-    power_up();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "conflicts": test_conflicts();
-      "table": test_table();
-      "onebank": test_onebank();
-      "throttle": test_throttle();
-      "errors": test_errors();
-      "resets": test_resets();
-      "ring": test_ring();
-      "backpressure": test_backpressure();
-      "scan": test_scan();
-      "mixed": test_mixed();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    drain();
-    errors += model.errors;
-    if (traffic.condition_misses > 0 && traffic.keep_conditions)
-      note($sformatf("%0d bursts could not be placed under the throughput conditions", traffic.condition_misses));
-    note($sformatf("%0d records, %0d beats compared, %0d unsupported bursts, %0d records dropped, %0d throttle cycles",
-                   model.records_received, model.checked_beats, model.unsupported_bursts, model.dropped_records,
-                   throttle_cycles));
+    test_list = test_name;
+    split_tests(test_list, tests);
+    foreach (tests[position]) begin
+      test_name = tests[position];
+      if (position > 0) begin
+        renew_bench();
+        test_start = now;
+      end
+      power_up();
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "conflicts": test_conflicts();
+        "table": test_table();
+        "onebank": test_onebank();
+        "throttle": test_throttle();
+        "errors": test_errors();
+        "resets": test_resets();
+        "ring": test_ring();
+        "backpressure": test_backpressure();
+        "scan": test_scan();
+        "mixed": test_mixed();
+        "wburst": test_wburst();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      drain();
+      errors += model.errors;
+      if (traffic.condition_misses > 0 && traffic.keep_conditions)
+        note($sformatf("%0d bursts could not be placed under the throughput conditions", traffic.condition_misses));
+      note($sformatf("%0d records, %0d beats compared, %0d unsupported bursts, %0d records dropped, %0d throttle cycles",
+                     model.records_received, model.checked_beats, model.unsupported_bursts, model.dropped_records,
+                     throttle_cycles));
+    end
     finished = 1;
+    if (tests.size() == 0)
+      fail("no test named");
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL test %s with %0d errors", test_name, errors);
+      $display("BENCH FAIL test %s with %0d errors", test_list, errors);
     $finish;
   end
 

@@ -12,6 +12,7 @@ class rsb_burst;
   // WRITE DATA AND RESPONSE
   bit [255:0] wdata[$];
   bit [31:0] wstrb[$];
+  int w_count = -1;                  // W beats sent, wlast on the last; below zero: len + 1
   int effect_delay = 0;              // cycles from a W beat to its memory write
   int b_delay = 4;                   // cycles from wlast to B, at least one
   bit [1:0] bresp = 2'd0;
@@ -53,6 +54,10 @@ class rsb_burst;
 
   function int beats();
     return int'(len) + 1;
+  endfunction
+
+  function int w_beats();
+    return w_count < 0 ? beats() : w_count;
   endfunction
 
   // Beat address by the AXI rules for aligned and unaligned starts
@@ -112,9 +117,9 @@ class rsb_burst;
       expect_bad.push_back(32'd0);
     while (has_expect.size() < beats())
       has_expect.push_back(1'b0);
-    while (write && wstrb.size() < beats())
+    while (write && (wstrb.size() < beats() || wstrb.size() < w_beats()))
       wstrb.push_back(32'hFFFF_FFFF);
-    while (write && wdata.size() < beats())
+    while (write && (wdata.size() < beats() || wdata.size() < w_beats()))
       wdata.push_back(256'd0);
   endfunction
 endclass

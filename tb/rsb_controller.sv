@@ -117,6 +117,8 @@ class rsb_controller;
     writes_open++;
   endfunction
 
+  // Beats past the AW's length never reach memory, and those that a short
+  // burst lacks leave the old bytes
   function void accept_w(rsb_burst burst, int index, int cyc);
     pending_t entry;
     int due;
@@ -126,9 +128,10 @@ class rsb_controller;
     entry.w_cycle = cyc;
     entry.due = cyc + burst.effect_delay;
     entry.serial = burst.serial;
-    pending.push_back(entry);
+    if (index < burst.beats())
+      pending.push_back(entry);
     w_beats++;
-    if (index == burst.beats() - 1) begin
+    if (index == burst.w_beats() - 1) begin
       burst.last_cycle = cyc;
       due = cyc + (burst.b_delay < 1 ? 1 : burst.b_delay);
       if (b_deadline > 0 && due > burst.issue_cycle + b_deadline)

@@ -58,7 +58,7 @@ class rsb_engine;
     int index;
     index = burst.beats_done;
     burst.beats_done++;
-    if (burst.beats_done == burst.beats())
+    if (burst.beats_done == burst.w_beats())
       void'(w_open.pop_front());
     return index;
   endfunction

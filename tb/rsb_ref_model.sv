@@ -5,6 +5,7 @@ class rsb_ref_model;
     bit optional;
     int expire;
     bit timed;                       // held to the record latency limit
+    bit droppable;                   // its holding register may still hold an earlier record
   } expect_t;
 
   typedef struct {
@@ -18,6 +19,13 @@ class rsb_ref_model;
     int cycle;
   } request_t;
 
+  typedef struct {
+    bit [3:0] id;
+    bit [35:0] addr;
+    bit [7:0] len;
+    int count;
+  } w_burst_t;
+
   localparam bit [63:0] DROP_FIELD = 64'h01E0_0000_0000_0000;
   localparam int LATENCY_LIMIT = 10;
   localparam int LOG_DEPTH = 128;
@@ -25,6 +33,7 @@ class rsb_ref_model;
   expect_t expected[$];
   request_t reads[16][$];
   request_t writes[16][$];
+  w_burst_t w_order[$];              // AWs in order, each until its wlast beat
   int last_w_cycle[bit [29:0]];
 
   bit tracking = 0;
@@ -39,6 +48,9 @@ class rsb_ref_model;
   int records_received = 0;
   int checked_beats = 0;
   int unsupported_bursts = 0;
+  int w_protocol_expected = 0;       // PROTOCOL records of bad W bursts
+  int w_protocol_received = 0;
+  int w_protocol_dropped = 0;
   int drops_reported = 0;
   int dropped_records = 0;
   int worst_latency = -1;
@@ -68,6 +80,7 @@ class rsb_ref_model;
       reads[id].delete();
       writes[id].delete();
     end
+    w_order.delete();
     reads_ended += reads_open;
     reads_open = 0;
   endfunction
@@ -127,6 +140,7 @@ class rsb_ref_model;
     entry.optional = optional || uncertain(cyc);
     entry.expire = cyc + 2000;
     entry.timed = timed && !entry.optional;
+    entry.droppable = 0;
     expected.push_back(entry);
   endfunction
 
@@ -159,6 +173,7 @@ class rsb_ref_model;
       return;
     request = describe(1, addr, len, size, kind);
     writes[id].push_back(request);
+    w_order.push_back('{id, addr, len, 0});
     if (!request.supported) begin
       expect_record(unsupported_record(4, id, request), cyc, !armed, 0);
       unsupported_bursts++;
@@ -170,9 +185,62 @@ class rsb_ref_model;
     end
   endfunction
 
-  function void w(bit [35:0] addr, int cyc);
-    if (tracking)
+  // W BURST LENGTH
+  // A burst is counted against its AW's len, null writes included. Beats
+  // past len + 1 are dropped and the beats that a short burst lacks keep the
+  // old bytes. The controller's memory does the same, so reads compare
+  // against it and only the record is predicted here.
+  function bit [63:0] w_burst_record(w_burst_t burst, bit [1:0] source);
+    bit [63:0] value;
+    value = record(6, burst.id);
+    value[47:32] = burst.addr[15:0];
+    value[1:0] = source;
+    return value;
+  endfunction
+
+  static function bit is_w_protocol(bit [63:0] value);
+    return value[63:61] == 3'd6 && value[1];
+  endfunction
+
+  // The W burst records share one holding register in the block. While an
+  // earlier one has not left the stream that register may still be full, so
+  // the new record may be dropped and counted instead.
+  function void expect_w_protocol(bit [63:0] value, int cyc);
+    bit waiting;
+    waiting = 0;
+    foreach (expected[index])
+      if (is_w_protocol(expected[index].value))
+        waiting = 1;
+    expect_record(value, cyc, 0, 0);
+    expected[expected.size() - 1].droppable = waiting && !expected[expected.size() - 1].optional;
+    w_protocol_expected++;
+  endfunction
+
+  function void record_dropped(int index);
+    dropped_records++;
+    if (is_w_protocol(expected[index].value))
+      w_protocol_dropped++;
+  endfunction
+
+  function void w(bit [35:0] addr, bit last, int cyc);
+    int expected_beats;
+    if (!tracking)
+      return;
+    if (w_order.size() == 0) begin
+      error("bench: a W beat with no AW ahead of it");
+      return;
+    end
+    w_order[0].count++;
+    expected_beats = int'(w_order[0].len) + 1;
+    if (w_order[0].count <= expected_beats)
       last_w_cycle[addr[35:6]] = cyc;
+    if (w_order[0].count == expected_beats + 1)
+      expect_w_protocol(w_burst_record(w_order[0], 2'd2), cyc);
+    if (last) begin
+      if (w_order[0].count < expected_beats)
+        expect_w_protocol(w_burst_record(w_order[0], 2'd3), cyc);
+      void'(w_order.pop_front());
+    end
   endfunction
 
   function void b(bit [3:0] id, bit [1:0] resp, int cyc);
@@ -264,6 +332,8 @@ class rsb_ref_model;
         found = index;
     drops_reported += int'(value[56:53]);
     records_received++;
+    if (is_w_protocol(value))
+      w_protocol_received++;
     if (log_records.size() < LOG_DEPTH)
       log_records.push_back(value);
     else
@@ -294,8 +364,11 @@ class rsb_ref_model;
   function void check_overdue(int cyc, int limit);
     for (int index = expected.size() - 1; index >= 0; index--)
       if (!expected[index].optional && expected[index].cycle + limit < cyc) begin
-        error($sformatf("no fail record %016h for the event in cycle %0d", expected[index].value,
-                        expected[index].cycle));
+        if (expected[index].droppable)
+          record_dropped(index);
+        else
+          error($sformatf("no fail record %016h for the event in cycle %0d", expected[index].value,
+                          expected[index].cycle));
         expected.delete(index);
       end
   endfunction
@@ -321,8 +394,8 @@ class rsb_ref_model;
   function void settle();
     for (int index = expected.size() - 1; index >= 0; index--) begin
       if (!expected[index].optional) begin
-        if (allow_drops)
-          dropped_records++;
+        if (allow_drops || expected[index].droppable)
+          record_dropped(index);
         else
           error($sformatf("no fail record %016h for the event in cycle %0d", expected[index].value,
                           expected[index].cycle));

@@ -138,6 +138,7 @@ module rsb_write_path_tb;
     .aw_id              (aw_id),
     .aw_addr            (aw_addr),
     .aw_len             (aw_len),
+    .aw_single          (aw_len == 8'd0),
     .aw_size            (aw_size),
     .aw_burst           (aw_burst),
     .w_valid            (w_valid),
