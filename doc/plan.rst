@@ -516,6 +516,89 @@ Route-30's tree stage equals that of route-22 and route-23; its ECO took
 eight clock gates to SLVT and eight macro feeds to LVT. Route-23, without
 that step, read 82.2 ps of core skew.
 
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+From release 1.3 every macro clock pin has a clock gate of its own. The macro
+views charge 1.345 pJ for each clock edge whether or not the port is enabled,
+which is about 2.15 mW a pin at 800 MHz, and 23 pins run on ``core_clk``.
+Most of them are idle in most cycles. A bank pair is accessed in about one
+cycle in four under the sustained workload, and a prior half only on a commit
+or a check hit.
+
+Each macro wrapper (``rsb_sram_256x128``, ``rsb_sram_64x256``,
+``rsb_rf_64x64``, ``rsb_rf_128x64``) puts an ``rsb_clock_gate`` in front of
+each clock pin. The gate's enable is the port's own access enable, the same
+net that drives the macro's ``ce_in``, ``wen_in`` or ``ren_in``, so the macro
+sees an edge in exactly the cycles in which it acts on one. The behavioural
+models and the views do nothing on an edge without the enable, so the outputs
+of the block do not change. The test enable is ``scan_en``, as for every other
+gate.
+
+====================  ============  ==========  ======================================
+Macro                 Pin           Clock       Gate enable
+====================  ============  ==========  ======================================
+Shadow, 16            ``clk``       core        Check read, write read or commit in the
+                                                bank (both macros of a bank alike)
+Prior store, 2        ``clk``       core        Commit to the half or check read of it
+Strobe store          ``wclk``      core        Strobe write
+Strobe store          ``rclk``      core        Prior read of the check
+Read tracker          ``wclk``      core        AR tapped
+Read tracker          ``rclk``      core        R beat of a listed read
+Fail log              ``wclk``      core        Record stored (not full)
+Fail log              ``rclk``      ring        Head advance, head hidden, or both
+                                                resets clearing the pointer
+====================  ============  ==========  ======================================
+
+The log's read port read the word at ``read_next`` in every ring cycle up to
+release 1.2. The gated port reads when the read pointer moves (a pop that
+advances, or the clear by both resets) and in every cycle in which the head is
+hidden (log empty or settling). The word at the read pointer can change only
+while the ring side sees the log empty, since the core writes at the read
+pointer only after a clear or when the log has drained, and its write pointer
+reaches the ring side two ring cycles after the write. The head register
+therefore holds what the ungated port would have read in every cycle in which
+it is shown.
+
+Timing of the enables
+^^^^^^^^^^^^^^^^^^^^^
+
+The gate is an ``ICGx2_ASAP7_75t_R`` whose latch takes the enable while the
+clock is low, so the enable must meet the gate's setup at its own clock pin,
+which leads the macro pin by the gate's delay. In route-35 every macro enable
+met the macro's setup at SS with at least 265 ps to spare (the shadow
+``ce_in`` of banks 4 to 7 least, all others over 430 ps), against about
+45 ps that the gate's delay and setup take. The enables are therefore left
+in the cycle in which they were computed. The log's read enable is on
+``ring_clk`` and has most of a 5 ns period.
+
+Clock tree with the gates
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The gate takes the place of the feed buffer that each macro clock pin had on
+its own. The tree builder sees neither the gate nor the macro. After the tree
+is built each gate is placed beside its macro pin and fed from a tap of the
+register tree, chosen as before so that the macro pin, with the gate's delay
+included, arrives 12 to 30 ps before the mean register arrival at SS and at
+least 8 ps before it at FF. The macro inputs still come from registers that
+need 50 ps of hold at the macro, so the pin keeps its place at the early end
+of the skew window, and the known risk of short shadow read paths at FF is
+argued at the pin exactly as before. The gate's own enable is launched by
+registers at the mean arrival and captured at the gate's clock pin, which
+leads the macro pin, so its hold check gains the gate's delay.
+
+What the macros see in ``shift``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In ``shift`` the test enable holds every gate open, so each macro is clocked
+by ``scan_clk`` on every shift cycle, with enables, addresses and data taken
+from flops that are shifting. Its contents are arbitrary after a shift, as
+they were in release 1.2, and a functional reset after scan does not restore
+them. The engine writes the window again before checking is armed, as after
+any start. With
+``test_mode`` high and ``scan_en`` low, each gate passes an edge only when
+its enable is set, as in ``func``.
+
 Every crossing between the domains, in both directions, and every reset input
 is bounded by ``set_max_delay -ignore_clock_latency`` of one core period with
 ``set_false_path -hold``. There are no clock groups and no multicycle paths.
