@@ -33,7 +33,6 @@ include tools/tools.mk
 -include model/model.mk
 include checks/checks.mk
 include flow/backend.mk
-include eco/eco.mk
 
 .PHONY: all synth floorplan place image image-final check check-cases equiv early bench lock-bench function ci FORCE
 all: place
@@ -130,12 +129,11 @@ bench-assert-cases:
 
 # DIRECTED BENCH OF THE WRITE PATH
 # The write path, write table and banks, wired as in the top, from the RTL folder DIRECTED_RTL. Each test must
-# pass or end on BENCH FAIL as listed, and a test in neither list must still run. The lists are those of the
-# RTL in rtl/, in which the W burst length hazard of release 1.1 must still show.
+# pass or end on BENCH FAIL as listed, and a test in neither list must still run.
 DIRECTED_RTL ?= rtl
 DIRECTED_BENCH_ROOT ?= .
-DIRECTED_PASS ?= bypass_timing
-DIRECTED_FAIL ?= long_burst short_burst
+DIRECTED_PASS ?= bypass_timing long_burst short_burst
+DIRECTED_FAIL ?=
 DIRECTED_BUILD ?= $(BUILD)/directed
 DIRECTED_CASES := $(BUILD)/directed_cases
 DIRECTED = python3 checks/directed_bench.py --simulator "$(BENCH_VERILATE)"
@@ -145,12 +143,16 @@ directed:
 	$(DIRECTED) --rtl $(DIRECTED_RTL) --bench-root $(DIRECTED_BENCH_ROOT) --out $(DIRECTED_BUILD) \
 	  --pass $(DIRECTED_PASS) --fail $(DIRECTED_FAIL)
 
-# Each case patches a copy of the RTL, and the target must then fail with a judged failure (exit 1).
+# Each case patches a copy of the RTL, and of the bench where it has a bench.patch, and the target must then fail
+# with a judged failure (exit 1). Case directed_release_1_1 is release 1.1's write path, which lacks the W burst
+# length rule.
 directed-cases:
 	@for case in tests/cases/directed_*; do \
 	  name=$$(basename $$case); out=$(DIRECTED_CASES)/$$name; \
 	  rm -rf $$out && mkdir -p $$out && cp -r $(DIRECTED_RTL) $$out/rtl && patch -s -d $$out -p1 < $$case/rtl.patch || exit 1; \
-	  $(DIRECTED) --rtl $$out/rtl --out $$out --pass $$(cat $$case/pass) > $$out.log 2>&1; code=$$?; \
+	  cp --parents tb/write_path/*.sv $$out || exit 1; \
+	  if [ -f $$case/bench.patch ]; then patch -s -d $$out -p1 < $$case/bench.patch || exit 1; fi; \
+	  $(DIRECTED) --rtl $$out/rtl --bench-root $$out --out $$out --pass $$(cat $$case/pass) > $$out.log 2>&1; code=$$?; \
 	  grep -E '^directed: |BENCH FAIL' $$out.log | head -8; \
 	  if [ $$code -eq 1 ]; then echo "$$name: rejected as expected"; \
 	  else echo "$$name: exit $$code, expected a judged failure"; exit 1; fi; \
@@ -179,20 +181,16 @@ regress-cases:
 	done
 
 # CONTINUOUS INTEGRATION
-# Release 1.2 is the frozen sources with the ECO patch applied, so CI checks the patched copy: the function checks
-# (bench, coverage, mutants) beside the directed bench and the flow through placement, in a build folder of its own.
-# The cases run on the frozen RTL, where the directed bench's burst tests must still fail.
-RELEASE := BUILD=$(ECO)/flow_build RTL_FILES="$(ECO_RTL_FILES)" CONFIG=$(ECO_CONFIG) BENCH_DESIGN=eco/design.json \
-  DIRECTED_RTL=$(ECO_SOURCE)/rtl DIRECTED_BENCH_ROOT=$(ECO_SOURCE) DIRECTED_PASS="bypass_timing long_burst short_burst" DIRECTED_FAIL=
+# The function checks (bench, coverage, mutants) run beside the directed bench and the flow through placement.
 CI_STEPS := bench-assert directed place equiv early check
-CI_CASES := bench-assert-cases directed directed-cases check-cases
-ci: eco-source
+CI_CASES := bench-assert-cases directed-cases check-cases
+ci:
 	@mkdir -p $(BUILD); \
-	$(MAKE) --no-print-directory $(RELEASE) function > $(BUILD)/ci_function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory function > $(BUILD)/ci_function.log 2>&1 & function_pid=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $(RELEASE) $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	for step in $(CI_CASES); do \

@@ -6,7 +6,7 @@ VIEW_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/views.tcl
 VIEW_CORNERS := ss tt ff
 VIEWS := $(FLOW)/views
 
-.PHONY: cts route eco finish views signoff-1.1
+.PHONY: cts route eco finish views
 
 # STAGE KEYS
 KEY_cts := $(FLOW)/3_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)
@@ -57,12 +57,24 @@ $(VIEWS)/$(DESIGN_TOP).lef: $(FLOW)/keys/views.key
 	done
 	@ls $(VIEWS)
 
-# SIGN-OFF OF RELEASE 1.1
+# RELEASE 1.2 FLOORPLAN
+# The block drops into release 1.2's place on the chip. Sign-off's frozen check compares ports, pins, pin order and
+# outline with release 1.2's floorplan, which its own commit rebuilds. Its final DEF has the same 848 pins and outline.
+RELEASE_1_2 := 73ef531
+RELEASE_1_2_DIR := $(BUILD)/release_1_2
+release-1.2-floorplan: $(RELEASE_1_2_DIR)/build/flow/2_floorplan.def
+$(RELEASE_1_2_DIR)/build/flow/2_floorplan.def:
+	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)
+	$(MAKE) -C $(RELEASE_1_2_DIR) --no-print-directory floorplan > $(RELEASE_1_2_DIR).log 2>&1 || { tail -20 $(RELEASE_1_2_DIR).log; exit 1; }
+
+# SIGN-OFF
 # The own checks and the read-back of the views run even when the sign-off command fails, so that every figure comes
 # out of one call.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff-1.1: $(FLOW)/6_final.gds $(VIEWS)/$(DESIGN_TOP).lef $(FLOW)/6_final.png
+.PHONY: signoff release-1.2-floorplan
+signoff: $(FLOW)/6_final.gds $(VIEWS)/$(DESIGN_TOP).lef $(FLOW)/6_final.png $(RELEASE_1_2_DIR)/build/flow/2_floorplan.def
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
