@@ -4,7 +4,11 @@ source tools/layout.tcl
 set design_top mocoa_rsb
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(FLOW_BUILD)
+# Eight threads, so that runs repeat. Runs side by side take fewer through LAYOUT_THREADS.
 set thread_count 8
+if {[info exists ::env(LAYOUT_THREADS)]} {
+    set thread_count $::env(LAYOUT_THREADS)
+}
 set site_name asap7sc7p5t
 set cell_vts {R L SL}
 set macro_masters {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64}
