@@ -10,7 +10,9 @@ the clock mux, C15 while answering the review of C6 (section Review of the
 write bypass departure), C16 and C17 while the bench was built with
 assertions, C18 from a warning of synthesis, C19 to C21 from the mutants
 that the sign-off leaves alive on the RTL of release 1.1, and C22 from one
-that it left alive on release 1.2. All are kept in the
+that it left alive on release 1.2, and M1 to M5 in the review of the macro
+clock gates of release 1.3 (section Review of the macro clock gates). All
+are kept in the
 same form. The fixes below are those now
 built.
 
@@ -678,3 +680,86 @@ apart, and the shortest gap that it sees is 10 cycles.
 allocation, and ``bypass_timing`` then fails on rows read one cycle apart,
 on the chain and on the shadow. The same work found the W burst length
 hazard listed as C15, which ``long_burst`` and ``short_burst`` show.
+
+Review of the macro clock gates
+-------------------------------
+
+Release 1.3 puts a clock gate in front of every macro clock pin (*Mocoa-RSB
+plan*, section Macro clock gates). The change was reviewed from the
+requirements and the plan alone, before the RTL was merged, on the cases of
+an enable's setup at SS, a shadow read at FF behind a gated clock, two
+accesses to a bank one cycle apart, a bank idle for many cycles and then
+read, the log's two clocks, scan shift and capture, and each reset alone in
+mid-traffic with an access in the first cycle after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 32 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The log is empty at pointer 5 when ``ring_rst_n`` falls. The core
+       stores a record in word 5. If the ring reset held the log's hidden
+       term off, no read edge would follow the write, and the first head
+       shown after the reset would be the word of the previous lap.
+     - medium
+     - The RTL takes empty from the pointers, which neither reset alone
+       clears, so the read port goes on reading while the ring is in reset.
+       The plan now says so.
+     - Reasoning on the RTL. No run drives this exact sequence. The
+       bench's ring reset alone (``bench: test=resets``) resets the ring
+       with records in the log, and the bench is locked for this release.
+   * - M2
+     - The ECO of route-30 made early macro pins later by giving their feed
+       buffers an LVT or RVT twin (core skew 82.2 ps before, 66.6 ps
+       after). The RTL's gate is an RVT cell already, so an early pin could
+       not be slowed and skew would return toward 82 ps.
+     - medium
+     - The gates stand in their SLVT twin from the tree stage on, and the
+       ECO's Vt step treats them as it treated the feed buffers.
+     - Own clock tree check of the release 1.3 runs (core skew over all
+       sinks at SS).
+   * - M3
+     - The plan's window (12 to 30 ps before the mean at SS, 8 ps at FF)
+       contradicts route-30's least lead of 1.8 ps at SS and 2.1 ps at FF,
+       and the FF hold of the macro inputs was argued from the window.
+     - medium
+     - The window is a tree-stage estimate, which the plan now says. Hold
+       into the macros rests on hold repair and the sign-off's FF hold on
+       the extracted layout, and the own clock tree check requires every
+       macro pin to lead the mean at SS, TT and FF.
+     - Sign-off ``slack`` (hold at FF), own clock tree check.
+   * - M4
+     - The log's read gate is on ``ring_clk``. Hung on a ring leaf like a
+       register, its pin would trail the ring registers by the gate's delay
+       and the read address would need more hold.
+     - low
+     - The read gate is fed from the ring tree against the ring registers'
+       mean, with the same window as the core gates.
+     - Tree stage log of the release 1.3 runs, sign-off ``slack``.
+   * - M5
+     - The strobe store's write port runs on every written beat and the
+       tracker's read port on every R beat, so at one beat a cycle each
+       draws about 2.15 mW at its clock pin alone, above the 0.6 mW per
+       two-port that the IR analysis takes.
+     - low
+     - The IR analysis keeps the specification's macro figures, which stay
+       locked. The plan states which pins gain nothing, and the integration
+       notes give the macro power of the workload run beside the figures
+       of the IR analysis.
+     - Sign-off ``power`` and ``ir``.
+
+The other cases held. The enable's setup keeps about 200 ps at SS with the
+gate's delay and setup counted at 100 ps. Accesses in two adjacent cycles
+pass both edges, since the gate's latch is open in every low phase, and the
+missing write bypass is the same declared departure as before. An idle bank
+keeps its contents and its row register has its own gate. In ``shift`` the
+test enable holds every gate open as in release 1.2, and with ``test_mode``
+high and ``scan_en`` low the gates follow the functional enables. The
+enables are unknown only until the synchronous reset acts, and the log head
+is shown only from a non-empty log, so the four-state reset simulation
+gains no unknown control output.

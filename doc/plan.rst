@@ -522,9 +522,12 @@ Macro clock gates
 From release 1.3 every macro clock pin has a clock gate of its own. The macro
 views charge 1.345 pJ for each clock edge whether or not the port is enabled,
 which is about 2.15 mW a pin at 800 MHz, and 23 pins run on ``core_clk``.
-Most of them are idle in most cycles. A bank pair is accessed in about one
-cycle in four under the sustained workload, and a prior half only on a commit
-or a check hit.
+Most of them are idle in most cycles. A bank pair is accessed in at most one
+cycle in four (two accesses for each written beat, one for each read beat,
+over eight banks), and a prior half only on a commit or a check hit. The
+strobe store's write port runs on every written beat and the tracker's read
+port on every R beat, so at one beat a cycle of either kind one of those pins
+is clocked in every cycle and its gate saves nothing.
 
 Each macro wrapper (``rsb_sram_256x128``, ``rsb_sram_64x256``,
 ``rsb_rf_64x64``, ``rsb_rf_128x64``) puts an ``rsb_clock_gate`` in front of
@@ -553,12 +556,15 @@ Fail log              ``rclk``      ring        Head advance, head hidden, or bo
 The log's read port read the word at ``read_next`` in every ring cycle up to
 release 1.2. The gated port reads when the read pointer moves (a pop that
 advances, or the clear by both resets) and in every cycle in which the head is
-hidden (log empty or settling). The word at the read pointer can change only
+hidden (log empty or settling). Empty is taken from the pointers, which
+neither reset alone clears, so the port goes on reading an empty log while
+the ring is in reset. The word at the read pointer can change only
 while the ring side sees the log empty, since the core writes at the read
 pointer only after a clear or when the log has drained, and its write pointer
 reaches the ring side two ring cycles after the write. The head register
 therefore holds what the ungated port would have read in every cycle in which
-it is shown.
+it is shown. The clear term is needed only when both resets are shorter than
+the eight ring cycles that the pointers take to settle.
 
 Timing of the enables
 ^^^^^^^^^^^^^^^^^^^^^
@@ -567,8 +573,10 @@ The gate is an ``ICGx2_ASAP7_75t_R`` whose latch takes the enable while the
 clock is low, so the enable must meet the gate's setup at its own clock pin,
 which leads the macro pin by the gate's delay. In route-35 every macro enable
 met the macro's setup at SS with at least 265 ps to spare (the shadow
-``ce_in`` of banks 4 to 7 least, all others over 430 ps), against about
-45 ps that the gate's delay and setup take. The enables are therefore left
+``ce_in`` of banks 4 to 7 least, all others over 430 ps). The enable now
+meets the gate's setup at the gate's clock pin, which leads the macro pin by
+the gate's delay (46.5 ps for a register gate in route-23), so about 200 ps
+remain even if the gate and its setup take 100 ps. The enables are therefore left
 in the cycle in which they were computed. The log's read enable is on
 ``ring_clk`` and has most of a 5 ns period.
 
@@ -577,15 +585,26 @@ Clock tree with the gates
 
 The gate takes the place of the feed buffer that each macro clock pin had on
 its own. The tree builder sees neither the gate nor the macro. After the tree
-is built each gate is placed beside its macro pin and fed from a tap of the
-register tree, chosen as before so that the macro pin, with the gate's delay
-included, arrives 12 to 30 ps before the mean register arrival at SS and at
-least 8 ps before it at FF. The macro inputs still come from registers that
-need 50 ps of hold at the macro, so the pin keeps its place at the early end
-of the skew window, and the known risk of short shadow read paths at FF is
-argued at the pin exactly as before. The gate's own enable is launched by
-registers at the mean arrival and captured at the gate's clock pin, which
-leads the macro pin, so its hold check gains the gate's delay.
+is built each gate is placed beside its macro pin and fed from a tap of its
+own clock's tree, chosen as before so that the macro pin, with the gate's
+delay included, arrives 12 to 30 ps before the mean register arrival of that
+tree at SS and at least 8 ps before it at FF, as estimated at the tree stage.
+The log's read gate is fed from the ring tree against the ring registers'
+mean in the same way. The gates stand in their SLVT twin from the tree
+stage on, so that the ECO can still make an early pin later with the LVT or
+RVT twin, as it did with the feed buffers.
+
+The window is an estimate made before routing. After extraction and the
+ECO, route-30's least lead was only 1.8 ps at SS and 2.1 ps at FF (see the
+table above), so the window does not by itself give the macro inputs their
+50 ps of hold. Hold into the macros is repaired and signed off at FF on the
+extracted layout like any other hold path, and the own clock tree check
+requires every macro pin to lead the mean register arrival at SS, TT and
+FF. The known risk of short shadow read paths at FF is therefore argued at
+the pin as before, and the figures of the release 1.3 runs are in their run
+records. The gate's own enable is launched by registers at the mean arrival
+and captured at the gate's clock pin, which leads the macro pin, so its hold
+check gains the gate's delay.
 
 What the macros see in ``shift``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
