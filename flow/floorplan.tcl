@@ -30,6 +30,18 @@ set l_area [expr {($macro_area + $cell_area) / $start_utilization}]
 set box_height [expr {sqrt($l_area / 0.75 / $box_aspect)}]
 set box_width [expr {$box_height * $box_aspect}]
 
+# The chip has placed release 1.2's outline, so a later netlist keeps it, and its utilization follows.
+if {[info exists frozen_box]} {
+    lassign $frozen_box box_width box_height
+    set utilization [expr {($macro_area + $cell_area) / (0.75 * $box_width * $box_height)}]
+    puts [format "floorplan: outline frozen at %.3f x %.3f um, starting utilization %.1f%%" \
+              $box_width $box_height [expr {100 * $utilization}]]
+    if {$utilization > $max_start_utilization} {
+        error [format "floorplan: %.1f%% of the frozen L is taken, more than %.0f%%" \
+                   [expr {100 * $utilization}] [expr {100 * $max_start_utilization}]]
+    }
+}
+
 set site_width 0.054
 set row_height 0.27
 set shadow_width [microns [[[ord::get_db] findMaster $shadow_master] getWidth]]
@@ -38,7 +50,11 @@ set pair_width [snap [expr {2 * $shadow_width + $bank_channel}] $site_width]
 set row_length [expr {8 * $pair_width}]
 
 # The shadow row must fit the long leg with the pin strip at its west end.
-if {$box_width < $row_length + $west_strip_min + 2 * $core_margin} {
+if {[info exists frozen_box]} {
+    if {$box_width < $row_length + $west_strip_min + 2 * $core_margin} {
+        error "floorplan: the frozen outline does not hold the shadow row and the pin strip"
+    }
+} elseif {$box_width < $row_length + $west_strip_min + 2 * $core_margin} {
     set box_width [expr {$row_length + $west_strip_min + 2 * $core_margin}]
     set box_height [expr {$l_area / 0.75 / $box_width}]
 }
@@ -46,6 +62,7 @@ if {$box_width < $row_length + $west_strip_min + 2 * $core_margin} {
 set prior_height [microns [[[ord::get_db] findMaster $prior_master] getHeight]]
 set north_leg_min [expr {2 * ($prior_height + $nw_macro_margin + $core_margin) + $nw_macro_gap}]
 if {$box_height < 2 * $north_leg_min} {
+    if {[info exists frozen_box]} { error "floorplan: the frozen outline's north leg does not hold the prior store" }
     set box_height [expr {2 * $north_leg_min}]
 }
 set box_width [snap $box_width [expr {2 * $site_width}]]

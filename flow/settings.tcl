@@ -24,6 +24,9 @@ set tracker_pattern {*track*}
 
 # FLOORPLAN
 set start_utilization 0.52
+# Release 1.1's outline, sized from its netlist at 52% and kept by every later release.
+set frozen_box {383.292 239.76}
+set max_start_utilization 0.55
 set core_margin 2.16
 set box_aspect 1.6
 set bank_channel 10.0
