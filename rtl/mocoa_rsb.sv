@@ -587,6 +587,7 @@ module mocoa_rsb #(
   rsb_fail_out u_fail_out (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .source_valid  (source_valid),
     .source_record (source_record),
     .fail_valid    (fail_valid),

@@ -4,6 +4,7 @@ module rsb_fail_out #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [5:0]       source_valid,
   input  logic [5:0][63:0] source_record,
   output logic             fail_valid,
@@ -27,6 +28,7 @@ module rsb_fail_out #(
   logic [5:1]       hold_leave;
   logic [5:1]       hold_load;
   logic [5:1]       hold_drop;
+  logic [5:1]       hold_clk;
 
   // FIFO
   logic [63:0]              storage [DEPTH];
@@ -40,6 +42,9 @@ module rsb_fail_out #(
   logic                     source_drop;
   logic                     output_load;
   logic                     advance;
+  logic [DEPTH-1:0]         slot_write;
+  logic [DEPTH-1:0]         slot_clk;
+  logic                     log_clk;
 
   // DROP ACCOUNTING
   logic [2:0]  drops_now;
@@ -87,15 +92,34 @@ module rsb_fail_out #(
     else
       hold_valid <= hold_load | (hold_valid & ~hold_leave);
 
-  always_ff @(posedge clk)
-    for (int i = 1; i <= 5; i++)
-      if (hold_load[i])
-        hold_record[i] <= source_record[i];
+  // Records are rare, so each holding register and FIFO slot has a clock
+  // gate of its own.
+  for (genvar i = 1; i <= 5; i++) begin : g_hold
+    rsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk[i])
+    );
+
+    always_ff @(posedge hold_clk[i])
+      hold_record[i] <= source_record[i];
+  end
 
   // FIFO WRITE
-  always_ff @(posedge clk)
-    if (enter)
-      storage[write_pointer] <= stamped_record;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    assign slot_write[i] = enter & (write_pointer == POINTER_WIDTH'(i));
+
+    rsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i])
+      storage[i] <= stamped_record;
+  end
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -140,9 +164,15 @@ module rsb_fail_out #(
     else
       log_write <= enter;
 
-  always_ff @(posedge clk)
-    if (enter)
-      log_record <= stamped_record;
+  rsb_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (enter),
+    .test_enable (scan_en),
+    .gated_clk   (log_clk)
+  );
+
+  always_ff @(posedge log_clk)
+    log_record <= stamped_record;
 
   // DROPPED FIELD
   // Drops are registered before they are added up, which keeps the adder
