@@ -753,6 +753,19 @@ mid-traffic with an access in the first cycle after it.
        of the IR analysis.
      - Sign-off ``power`` and ``ir``.
 
+   * - M6
+     - Not a review finding but a change made beside the gates. The 1,029
+       flops of the fail output are clocked in every cycle, although a
+       record enters only on a fail, and took 0.98 mW of route-35's
+       99.4 mW.
+     - low
+     - Each FIFO slot, holding register and the log record register has a
+       clock gate enabled by its own write. Their enables had 231 to 274 ps
+       of setup slack at SS in route-35. ``fail_data`` stays ungated, since
+       ``fail_ready`` reaches it with 64.5 ps to spare.
+     - ``bench: test=errors``, ``test=backpressure`` and the other runs
+       that make records; sign-off ``power``.
+
 The other cases held. The enable's setup keeps about 200 ps at SS with the
 gate's delay and setup counted at 100 ps. Accesses in two adjacent cycles
 pass both edges, since the gate's latch is open in every low phase, and the

@@ -640,8 +640,14 @@ DEF of the depth-48 netlist (run record *Placement of the complete RTL*).
 
 Large enabled register groups sit behind ``rsb_clock_gate``, with its test
 enable on ``scan_en``: the channel tap registers, each W skid entry, each
-bank's row and data registers, the checker's data and row registers and the
-tracker's slots and counters. Synthesis keeps 372 clock gates.
+bank's row and data registers, the checker's data and row registers, the
+tracker's slots and counters and, from release 1.3, each slot of the fail
+FIFO, each of its five holding registers and the log record register. The
+fail output's 1,029 flops were clocked in every cycle for records that are
+rare, and took 0.98 mW in route-35. Its output register ``fail_data`` stays
+ungated, because ``fail_ready`` reaches its load with 64.5 ps to spare at SS.
+With the 24 macro gates, synthesis keeps 362 clock gates (324 in release
+1.2).
 
 Resets
 ------
