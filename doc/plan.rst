@@ -721,14 +721,15 @@ floorplan stage sizes it from the synthesized netlist:
   must hold the two prior macros with their margins.
 - W is rounded up to two sites and H to four rows.
 
-The RTL is frozen at commit 8b3e45c, and the outline with it. The netlist of
-that RTL has 9,459 um2 of cells (LEF areas, scan flops included) beside
+The outline was sized once, from the netlist of the RTL of commit 8b3e45c,
+and every later release keeps it (``frozen_box`` in the flow settings). The
+netlist of that RTL has 9,459 um2 of cells (LEF areas, scan flops included) beside
 26,333 um2 of macros, so A_L = 35,792 / 0.52 = 68,831 um2. With W = 1.6 H
 this gives H = 239.50 um and W = 383.20 um, rounded up to 239.76 um (four
 rows of 0.27 um) and 383.292 um (two sites of 0.054 um). The L then covers
 0.75 x 383.292 x 239.76 = 68,924 um2, and the starting utilization is 51.9%
-(runs place-8 and place-9). Later RTL changes need a reason from a report, a
-review or a failing test.
+(runs place-8 and place-9). Release 1.3's netlist has 9,600 um2 of cells
+and starts at 52.1% in the same L. The floorplan stage fails above 55%.
 
 The core stands 2.16 um inside every edge of the die, the notch included, so
 that the outer rails keep their vias (run record *Floorplan: rails along the
@@ -1094,54 +1095,38 @@ The block is one level with no hardened blocks inside it, so its own timing is
 its flat timing. Chip integration times it through its Liberty views, and the
 port budgets above are the contract between the two levels.
 
-Release 1.2 as a functional ECO
--------------------------------
+Releases
+--------
 
-Release 1.2 adds the W burst length rule to release 1.1 without a new layout.
-Eight copies of release 1.1 are already placed on the chip, so the outline,
-the pins and every placed cell stay where they are. The RTL and the flow of
-release 1.1 stay frozen, and ``make`` still builds release 1.1's routed
-database from them. The change is a patch, ``eco/release_1_2.patch``, of the
-RTL and the testbench, which ``make eco-source`` applies to a copy in
-``build/eco/source``.
+==========  ==========  =================================================
+Release     Commit      Layout
+==========  ==========  =================================================
+1.1         c4d3ed4     The frozen RTL of commit 8b3e45c, laid out from
+                        scratch (route-30)
+1.2         73ef531     The W burst length rule as a functional ECO of
+                        release 1.1's routed database (route-35)
+1.3         this one    Release 1.2's logic with gated macro clocks, laid
+                        out from scratch inside release 1.2's outline and
+                        pins
+==========  ==========  =================================================
 
-The ECO stage works on release 1.1's final database:
+Each release is rebuilt by ``make signoff`` on its own commit. Release 1.2
+kept every placed cell of release 1.1, because eight copies of release 1.1
+were already placed on the chip. Its change was a patch of the RTL and the
+testbench that the make flow applied to a copy, and an ECO stage that
+synthesized the patched copy, built each changed register's input cone in
+the routed database gate for gate, locked every start cell, and routed the
+changed nets again. The ECO stage, its patch and its sign-off configuration
+stay in commit 73ef531, with its run record *Release 1.2 as a functional
+ECO*.
 
-- The patched copy is synthesized with the same script.
-- ``eco/netlist_patch.py`` simulates the layout's netlist and the new
-  synthesis on the same 8,192 random patterns at their leaves (ports,
-  constants and the outputs of registers, clock gates and macros, which keep
-  their names). A register, clock gate or macro pin whose input differs is an
-  endpoint of the change, and a register that only the new synthesis has is
-  new. Each endpoint's cone of the new synthesis is built in the layout from
-  those leaves, gate for gate. Nothing is matched by its simulated values,
-  since a net can carry the same values on every pattern and still differ on
-  a rare state, or where the RTL leaves a value open. After the edits, the same
-  simulation compares every input of every register, clock gate and macro of
-  the patched layout with the new synthesis, and the sign-off's equivalence
-  check proves it.
-- ``eco/functional.tcl`` takes out the fill, makes the new cells, moves the
-  endpoint pins to them and sweeps the cells left without a load. A new
-  register takes the leaf net of its clock gate's tree whose registers lie
-  closest, so the tree is not built again, and joins the scan chain of the
-  nearest register on that leaf, just ahead of it. A leaf that its new
-  registers would load past the fullest leaf that the tree builder made (64
-  registers) keeps its own registers, and its new ones take leaf buffers of
-  their own, copies of the leaf's driver fed from the net that feeds it, at
-  most 64 registers each, so that they arrive with their neighbours and the
-  old leaf keeps its slew. Start cells are locked, an incremental global
-  placement spreads the new cells among them, the detailed placer makes them
-  legal, and each new leaf buffer is then placed at its registers' centre. The changed nets are routed again, and
-  the nets of any router marker are routed once more, up to three rounds.
-  The chains are traced again from their ports into ``scan_chains.rpt``.
-- The flow's own ECO round (``flow/eco.tcl``) then repairs slew, setup and
-  hold on the extracted patch, with start cells locked, and the finish stage
-  fills the rows and writes the GDS.
-
-The sign-off configuration of release 1.2, ``signoff/mocoa_rsb_eco.toml``,
-has the same limits and settings as release 1.1's and a ``[frozen]`` table
-with release 1.1's final DEF as its start. It keeps ports, pins, pin order,
-outline and placement. The start cells that the ECO removes, and the few that
-the repair of the flow's ECO round moves, are listed under ``except``, as
-``eco/frozen_except.py`` writes them from the two DEFs. Resized cells and new
-cells pass, and any other moved start cell fails.
+Release 1.3 folds release 1.2 into the sources, so ``rtl/`` and ``tb/`` hold
+release 1.2's logic and testbench, and the flow builds it from RTL. Its job
+is power and area, and it must drop into the place of release 1.2 on the
+chip. The floorplan therefore keeps release 1.2's outline, whatever the
+netlist's area (section Floorplan), and the pins come out where release 1.2
+has them. The sign-off configuration's ``[frozen]`` table compares ports,
+pins, pin order and outline with release 1.2's floorplan DEF, which ``make
+release-1.2-floorplan`` rebuilds from commit 73ef531. That DEF has the same
+848 pins and outline as release 1.2's final DEF (checked on route-35's
+databases). The placement is new, so it is not held.
