@@ -603,6 +603,7 @@ module mocoa_rsb #(
     .core_rst_n   (core_reset_n),
     .ring_clk     (ring_clock),
     .ring_rst_n   (ring_reset_n),
+    .scan_en      (scan_en),
     .write        (log_write),
     .write_record (log_record),
     .clear_core   (log_clear_core),

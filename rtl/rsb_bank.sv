@@ -62,21 +62,23 @@ module rsb_bank #(
   end
 
   rsb_sram_256x128 u_low (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (commit_here),
-    .address    (address),
-    .write_data (merged[127:0]),
-    .read_data  (macro_data[127:0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable),
+    .write       (commit_here),
+    .address     (address),
+    .write_data  (merged[127:0]),
+    .read_data   (macro_data[127:0])
   );
 
   rsb_sram_256x128 u_high (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (commit_here),
-    .address    (address),
-    .write_data (merged[255:128]),
-    .read_data  (macro_data[255:128])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable),
+    .write       (commit_here),
+    .address     (address),
+    .write_data  (merged[255:128]),
+    .read_data   (macro_data[255:128])
   );
 
   // READ ROW AND WRITE DATA

@@ -4,6 +4,7 @@ module rsb_fail_log (
   input  logic        core_rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        scan_en,
   input  logic        write,
   input  logic [63:0] write_record,
   input  logic        clear_core,
@@ -47,6 +48,7 @@ module rsb_fail_log (
   logic        empty;
   logic        hidden;
   logic        advance;
+  logic        read_enable;
 
   // POINTER AND RESET CROSSINGS
   rsb_sync u_ring_reset_sync (
@@ -101,13 +103,18 @@ module rsb_fail_log (
       lost_count <= lost_count + 16'd1;
 
   // STORE
+  // The word at the read pointer changes only while the head is hidden, so the
+  // port reads then and whenever the pointer moves.
+  assign read_enable = advance | hidden | clear_both_ring;
+
   rsb_rf_128x64 u_store (
+    .test_enable   (scan_en),
     .write_clk     (core_clk),
     .write         (store),
     .write_address (write_binary[6:0]),
     .write_data    (write_record),
     .read_clk      (ring_clk),
-    .read          (1'b1),
+    .read          (read_enable),
     .read_address  (read_next[6:0]),
     .read_data     (read_data)
   );

@@ -212,6 +212,7 @@ module rsb_read_tracker (
 
   rsb_rf_64x64 u_store (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (ar_valid),
     .write_address (slot_new),
     .write_data    ({32'd0, read_sequence, ar_supported & ar_in_window, ar_wrap, ar_mask, ar_addr[4:0], ar_start}),

@@ -1,6 +1,7 @@
 // Two-port 64 x 64 register file on one clock, with a bit-masked write.
 module rsb_rf_64x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        write,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data,
@@ -10,13 +11,31 @@ module rsb_rf_64x64 (
   output logic [63:0] read_data
 );
 
+  logic write_clk;
+  logic read_clk;
+
+  // PORT CLOCK GATES
+  rsb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  rsb_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  (write_mask),
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read),
     .raddr_in  (read_address),
     .rdata_out (read_data)

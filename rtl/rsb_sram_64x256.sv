@@ -1,6 +1,7 @@
 // Single-port 64 x 256 SRAM macro of the prior store.
 module rsb_sram_64x256 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   address,
@@ -8,8 +9,18 @@ module rsb_sram_64x256 (
   output logic [255:0] read_data
 );
 
+  logic gated_clk;
+
+  // The macro is charged for every clock edge, enabled or not.
+  rsb_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -311,21 +311,23 @@ module rsb_write_table #(
   assign prior_high_enable = (commit_valid & ~commit_null & commit_half) | (prior_read & prior_half);
 
   rsb_sram_64x256 u_prior_low (
-    .clk        (clk),
-    .enable     (prior_low_enable),
-    .write      (commit_valid & ~commit_null & ~commit_half),
-    .address    (prior_low_address),
-    .write_data (commit_prior),
-    .read_data  (prior_low_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (prior_low_enable),
+    .write       (commit_valid & ~commit_null & ~commit_half),
+    .address     (prior_low_address),
+    .write_data  (commit_prior),
+    .read_data   (prior_low_data)
   );
 
   rsb_sram_64x256 u_prior_high (
-    .clk        (clk),
-    .enable     (prior_high_enable),
-    .write      (commit_valid & ~commit_null & commit_half),
-    .address    (prior_high_address),
-    .write_data (commit_prior),
-    .read_data  (prior_high_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (prior_high_enable),
+    .write       (commit_valid & ~commit_null & commit_half),
+    .address     (prior_high_address),
+    .write_data  (commit_prior),
+    .read_data   (prior_high_data)
   );
 
   always_ff @(posedge clk) begin
@@ -338,6 +340,7 @@ module rsb_write_table #(
   // STROBE STORE
   rsb_rf_64x64 u_strobe (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (strobe_write),
     .write_address (strobe_entry),
     .write_data    ({strobe_data, strobe_data}),
