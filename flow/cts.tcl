@@ -69,19 +69,38 @@ detailed_placement
 puts "cts: $buffered_inputs input ports and $buffered_outputs output ports buffered"
 
 # MACRO CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, clocked well before the registers. Their clock pins are
-# taken off here and hung on the register tree once it is built.
-set macro_clock_pins {}
+# Every macro clock pin has a clock gate of its own, and the tree builder would give the gates and their SRAMs a tree
+# of their own, clocked well before the registers. The gates' clock pins are taken off here, and each gate is hung on
+# the register tree once it is built.
+# The wrappers instantiate ICGx2 in RVT, which drives the 25 fF macro clock pin with 217 ps of slew at SS and 134 ps at
+# TT against the limit of 60 ps, about 119 ps after its clock. Each gate takes the ICGx8DC in SLVT instead, 32 ps and
+# 42 ps of slew at SS in the library's tables, close to the BUFx12 SLVT feed buffer that the pin had before the gates.
+set macro_gate_master ICGx8DC_ASAP7_75t_SL
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
         if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
-        lappend macro_clock_pins $iterm [[$iterm getNet] getName]
-        $iterm disconnect
+        set net [$iterm getNet]
+        set gate ""
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} { set gate [$load getInst] }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+            error "cts: [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+        }
+        set clock_pin [$gate findITerm CLK]
+        set root_name [[$clock_pin getNet] getName]
+        if {![dict exists $root_clocks $root_name]} {
+            error "cts: clock gate [$gate getName] is not fed from a clock root"
+        }
+        replace_cell [$gate getName] $macro_gate_master
+        lappend macro_gates $gate $iterm $root_name
+        $clock_pin disconnect
     }
 }
-puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off the tree"
+puts "cts: [expr {[llength $macro_gates] / 3}] macro clock gates taken off the tree and made $macro_gate_master"
 
 # CLOCK TREE
 # The platform prices clock wire at 51 ohm/um. The tree is routed on M4 to M7, so M5's figures are used.
@@ -108,7 +127,8 @@ puts "cts: removed [llength $root_buffers] buffers between clock pins and muxes"
 
 # The builder copies clock gates, the clock muxes among them, and the ring mux came out as eleven copies, each with
 # ring_clk on an input. The copies are merged back into the one mux, so that each clock pin meets one cell. Barring
-# copies altogether left the gated branches unbalanced, and core skew rose from 74 to 125 ps.
+# copies altogether left the gated branches unbalanced, and core skew rose from 74 to 125 ps. A copy may come out in
+# another drive strength (one AO22x1 among twelve ring copies in gate-1), so a copy is known by its cell family.
 set merged 0
 foreach port {core_clk ring_clk} {
     set found [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -118,10 +138,11 @@ foreach port {core_clk ring_clk} {
     if {[llength $found] != 1} { error "cts: $port reaches [llength $found] clock muxes by name" }
     set mux [lindex $found 0]
     set root [[$mux findITerm Y] getNet]
+    set family [regsub {x[0-9p]+_} [[$mux getMaster] getName] _]
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         set copy [$iterm getInst]
         if {$copy eq $mux} continue
-        if {[[$copy getMaster] getName] ne [[$mux getMaster] getName]} {
+        if {[regsub {x[0-9p]+_} [[$copy getMaster] getName] _] ne $family} {
             error "cts: $port reaches [$copy getName], which is no copy of its mux"
         }
         set net [[$copy findITerm Y] getNet]
@@ -139,17 +160,18 @@ puts "cts: $merged copies of the clock muxes merged back"
 estimate_parasitics -placement
 
 # MACRO CLOCK FEEDS
-# Each macro clock pin gets a buffer of its own beside it, fed from an ungated net of its own tree. The pin must arrive
-# 12 to 30 ps before the mean register at SS and at least 8 ps before it at FF, as estimated here. That puts the
+# Each macro clock gate is placed beside its macro clock pin and fed from an ungated net of its own tree, where the pin
+# had a feed buffer before the gates. The pin, behind the gate, must arrive 12 to 30 ps before the mean register at SS
+# and at least 8 ps before it at FF, as estimated here. That puts the
 # macros at the early end of the skew window, where hold into them, from registers beside them, needs fewer buffers.
 # The lead shrinks at the fast corners, where the feed wire is a larger part of the delay. Judged at SS alone, the
 # shadow macros of banks 4 to 7 trailed the mean by up to 14 ps at FF in route-19. Routing moved leads by up to 11 ps
 # against this estimate in route-21, which the floor at FF and the end of the window at SS allow for. There a lead of
 # 40 ps at SS made the earliest macro the early end of a skew of 82 ps.
 # Where a pin leads by too much, delay buffers go in at the tap, beside the net's driver, since buffers at the pin were
-# moved by legalization in the crowded bank channels. They are as strong as the macro's own, because the first of
-# them drives the wire to the pin. One of them moves a pin by about 22 ps at SS and 10 ps at FF, so a window of 18 to
-# 30 ps with a floor of 10 ps left pins that no tap and no count of buffers could place (tree-7).
+# moved by legalization in the crowded bank channels. They are BUFx12, because the first of them drives the wire to
+# the gate. One of them moved a pin by about 22 ps at SS and 10 ps at FF, so a window of 18 to 30 ps with a floor of
+# 10 ps left pins that no tap and no count of buffers could place (tree-7).
 set macro_window {12 30}
 set window_fast_floor 8   ;# ps before the mean at FF
 set feed_reach 80         ;# um from tap driver to pin
@@ -223,7 +245,7 @@ proc in_window {feed} {
 
 # The input pin at the head of a feed's chain, nearest the tap.
 proc feed_head {feed} {
-    set input [[dict get $feed buffer] findITerm A]
+    set input [[dict get $feed gate] findITerm CLK]
     while 1 {
         set driver [[driver_of [$input getNet]] getInst]
         if {![string match clkbuf_macro_*_delay_* [$driver getName]]} { return $input }
@@ -251,7 +273,7 @@ proc add_delay {feed} {
 proc remove_delay {feed} {
     set head [feed_head $feed]
     set delay [$head getInst]
-    if {$delay eq [dict get $feed buffer]} { return 0 }
+    if {$delay eq [dict get $feed gate]} { return 0 }
     set tap [$head getNet]
     set net [[$delay findITerm Y] getNet]
     foreach iterm [$net getITerms] {
@@ -265,7 +287,17 @@ proc remove_delay {feed} {
     return 1
 }
 
-# At the root, the registers are delayed instead: a buffer is put between the mux and every other load of its net.
+proc is_macro_gate {inst} {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+    foreach iterm [[$output getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
+# At the root, the registers are delayed instead: a buffer is put between the mux and every load of its net other
+# than the macro feeds.
 proc delay_registers {feed} {
     set block [ord::get_db_block]
     set head [feed_head $feed]
@@ -273,11 +305,12 @@ proc delay_registers {feed} {
     set mux [[driver_of $root] getInst]
     if {[is_buffer $mux]} { return 0 }
     set name clkbuf_root_delay_[incr ::delay_count]
-    set buffer [odb::dbInst_create $block $::macro_buffer $name]
+    set buffer [odb::dbInst_create $block $::delay_buffer $name]
     set net [odb::dbNet_create $block clknet_$name]
     $net setSigType CLOCK
     foreach iterm [$root getITerms] {
-        if {![$iterm isInputSignal] || [string match clkbuf_macro_* [[$iterm getInst] getName]]} continue
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match clkbuf_macro_* [$load getName]] || [is_macro_gate $load]} continue
         $iterm disconnect
         $iterm connect $net
     }
@@ -293,7 +326,8 @@ proc delay_registers {feed} {
 # delay. The large gated groups (bank data, skid buffers, tap registers) so arrived up to 50 ps after the free
 # registers in route-19, and they made the late end of the skew. A gate whose registers trail the mean by more than
 # the margin is moved to the earlier net within reach that brings them nearest the mean. Only buffered nets are tried,
-# never the root.
+# never the root. The macro clock gates have no registers below them and are macro feeds, so they are left to the
+# section above.
 set gate_margin 8   ;# ps after the mean at SS
 set gate_reach 40   ;# um from the gate to the nearest pin of the new net
 
@@ -373,7 +407,8 @@ foreach root_name [dict keys $root_clocks] {
         set gates {}
         foreach entry $nets {
             foreach iterm [[lindex $entry 0] getITerms] {
-                if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} { lappend gates [$iterm getInst] }
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [is_gate $inst] && ![is_macro_gate $inst]} { lappend gates $inst }
             }
         }
         set moved 0
@@ -422,7 +457,6 @@ detailed_placement
 estimate_parasitics -placement
 
 measure_means
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set delay_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set delay_count 0
 lassign $macro_window window_early window_late
@@ -446,7 +480,7 @@ proc find_taps {root_name} {
 # root to bank 6 came out 29 ps later once routed) and it keeps its delay at FF, where the registers speed up.
 proc feed_macro {feed taps} {
     set iterm [dict get $feed iterm]
-    set buffer [dict get $feed buffer]
+    set clock_pin [[dict get $feed gate] findITerm CLK]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [box_center [$iterm getBBox]] pin_x pin_y
     set candidates {}
@@ -466,11 +500,11 @@ proc feed_macro {feed taps} {
     set early ""
     set best ""
     foreach candidate [lrange $near 0 23] {
-        [$buffer findITerm A] connect [lindex $candidate 1]
+        $clock_pin connect [lindex $candidate 1]
         estimate_parasitics -placement
         set lead [macro_lead $feed]
         set lead_fast [macro_lead $feed func_ff]
-        [$buffer findITerm A] disconnect
+        $clock_pin disconnect
         if {$lead >= $::window_early && $lead <= $::window_late && $lead_fast >= $::window_fast_floor} {
             set chosen $candidate
             break
@@ -486,7 +520,7 @@ proc feed_macro {feed taps} {
     if {$chosen eq ""} {
         error "cts: no net of the tree below [dict get $feed root] can feed [[$iterm getInst] getName]"
     }
-    [$buffer findITerm A] connect [lindex $chosen 1]
+    $clock_pin connect [lindex $chosen 1]
     estimate_parasitics -placement
 
     # A delay buffer that would leave the pin trailing at FF is taken out again.
@@ -511,16 +545,11 @@ foreach root_name [dict keys $root_clocks] {
 }
 set feeds {}
 set count 0
-foreach {iterm root_name} $macro_clock_pins {
+foreach {gate iterm root_name} $macro_gates {
     lassign [box_center [$iterm getBBox]] pin_x pin_y
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
-    set net [odb::dbNet_create $block clknet_macro_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set feed [dict create index $count iterm $iterm root $root_name buffer $buffer]
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    set feed [dict create index $count iterm $iterm root $root_name gate $gate]
     feed_macro $feed $taps($root_name)
     lappend feeds $feed
     incr count
@@ -694,7 +723,7 @@ for {set round 0} {$round < 6} {incr round} {
         if {[in_window $feed]} continue
         if {$round >= 3 && [macro_lead $feed] >= $window_early && [macro_lead $feed func_ff] >= $window_fast_floor} continue
         while {[remove_delay $feed]} {}
-        [[dict get $feed buffer] findITerm A] disconnect
+        [[dict get $feed gate] findITerm CLK] disconnect
         feed_macro $feed $taps([dict get $feed root])
         if {[macro_lead $feed] < 0 && [delay_registers $feed]} { estimate_parasitics -placement }
         incr changed

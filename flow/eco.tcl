@@ -151,11 +151,13 @@ set marker_nets [lindex $markers 2]
 # came out late. In route-23 the tap's write data trailed the mean register by 37.0 ps at SS and the write path's bus
 # registers by 31.4 ps, the late end of a core skew of 82.2 ps. A gate whose registers trail the mean by more than a
 # quarter of the skew limit takes its SLVT twin, unless that puts one of its registers ahead of the earliest register.
+# The gates in front of the macro clock pins have no registers below them and are taken as macro feeds.
 #
 # Macro feeds: in route-23 five macro clock pins arrived ahead of the earliest register, by up to 5.3 ps (the strobe
-# store's write clock, 45.2 ps before the mean with its early arrival), the early end of that skew. The feed buffer of
-# a pin that arrives ahead of the earliest register takes a slower twin, LVT and then RVT, as long as the pin still
-# leads the mean by the tree stage's window: 12 ps at SS and 8 ps at FF.
+# store's write clock, 45.2 ps before the mean with its early arrival), the early end of that skew. Each macro clock
+# pin is now fed by its own clock gate, an SLVT ICGx8DC from the tree stage. The gate of a pin that arrives ahead of
+# the earliest register takes a slower twin, LVT and then RVT, as long as the pin still leads the mean by the tree
+# stage's window: 12 ps at SS and 8 ps at FF.
 set gate_trail_limit 20      ;# ps after the mean register at SS
 set feed_lead_floor {ss 12 ff 8}
 set skew_clocks {core_clk ring_clk}
@@ -252,6 +254,8 @@ set gates_swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match ICG* $master] || [string match *_SL $master]} continue
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { $iterm getInst }]
+    if {[lsearch -exact [lmap load $loads { [$load getMaster] isBlock }] 1] >= 0} continue
     set pins [gate_registers $inst]
     if {![llength $pins]} continue
     set clock ""
@@ -293,23 +297,23 @@ foreach inst [$block getInsts] {
         }
         if {$clock eq ""} continue
         set net [[sta::sta_to_db_pin $pin] getNet]
-        set feed ""
+        set gate ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set feed [$iterm getInst] }
+            if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
         }
-        if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} continue
-        set start [[$feed getMaster] getName]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+        set start [[$gate getMaster] getName]
         set kept $start
         foreach vt {L R} {
             lassign [pin_arrival $pin $clock ss] early
             if {$early >= $earliest($clock)} break
             if {[string match *_$vt $kept] || ($vt eq "L" && [string match *_R $kept])} continue
-            swap_master $feed [vt_twin $kept $vt]
+            swap_master $gate [vt_twin $kept $vt]
             lassign [pin_arrival $pin $clock ss] - late
             lassign [pin_arrival $pin $clock ff] - late_ff
             if {$mean($clock) - $late < [dict get $feed_lead_floor ss] ||
                 $mean_ff($clock) - $late_ff < [dict get $feed_lead_floor ff]} {
-                swap_master $feed $kept
+                swap_master $gate $kept
                 break
             }
             set kept [vt_twin $kept $vt]
@@ -318,12 +322,12 @@ foreach inst [$block getInsts] {
         lassign [pin_arrival $pin $clock ss] early late
         lassign [pin_arrival $pin $clock ff] - late_ff
         puts [format "eco: %s %s to %s: %.1f ps before the earliest register, %.1f ps before the mean at SS, %.1f at FF" \
-            [get_full_name $pin] [$feed getName] $kept [expr {$earliest($clock) - $early}] \
+            [get_full_name $pin] [$gate getName] $kept [expr {$earliest($clock) - $early}] \
             [expr {$mean($clock) - $late}] [expr {$mean_ff($clock) - $late_ff}]]
         incr feeds_swapped
     }
 }
-puts "eco: $gates_swapped clock gates and $feeds_swapped macro feeds take another Vt"
+puts "eco: $gates_swapped register clock gates and $feeds_swapped macro clock gates take another Vt"
 
 # CELLS BEFORE THE EDITS
 set before {}
