@@ -480,7 +480,9 @@ proc find_taps {root_name} {
 # root to bank 6 came out 29 ps later once routed) and it keeps its delay at FF, where the registers speed up.
 proc feed_macro {feed taps} {
     set iterm [dict get $feed iterm]
-    set clock_pin [[dict get $feed gate] findITerm CLK]
+    set gate [dict get $feed gate]
+    set clock_pin [$gate findITerm CLK]
+    if {[[$gate getMaster] getName] ne $::macro_gate_master} { replace_cell [$gate getName] $::macro_gate_master }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [box_center [$iterm getBBox]] pin_x pin_y
     set candidates {}
@@ -535,9 +537,22 @@ proc feed_macro {feed taps} {
         }
         incr stages
     }
-    puts [format "cts: %s/%s fed from %.0f um away through %d delay buffers, %.0f ps before the mean of %.0f ps at SS,\
-        %.0f ps at FF" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {[lindex $chosen 0] / double($dbu)}] \
-        $stages [macro_lead $feed] $::mean([dict get $feed root]) [macro_lead $feed func_ff]]
+
+    # A pin that still leads by too much takes the gate's slower twins, LVT and then RVT, while it keeps the floor at
+    # FF. They move it by about 8 and 20 ps at SS, less than a delay buffer, and by 3 and 8 ps at FF.
+    foreach vt {L R} {
+        if {[macro_lead $feed] <= $::window_late} break
+        set master [[$gate getMaster] getName]
+        replace_cell [$gate getName] [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$vt]
+        if {[macro_lead $feed func_ff] < $::window_fast_floor} {
+            replace_cell [$gate getName] $master
+            break
+        }
+    }
+    puts [format "cts: %s/%s fed from %.0f um away through %d delay buffers and %s, %.0f ps before the mean of %.0f ps\
+        at SS, %.0f ps at FF" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [expr {[lindex $chosen 0] / double($dbu)}] $stages [[$gate getMaster] getName] [macro_lead $feed] \
+        $::mean([dict get $feed root]) [macro_lead $feed func_ff]]
 }
 
 foreach root_name [dict keys $root_clocks] {

@@ -155,9 +155,9 @@ set marker_nets [lindex $markers 2]
 #
 # Macro feeds: in route-23 five macro clock pins arrived ahead of the earliest register, by up to 5.3 ps (the strobe
 # store's write clock, 45.2 ps before the mean with its early arrival), the early end of that skew. Each macro clock
-# pin is now fed by its own clock gate, an SLVT ICGx8DC from the tree stage. The gate of a pin that arrives ahead of
-# the earliest register takes a slower twin, LVT and then RVT, as long as the pin still leads the mean by the tree
-# stage's window: 12 ps at SS and 8 ps at FF.
+# pin is now fed by its own clock gate, an ICGx8DC that the tree stage left in SLVT or in a slower twin. The gate of a
+# pin that arrives ahead of the earliest register takes a slower twin, LVT and then RVT, as long as the pin still
+# leads the mean by the tree stage's window: 12 ps at SS and 8 ps at FF.
 set gate_trail_limit 20      ;# ps after the mean register at SS
 set feed_lead_floor {ss 12 ff 8}
 set skew_clocks {core_clk ring_clk}
