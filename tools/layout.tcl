@@ -15,6 +15,20 @@ proc tree_without_gate_copies {} {
     return -no_gate_clones
 }
 
+# ESTIMATES
+# Has wire estimates follow the extraction rules. Without them the tool prices wires by the platform's layer values,
+# and on global routes it prices clock wires by their layers alone.
+proc estimate_from_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
+# HOLD REPAIR
+# Option that mends only the ends under the hold margin. Without it the repair also pads ends that meet the margin
+# narrowly, by up to 10 ps.
+proc hold_without_padding {} {
+    return -hold_missed_only
+}
+
 # ROUTER
 # Checks the routed database without routing, and writes the markers to the report.
 proc route_check {report} {
