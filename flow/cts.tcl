@@ -722,10 +722,12 @@ if {[llength $trailing]} {
 # HOLD
 # Hold is repaired in both modes and at every corner in one pass, so that a shift-mode buffer is never paid for with
 # func-mode setup. Every instance that the pass adds is counted as a hold buffer.
-set hold_margin 10
+# Only ends that miss are mended, and none is padded. Placement estimates put register clocks up to 30 ps off their
+# routed arrival, so a margin here bought nothing: with 10 ps the pass added 2,416 buffers, without it 1,188, and both
+# left a worst end of -10 ps at FF on the global routes.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 0 {*}[hold_without_padding]
 set hold_area 0.0
 set hold_count 0
 foreach inst [$block getInsts] {

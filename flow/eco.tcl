@@ -441,7 +441,8 @@ if {$setup_wns eq "" || $setup_wns < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 # Hold is mended with 10 ps in hand. The flow's extraction read +1.7 ps at FF where sign-off's read -6.7 ps (route-19,
-# into a shadow macro's write data).
+# into a shadow macro's write data). Only the ends under the margin are mended. Padding ends that met it too put in
+# 479 buffers for 7 such ends in route-35.
 set eco_hold_margin 10
 set hold_missed 0
 foreach scene [sta::scenes] {
@@ -449,7 +450,7 @@ foreach scene [sta::scenes] {
     if {$hold_wns eq "" || $hold_wns < $eco_hold_margin} { set hold_missed 1 }
 }
 if {$hold_missed} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_without_padding]
 }
 
 # LEGAL PLACEMENT

@@ -5,7 +5,10 @@ source flow/scenes.tcl
 read_db $build_dir/4_cts.odb
 define_modes
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+# Estimates follow the extraction rules. On global routes without them, the registers' clock at FF came 27 ps later than
+# extracted on average, and up to 60 ps later behind long gated branches. Hold repair here then mended 700 ends that
+# routing met, with 3,913 buffers, of which the routed design needed 38 (route-35).
+estimate_from_rules $platform_dir/rcx_patterns.rules
 set_thread_count $thread_count
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
@@ -35,9 +38,11 @@ lift_test_cases
 repair_design -slew_margin 35 -cap_margin 35
 follow_tree
 repair_timing -setup -setup_margin $setup_margin
-# The tree stage kept 10 ps of hold in hand. Here only ends that now miss are mended, because a margin pads thousands
-# of near ends with buffers, many of them in the crowded bank channels.
-repair_timing -hold -hold_margin 0
+# The tree stage mended only the ends that missed, on estimates too rough for a margin. The 10 ps kept in hand for
+# sign-off are kept here, where estimates come within a few picoseconds of extraction, so that the ECO stage has little
+# left to mend. Ends that meet the margin are not padded further.
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin {*}[hold_without_padding]
 lift_test_cases
 repair_design -slew_margin 35 -cap_margin 35
 follow_tree
