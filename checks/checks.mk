@@ -85,6 +85,36 @@ own-check-cases: $(LOST_RESET)/synth/$(DESIGN_TOP).v
 	$(call expect_failure,$(HOLD_BUDGET) --reports tests/cases/hold_budget_buffer_area/hold.rpt,hold_budget_buffer_area)
 	$(MAKE) --no-print-directory views-check-cases
 
+# POWER
+# Sign-off's power table split by unit and by group, and leakage by Vt of a database at one corner.
+POWER_INSTANCES ?= $(BUILD)/signoff/full/power/instances.tsv
+POWER_UNITS = python3 checks/power_units.py
+CHECK_CORNER ?= TT
+LEAKAGE_REPORT = $(CHECKS_BUILD)/leakage/$(CHECK_NAME)_$(CHECK_CORNER)
+
+.PHONY: power-units power-units-cases leakage
+
+power-units:
+	$(POWER_UNITS) --instances $(POWER_INSTANCES)
+
+# Each case must be refused as unreadable (exit 2).
+POWER_UNITS_CASES := power_units_unparsed_row power_units_missing_column
+
+power-units-cases:
+	@mkdir -p $(CASES_BUILD)
+	@for case in $(POWER_UNITS_CASES); do \
+	  $(POWER_UNITS) --instances tests/cases/$$case/instances.tsv > $(CASES_BUILD)/$$case.log 2>&1; code=$$?; \
+	  tail -1 $(CASES_BUILD)/$$case.log; \
+	  if [ $$code -eq 2 ]; then echo "$$case: refused as expected"; \
+	  else echo "$$case: exit $$code, expected a refusal (exit 2)"; exit 1; fi; \
+	done
+
+leakage:
+	@mkdir -p $(dir $(LEAKAGE_REPORT))
+	CHECK_DB=$(CHECK_DB) CHECK_CORNER=$(CHECK_CORNER) CHECK_REPORT=$(LEAKAGE_REPORT).rpt \
+	  $(LAYOUT) checks/leakage.tcl > $(LEAKAGE_REPORT).log 2>&1 || { tail -5 $(LEAKAGE_REPORT).log; exit 1; }
+	@cat $(LEAKAGE_REPORT).rpt
+
 # HAND-OFF VIEWS READ BACK
 # A top holding the block's abstract and timing model is timed against the routed database, port by port, in both
 # modes at every corner. It reads the views that make views wrote.
