@@ -157,7 +157,10 @@ set marker_nets [lindex $markers 2]
 # store's write clock, 45.2 ps before the mean with its early arrival), the early end of that skew. Each macro clock
 # pin is now fed by its own clock gate, an ICGx8DC that the tree stage left in SLVT or in a slower twin. The gate of a
 # pin that arrives ahead of the earliest register takes a slower twin, LVT and then RVT, as long as the pin still
-# leads the mean by the tree stage's window: 12 ps at SS and 8 ps at FF.
+# leads the mean by the tree stage's window: 12 ps at SS and 8 ps at FF. A gate in a slower twin whose pin leads by
+# less than that takes the faster twin again, as long as the pin stays behind the earliest register. In gate-2 eight
+# shadow macro pins led the mean by 4.0 to 11.4 ps at SS in the clock tree check of the final database, against 15.6
+# to 26.6 ps estimated at the tree stage.
 set gate_trail_limit 20      ;# ps after the mean register at SS
 set feed_lead_floor {ss 12 ff 8}
 set skew_clocks {core_clk ring_clk}
@@ -317,6 +320,22 @@ foreach inst [$block getInsts] {
                 break
             }
             set kept [vt_twin $kept $vt]
+        }
+        if {$kept eq $start} {
+            while {![string match *_SL $kept]} {
+                lassign [pin_arrival $pin $clock ss] - late
+                lassign [pin_arrival $pin $clock ff] - late_ff
+                if {$mean($clock) - $late >= [dict get $feed_lead_floor ss] &&
+                    $mean_ff($clock) - $late_ff >= [dict get $feed_lead_floor ff]} break
+                set faster [vt_twin $kept [expr {[string match *_R $kept] ? "L" : "SL"}]]
+                swap_master $gate $faster
+                lassign [pin_arrival $pin $clock ss] early
+                if {$early < $earliest($clock)} {
+                    swap_master $gate $kept
+                    break
+                }
+                set kept $faster
+            }
         }
         if {$kept eq $start} continue
         lassign [pin_arrival $pin $clock ss] early late
