@@ -1,6 +1,7 @@
 CTS_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/route.tcl
-ECO_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/eco_extract.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/eco_extract.tcl flow/eco.tcl \
+  flow/vt_recover.tcl
 FINISH_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/finish.tcl
 VIEW_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/views.tcl
 VIEW_CORNERS := ss tt ff
@@ -32,13 +33,15 @@ $(FLOW)/5_route.odb: $(FLOW)/keys/route.key
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW)/5_route.log
 
 # ECO ON THE ROUTED DATABASE
-# Two rounds, each on the extracted parasitics of the one before. Only the second stops on a slew miss.
+# Two rounds, each on the extracted parasitics of the one before. Only the second stops on a slew miss. Between them,
+# cells with slack to spare take their RVT twin in place, which leaves the wires and the first round's SPEF as they are.
 eco: $(FLOW)/5_eco.odb
 $(FLOW)/5_eco.def: $(FLOW)/5_eco.odb
 $(FLOW)/5_eco.odb: $(FLOW)/keys/eco.key
 	$(LAYOUT) flow/eco_extract.tcl 2>&1 | tee $(FLOW)/5_route_extract.log
 	ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 $(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/5_eco_1.log
-	ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco ECO_LAST=1 $(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/5_eco.log
+	ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_vt $(LAYOUT) flow/vt_recover.tcl 2>&1 | tee $(FLOW)/5_eco_vt.log
+	ECO_INPUT=5_eco_vt ECO_OUTPUT=5_eco ECO_LAST=1 $(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/5_eco.log
 
 # FILL, FINAL DATABASE AND GDS
 finish: $(FLOW)/6_final.gds
