@@ -49,7 +49,8 @@ proc read_markers {file} {
     set inner 0
     set edge 0
     set nets {}
-    set pattern {srcs: ([^\n]*)\n\s*(?:comment:[^\n]*\n\s*)?bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+    # A dead end's box is written with spaces inside its brackets.
+    set pattern {srcs: ([^\n]*)\n\s*(?:comment:[^\n]*\n\s*)?bbox = \(\s*([-0-9.]+), ([-0-9.]+)\s*\) - \(\s*([-0-9.]+), ([-0-9.]+)\s*\)}
     set count [regexp -all -line {^\s*srcs: } $text]
     set parsed 0
     foreach {- sources x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
