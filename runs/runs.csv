@@ -63,3 +63,12 @@ route-32,"release 1.2: RTL 8b3e45c with eco/release_1_2.patch as a functional EC
 route-33,"release 1.2 with the ECO's own clock leaves, clean checkout of 2320e77",full sign-off (FAIL only on two pending rows under which nothing failed; clock slew 49.988 ps at TT; own checks 5 of 5),0.031,0.000,0.012,,0,13011,signoff_route33.rst
 route-34,"release 1.2, clean checkout of 73ef531",stopped after sign-off ERROR on mutants (the bench script could not be executed: Text file busy); lock to frozen passed,,,,,,,signoff_route34.rst
 route-35,"release 1.2, clean checkout of 73ef531",full sign-off (SIGNOFF PASS 29 passed; frozen judged; own checks 5 of 5; views read back),0.031,0.000,0.012,,0,13011,signoff_route35.rst
+base-1,"release 1.2 folded into rtl/ (commit 051ecc1), ungated macros, the flow as it stood, outline sized from the netlist (383.832 x 240.840 um)","finish, second ECO round and finish by hand after the first round stopped on FF hold -20.09 ps; partial sign-off (parasitics, power, slack, clocks, placement pass; own clock tree check fails, core skew 91.6 ps)",0.089,0.000,0.012,,7,12924,release_1_3_baseline.rst
+hold-1,"base-1 placement, route stage estimates with the extraction rules (working build)",ECO round 1 (stopped: unfinished net at the route time limit and unparsed dead-end markers),0.079,0.000,0.009,,,,release_1_3_hold_buffers.rst
+hold-2,"base-1 placement, hold repair without padding and route estimates with the rules (branch hold-fix)",ECO round 2 (stopped: slew misses 11/6/5 at SS/TT/FF and 65 markers; hold buffers 1.22% after round 1),0.094,0.000,0.006,,65,,release_1_3_hold_buffers.rst
+gate-1,"RTL b5a51a6 with gated macros, gate in place of the feed buffer (branch gating, working build)",finish (own clock tree check passes on the flow's extraction),0.056,0.000,0.013,,4,,release_1_3_macro_gates.rst
+gate-2,"as gate-1, macro gates to LVT or RVT at the tree stage where a pin leads by over 30 ps",tree stage and route (continued as gate-3),,,,,,,release_1_3_macro_gates.rst
+gate-3,"gate-2's route, ECO takes a slow gate back to a faster twin",finish (own clock tree check passes; core skew 55.0 ps at SS on the flow's extraction; hold buffers 3.62%),0.082,0.000,0.010,,0,,release_1_3_macro_gates.rst
+vt-1,"base-1 first ECO round, Vt by slack (working build)",Vt step (stopped: 20 ends under 40 ps),0.024,,,,,,release_1_3_vt_by_slack.rst
+vt-2,"base-1 first ECO round, Vt by slack with database names, then ECO round 2 by hand",ECO round 2 (stopped: one slew miss at SS),0.043,0.000,0.013,,7,,release_1_3_vt_by_slack.rst
+int-1,"commit ba8e446: gated macros and fail output, hold fix, power reports",ECO round 1 (stopped: 460 dead-end markers unparsed; setup -29.7 ps at route),-0.030,-0.051,0.003,,532,,release_1_3_macro_gates.rst
