@@ -8,18 +8,16 @@ block's L outline, and taps the AXI4 port between the pattern engine and that
 controller. The ports and their behaviour are specified in *Mocoa-RSB
 interface*. The floorplan, clocks and budgets are derived in *Mocoa-RSB plan*.
 
-The RTL and the outline are frozen (commit 8b3e45c), so the outline, pins and
-budgets below are fixed. Release 1.1 is the layout of run route-30, a clean
-``make signoff`` of commit c4d3ed4, which the sign-off command and all five of
-the project's own checks pass. Figures measured on a layout come from
-route-30 and are kept in one table (section Figures of run route-30).
-Release 1.0 was route-23's layout, whose core skew missed the target.
-
-Release 1.2 adds the W burst length rule as a functional ECO of release 1.1's
-routed database (*Mocoa-RSB plan*, Release 1.2 as a functional ECO). Its
-outline, pins, pin order and the places of release 1.1's cells are those of
-release 1.1, so the abstract and the placement on the chip stay valid. Its
-timing models, netlist and scan chains are new.
+The outline and pins are those of release 1.1, and every later release keeps
+them, so the abstract's outline and pins and the block's place on the chip
+stay valid. Release 1.1 (commit c4d3ed4, run route-30) is release 1.1's RTL
+laid out from scratch. Release 1.2 (commit 73ef531, run route-35) adds the W
+burst length rule as a functional ECO of release 1.1's routed database.
+Release 1.3 (this commit) is release 1.2's logic with every macro clock pin
+gated, laid out from scratch inside release 1.2's outline and pins, which the
+sign-off's frozen check holds. Its placement, netlist, scan chains and
+timing models are new. Each release is rebuilt by ``make signoff`` on its
+own commit.
 
 Outline and pins
 ----------------
@@ -266,6 +264,30 @@ short:
 
 The sustained rate of one beat a cycle holds under the conditions in the same
 document's section Throughput, among them a B within 96 cycles of its AW.
+
+Macro clock gating
+------------------
+
+From release 1.3 each macro clock pin has a clock gate beside it, enabled
+only in the cycles in which its port is accessed, with ``scan_en`` as its
+test enable. Nothing changes at the ports. In ``func`` a macro is clocked
+only when it reads or writes, in ``shift`` every gate is held open and each
+macro is clocked on every shift cycle, as before. The macros' contents are
+arbitrary after a shift, so the engine writes the window again before
+checking is armed.
+
+The saving rests on the macro views, which charge 1.345 pJ for every clock
+edge whether or not the port is enabled, about 2.15 mW a pin at 800 MHz. A
+gated pin is charged only for the edges that it receives. Should the macros'
+real views charge a disabled edge less, the saving will be smaller, and the
+power figures must be taken again with those views. The strobe store's write
+port and the read tracker's read port run on every written or read beat, so
+at one beat a cycle of writes or of reads they save nothing.
+
+The IR analysis keeps the specification's macro figures (1.5 mW for each
+256x128 and 64x256 macro and 0.6 mW for each two-port, 28.8 mW in all), which
+the limits lock. The macro power of the workload run, from the views'
+clock energy, is given beside them in the figures below.
 
 IR drop and power
 -----------------
