@@ -72,3 +72,5 @@ gate-3,"gate-2's route, ECO takes a slow gate back to a faster twin",finish (own
 vt-1,"base-1 first ECO round, Vt by slack (working build)",Vt step (stopped: 20 ends under 40 ps),0.024,,,,,,release_1_3_vt_by_slack.rst
 vt-2,"base-1 first ECO round, Vt by slack with database names, then ECO round 2 by hand",ECO round 2 (stopped: one slew miss at SS),0.043,0.000,0.013,,7,,release_1_3_vt_by_slack.rst
 int-1,"commit ba8e446: gated macros and fail output, hold fix, power reports",ECO round 1 (stopped: 460 dead-end markers unparsed; setup -29.7 ps at route),-0.030,-0.051,0.003,,532,,release_1_3_macro_gates.rst
+route-36,"commit 9b77510: gated macros and fail output, hold fix, Vt by slack, 8 threads, clean worktree",ECO round 2 (stopped: setup -55.8 ps at func SS; hold -16.0 ps func FF and -24.6 ps shift FF; slew 20/10/8 pins at SS/TT/FF; 121 markers),-0.056,-0.552,-0.025,,121,,release_1_3_closing.rst
+route-37,"as route-36 without the hold fix (branch nohold, commit 859a367), 8 threads, clean worktree",ECO round 2 (stopped: slew 7/2/2 pins at SS/TT/FF; setup +27.1 ps at func SS; 54 markers),0.027,0.000,0.013,,54,,release_1_3_closing.rst
