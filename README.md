@@ -21,6 +21,22 @@ controller takes the notch in the northeast.
 
 ## Releases
 
+**Release 1.3** is in progress and not signed off. Its job is power and area
+in release 1.2's place on the chip: release 1.2 is folded into `rtl/` and
+`tb/` (the testbench equals the locked one), every macro clock pin has a
+clock gate enabled only when its port is accessed, the fail output's FIFO
+slots and holding registers are gated, hold repair no longer pads ends that
+meet their margin and estimates global routes with the extraction rules, and
+cells with slack go to RVT between the ECO rounds. The floorplan keeps
+release 1.2's outline and pins, which the sign-off's `frozen` check compares
+with release 1.2's floorplan (`make release-1.2-floorplan`). The baseline,
+release 1.2's logic laid out afresh with the flow as it stood (base-1,
+`runs/release_1_3_baseline.rst`), read 99.41 mW and 3.92% of hold buffers
+against 1.59% needed. The two candidates route-36 and route-37 stopped on
+the second ECO round's slew, setup and hold checks
+(`runs/release_1_3_closing.rst`), so release 1.3 has no final database yet,
+and its power, hold-buffer and Vt targets are not measured (`signoff/pending`).
+
 **Release 1.2** adds the W burst length rule (*Mocoa-RSB interface*, W burst
 length): the block counts each W burst's beats against its AW's `len`, drops
 the beats past `len` + 1, closes every line of a short burst with its B, and
@@ -35,7 +51,7 @@ patched RTL's changed logic into that database with every start cell locked
 tree that the new registers would load past the fullest leaf that the tree
 builder made gets leaf buffers of its own for them.
 
-The release commit is 73ef531. Its sign-off run from a clean checkout,
+Release 1.2's commit is 73ef531. Its sign-off run from a clean checkout,
 route-35 (`runs/signoff_route35.rst`), reads **SIGNOFF PASS** with `frozen`
 judged, all five own checks and the views' read-back in both modes at SS, TT
 and FF. Release 1.2 is signed off. The three runs before it are recorded:
@@ -67,7 +83,8 @@ The release 1.2 column comes from run route-35, a clean `make signoff
 SIGNOFF_FLAGS=--record` of commit 73ef531 (`runs/signoff_route35.rst`,
 `runs/signoff.csv`), the release 1.1 column from run route-30 of commit
 c4d3ed4 (`runs/signoff_route30.rst`). Macro timing and power rest on the
-macros' typical-only views and are estimates.
+macros' typical-only views and are estimates. Release 1.3 has no signed-off figures
+yet; its baseline and candidates are in the run records named above.
 
 | Target | Limit | Release 1.2 (route-35) | Release 1.1 (route-30) |
 |---|---|---|---|
@@ -106,6 +123,10 @@ shift, and its hold is met. In `func` at SS the same table reads 52.3 ps on
 
 ## Open items
 
+- Release 1.3 is not signed off: its candidates stopped in the second ECO
+  round (`runs/release_1_3_closing.rst`), and `signoff/pending` lists its
+  unmeasured targets.
+
 - The chip must confirm the engine and controller rules of
   [doc/integration.rst](doc/integration.rst).
 - The macros have typical-only views, so macro timing, power and drop are
@@ -120,19 +141,17 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, on release 1.2's patched sources: the bench with assertions, the directed bench, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off run, and the floorplan and scan check; then the bad cases on the frozen RTL, where the directed bench's burst tests must fail. `.ci/run` installs what is missing and calls it. |
-| `make signoff` | Release 1.2 from a clean checkout: release 1.1's stages from the frozen sources, the ECO, views and picture, the sign-off command with `signoff/mocoa_rsb_eco.toml`, the own checks and the views' read-back on the ECO's database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make signoff-1.1` | Release 1.1's own sign-off with `signoff/mocoa_rsb.toml` |
-| `make eco-source eco-synth eco-patch eco-finish eco-views` | The ECO's stages into `build/eco/`: patched copy, its synthesis, the edit list, the edits with routing, repair and GDS, and the views |
-| `make place`, `make cts route eco finish views` | Release 1.1's stages into `build/flow/` |
+| `make ci` | The test command: the bench with assertions, the directed bench, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off run, and the floorplan and scan check; then the bad cases, among them release 1.1's write path, where the directed bench's burst tests must fail. `.ci/run` installs what is missing and calls it. |
+| `make signoff` | From a clean checkout: every stage, views and picture, release 1.2's floorplan for the frozen check, the sign-off command with `signoff/mocoa_rsb.toml`, the own checks and the views' read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make place`, `make cts route eco finish views` | The stages into `build/flow/` |
+| `make power-units`, `make leakage CHECK_CORNER=SS` | Sign-off's power table by unit and group, and leakage by Vt at one corner |
 | `make own-checks` | Scan shift through every chain, four-state reset, clock skew, insertion and macro clocks against the mean, SLVT share, hold budget and TT hold; `make own-check-cases` shows each failing on a bad input |
 | `make directed` | The directed bench of the write path, write table and banks on the RTL in `DIRECTED_RTL`, with the tests expected to pass and to fail in `DIRECTED_PASS` and `DIRECTED_FAIL`; `make directed-cases` shows it failing on a bad RTL |
 | `make regress` | The twelve tests over seeds 1 to 100, four runs side by side, outside sign-off; `make regress-cases` shows it failing on a bad RTL |
 | `make model` | The Murphi models of the messages and of the write and check pipeline (needs Debian's rumur) |
 
-To rebuild release 1.1, check out commit c4d3ed4 and run `make signoff`, or
-run `make signoff-1.1` on a later commit, whose frozen sources are the same.
-To rebuild release 1.2, run `make signoff` on commit 73ef531 or later. `build/` is a link to a
+To rebuild release 1.1, check out commit c4d3ed4 and run `make signoff`.
+To rebuild release 1.2, check out commit 73ef531 and run `make signoff`. `build/` is a link to a
 folder under `/var/cache` on the development machine. Every result is rebuilt
 from the committed files.
 
