@@ -728,8 +728,8 @@ netlist of that RTL has 9,459 um2 of cells (LEF areas, scan flops included) besi
 this gives H = 239.50 um and W = 383.20 um, rounded up to 239.76 um (four
 rows of 0.27 um) and 383.292 um (two sites of 0.054 um). The L then covers
 0.75 x 383.292 x 239.76 = 68,924 um2, and the starting utilization is 51.9%
-(runs place-8 and place-9). Release 1.3's netlist has 9,600 um2 of cells
-and starts at 52.1% in the same L. The floorplan stage fails above 55%.
+(runs place-8 and place-9). Release 1.3's netlist has 9,439 um2 of cells
+and starts at 51.9% in the same L (route-36). The floorplan stage fails above 55%.
 
 The core stands 2.16 um inside every edge of the die, the notch included, so
 that the outer rails keep their vias (run record *Floorplan: rails along the
