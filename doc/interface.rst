@@ -110,12 +110,11 @@ The block can't stall the port, so the engine and the controller keep these
 rules. The testbench drives the port by them, and the block's throughput and
 correctness are guaranteed only under them.
 
-- From the second cycle after it samples ``throttle`` high, the engine starts
-  no AW, AR or W transfer. ``throttle`` sampled in cycle *n* stops transfers
-  from cycle *n* + 2 on. In the block, a level reached in cycle *k* (the
-  transfer that raised it was on the pins in cycle *k* - 1) shows on
-  ``throttle`` in cycle *k* + 1, so at most four more transfers of a channel
-  arrive after the one that crossed the threshold.
+- ``throttle`` high in cycle *n* stops AW, AR and W transfers from cycle
+  *n* + 3 on. In the block, a level reached in cycle *k* (the transfer that
+  raised it was on the pins in cycle *k* - 1) shows on ``throttle`` in cycle
+  *k* + 1, so at most four more transfers of a channel arrive after the one
+  that crossed the threshold.
 - The engine accepts R and B at all times (``rready`` and ``bready`` high).
   The block does not depend on it, but the controller's ordering does.
 - W beats never precede their AW. At most four AWs have W data outstanding.
@@ -175,10 +174,12 @@ at 800 MHz), with ``throttle`` low, when all of these hold:
 
 - Every burst is a full-width (``size`` 5) INCR burst of whole lines (an even
   number of beats, starting on a 64-byte boundary), of 2 to 16 beats.
-- Consecutive write beats spread over the banks, as incrementing bursts do.
-- Each B returns within 2 x 48 = 96 cycles of its AW (the write table has 48
-  entries).
+- No bank takes two of any three consecutive write beats.
+- Each B returns within 2D cycles of its AW, where D is the depth of the write
+  table (48 entries).
 - No read of a written line is still outstanding when that write's B returns.
+- No write goes to a line whose earlier write's entry is still held (until six
+  cycles after that write's B, or later while a read holds it).
 
 Outside these conditions ``throttle`` rises and no beat is lost. Two cases are
 known and tested. Single-beat writes at a 256-byte stride all land in one bank
@@ -200,17 +201,20 @@ Entries that close together, such as the lines of one burst, are freed one a
 cycle. An entry held by a read is freed later, once that read ends.
 
 A one-line write whose B is on the pins N cycles after its AW therefore holds
-its entry for at most N + 4 cycles. While the engine is stopped by
-``throttle``, a freed entry can wait up to six cycles more for the next AW:
-one for ``throttle`` to fall, two for the engine and three from the AW on the
-pins to allocation. The table sustains at least 48 / (N + 10) beats a cycle
-(0.83 at N = 48) for writes that keep all of these:
+its entry for at most N + 4 cycles, from its allocation to the cycle of its
+free. A freed entry that no AW waits for is taken at most seven cycles after
+its free. The AW queue and the W skid are then below their thresholds, so
+``throttle`` is low in the next cycle at the latest. The engine starts its
+next AW in the third cycle after ``throttle`` falls, and allocation takes that
+AW three cycles after it is on the pins. Each entry is thus allocated again
+within N + 10 cycles, and the table sustains at least D / (N + 10) beats a
+cycle (0.83 at D = N = 48) for writes that keep all of these:
 
 - Every write is a single beat to a distinct line, at a 64-byte stride, and
   no read is outstanding.
 - Each W beat is in the cycle of its AW or the next.
 - The engine starts an AW in every cycle that ``throttle`` allows.
-- Each B is on the pins N cycles after its AW, with N from 48 to 96.
+- Each B is on the pins N cycles after its AW, with N from D to 2D.
 
 Checking rules
 --------------
@@ -231,8 +235,7 @@ WRAP of 2, 4, 8 or 16 beats. A read may also be INCR of up to 256 beats.
 - An unsupported read gives an ``UNSUPPORTED_READ`` record. Its R beats are
   counted, for order, and not compared.
 - A write outside the window updates nothing. A read outside the window is
-  tracked and not compared. Neither gives a record, unless it is also
-  unsupported.
+  tracked and not compared. Neither gives a record of its own.
 - While the block is stopped (``STARTED`` low), the taps are ignored and the
   queues, the W skid, the write table and the read tracker are kept empty.
   The shadow keeps its contents.
@@ -298,8 +301,8 @@ A beat is compared when checking is armed, its read is supported, its address
 is in the window and its ``rresp`` is OKAY. It gives one ``MISMATCH`` record
 that lists every failing byte lane.
 
-- ``rresp`` not OKAY gives a ``READ_ERROR`` record for the beat, without a
-  compare.
+- ``rresp`` not OKAY gives a ``READ_ERROR`` record for every beat of a
+  tracked read, compared or not.
 - ``bresp`` not OKAY gives a ``WRITE_ERROR`` record. The shadow keeps the new
   data.
 - An R beat for an ID with no outstanding read, or a B for an ID with no open
@@ -325,9 +328,14 @@ Meeting on one address or resource
    * - Read tapped after a B whose beats have merged
      - Only the new bytes pass
    * - Read tapped after a B whose beats are still in the W skid
-     - Old or new bytes pass. This is laxer than the rules and is listed as a
-       known weakness: a memory that loses such a write is not reported
-       until the beats merge.
+     - Old or new bytes pass for an R beat on the pins no later than two
+       cycles before the write's last beat merges, and one cycle longer for
+       each cycle that its B then waits behind other Bs. A W beat on the pins
+       in cycle *t* whose line already has its entry merges in cycle *t* + 5,
+       or in the cycle after the beat ahead of it merges if that is later.
+       Each cycle in which a check read or a write-back takes its bank adds
+       one cycle, and each replay of it adds three. This is laxer than the
+       rules and is listed as a known weakness.
    * - Second write to a line that has an entry
      - The AW waits at allocation until the entry is freed. Its beats wait in
        the W skid and raise ``throttle`` through its level.
@@ -371,8 +379,9 @@ Meeting on one address or resource
      - The record is dropped. The count goes into the next record that
        enters the FIFO and into ``DROP_COUNT``.
    * - Full log
-     - Records still leave on the fail stream. They are not logged, and
-       ``LOG_STATUS`` counts them.
+     - Every record that enters the fail FIFO is logged, in order, while the
+       log has room. A dropped record is not. Records that find the log full
+       still leave on the fail stream, and ``LOG_STATUS`` counts them.
    * - Log read and log write in one cycle
      - Free. A record written in the same ring cycle as a read may be seen
        one read later.
@@ -403,7 +412,8 @@ A record is 64 bits. Fields not listed for a kind are zero.
      - ``RESP``
      - ``WRITE_ERROR``, ``READ_ERROR``
    * - [47:32]
-     - Beat address bits [15:0]
+     - Address bits [15:0] of the beat's transfer, as AXI4 gives it (the
+       start address for a first beat that starts inside a beat)
      - ``MISMATCH``, ``READ_ERROR``
    * - [47:32]
      - Address bits [15:0] of the burst's AW
@@ -520,9 +530,11 @@ acknowledge handshake that runs all the time.
   unsupported write in the same core cycle as an ``ARM`` command disarms.
 - ``WINDOW`` goes to the core with every handshake, so a write to it alone
   takes effect within the ``BUSY`` time.
-- ``BUSY`` is high from a write to ``CONTROL`` or ``WINDOW`` until the core has
-  applied it, at most 32 ring cycles later when the core is out of reset. It
-  is also high for the command that follows a ring reset.
+- ``BUSY`` is high from the ring cycle after a write to ``CONTROL`` or
+  ``WINDOW`` until the core has applied it, at most 32 ring cycles later when
+  the core is out of reset. The write is in the ring cycle in which its data
+  word leaves the node, so the next frame reads ``BUSY`` high. It is also high
+  for the command that follows a ring reset.
 - Counters and ``STARTED``, ``ARMED`` and ``CORE_READY`` are snapshots of the
   core. A read 32 ring cycles or more after a core event shows it. After a
   ring reset they read zero until the first snapshot, within 32 ring cycles.
@@ -530,7 +542,8 @@ acknowledge handshake that runs all the time.
   reads back as 1 until the clear has been applied. While it is high,
   ``LOG_STATUS[7:0]``, ``LOG_LOW`` and ``LOG_HIGH`` read zero and nothing is
   removed. A clear written while the core is in reset is lost, like any
-  command.
+  command. A lost clear reads back 0 once its handshake ends, and the log
+  keeps its records.
 - ``LOG_STATUS[31:16]`` keeps its value across a reset of one domain and
   clears with the log.
 
