@@ -67,7 +67,7 @@ module rsb_write_path (
   output logic [31:0]  skid_seen
 );
 
-  localparam int SKID_DEPTH = 12;
+  localparam int SKID_DEPTH = 16;                // threshold 12 and the four transfers after throttle
   localparam int QUEUE_DEPTH = 9;
   localparam logic [3:0] SKID_LAST = 4'(SKID_DEPTH - 1);
   localparam logic [3:0] QUEUE_LAST = 4'(QUEUE_DEPTH - 1);
@@ -171,7 +171,7 @@ module rsb_write_path (
   logic [SKID_DEPTH-1:0] skid_clk;
   logic [3:0]            skid_tail;
   logic [3:0]            skid_head;
-  logic [3:0]            skid_count;
+  logic [4:0]            skid_count;
   logic [3:0]            issue_pointer;
 
   // ISSUE PIPELINE
@@ -486,7 +486,7 @@ module rsb_write_path (
         skid_tail <= skid_next(skid_tail);
       if (commit_valid)
         skid_head <= skid_next(skid_head);
-      skid_count <= skid_count + {3'd0, skid_write} - {3'd0, commit_valid};
+      skid_count <= skid_count + {4'd0, skid_write} - {4'd0, commit_valid};
     end
 
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
@@ -527,8 +527,8 @@ module rsb_write_path (
     assign skid_null[i] = null_beat;
   end
 
-  // Beats tapped and not yet merged, including the one in the tap register.
-  assign skid_throttle = ({1'b0, skid_count} + {4'd0, w_valid}) >= 5'd8;
+  // Beats tapped and not yet merged, with the tap register. Up to eleven at the B bound.
+  assign skid_throttle = ({1'b0, skid_count} + {5'd0, w_valid}) >= 6'd12;
 
   // ISSUE
   // A beat may issue when its AW is allocated, or when the AW is being

@@ -60,7 +60,7 @@ module rsb_write_table #(
   output logic [63:0]  protocol_record
 );
 
-  localparam int POOL_DEPTH = 12;
+  localparam int POOL_DEPTH = 16;              // a place for every beat of the W skid
 
   // ENTRIES
   logic [DEPTH-1:0] entry_valid;
