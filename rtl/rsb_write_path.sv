@@ -68,7 +68,7 @@ module rsb_write_path (
 );
 
   localparam int SKID_DEPTH = 16;                // threshold 12 and the four transfers after throttle
-  localparam int QUEUE_DEPTH = 9;
+  localparam int QUEUE_DEPTH = 12;               // threshold 8 and the four AWs after throttle
   localparam logic [3:0] SKID_LAST = 4'(SKID_DEPTH - 1);
   localparam logic [3:0] QUEUE_LAST = 4'(QUEUE_DEPTH - 1);
   localparam logic [3:0] SHORT_OFFSET = 4'd15;
@@ -308,9 +308,9 @@ module rsb_write_path (
     assign queue_address_low[i] = address_low;
   end
 
-  // The head that pops in this cycle has all its beats in the skid and is
-  // allocated, so it no longer counts.
-  assign queue_throttle = ({1'b0, queue_count} - {4'd0, queue_pop} + {4'd0, aw_valid}) >= 5'd5;
+  // The head that pops in this cycle no longer counts. Up to seven AWs at the
+  // B bound, four with W data due and three waiting for allocation.
+  assign queue_throttle = ({1'b0, queue_count} - {4'd0, queue_pop} + {4'd0, aw_valid}) >= 5'd8;
 
   // W SIDE
   // W never precedes its AW, so a beat whose AW is not queued yet finds it
