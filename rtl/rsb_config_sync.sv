@@ -41,6 +41,8 @@ module rsb_config_sync (
   logic        clear_requested;
   logic        in_flight;
   logic        clear_in_flight;
+  logic        command_kept;
+  logic        clear_kept;
   logic        payload_command;
   logic [2:0]  payload_control;
   logic [19:0] payload_window;
@@ -88,6 +90,12 @@ module rsb_config_sync (
   assign raise = ~request & ~acknowledge_ring;
   assign capture = request & acknowledge_ring;
 
+  // Commands are dropped here while CORE_READY is low, a waiting one too. The
+  // core drops only requests that reach it in reset, so a command held here
+  // would otherwise ride a request that arrives after the reset has ended.
+  assign command_kept = (command_pending | command) & core_ready;
+  assign clear_kept = (clear_requested | (command & control[2])) & core_ready;
+
   // After a ring reset the first request carries a command with the cleared
   // CONTROL and WINDOW, which stops and disarms the core.
   always_ff @(posedge ring_clk)
@@ -103,12 +111,12 @@ module rsb_config_sync (
       command_pending <= 1'b0;
       window_pending <= 1'b0;
       clear_requested <= 1'b0;
-      in_flight <= command_pending | command | window_pending | window_write;
-      clear_in_flight <= clear_requested | (command & control[2]);
+      in_flight <= command_kept | window_pending | window_write;
+      clear_in_flight <= clear_kept;
     end else begin
-      command_pending <= command_pending | command;
+      command_pending <= command_kept;
       window_pending <= window_pending | window_write;
-      clear_requested <= clear_requested | (command & control[2]);
+      clear_requested <= clear_kept;
       if (capture) begin
         request <= 1'b0;
         in_flight <= 1'b0;
@@ -119,8 +127,8 @@ module rsb_config_sync (
   // The payload stays still while the request is open.
   always_ff @(posedge ring_clk)
     if (ring_rst_n && raise) begin
-      payload_command <= command_pending | command;
-      payload_control <= {clear_requested | (command & control[2]), control[1:0]};
+      payload_command <= command_kept;
+      payload_control <= {clear_kept, control[1:0]};
       payload_window <= window;
     end
 
@@ -150,9 +158,10 @@ module rsb_config_sync (
 
   // ACKNOWLEDGE
   // A request is taken in three steps: capture, apply, acknowledge. In reset
-  // the acknowledge follows the request, so commands written then are lost.
-  // The acknowledge falls with the request, and rises only if the request is
-  // still there, so that one cut short by a ring reset is not answered.
+  // the acknowledge follows the request, so a request that arrives then is
+  // dropped. The acknowledge falls with the request, and rises only if the
+  // request is still there, so that one cut short by a ring reset is not
+  // answered.
   assign request_seen = request_core & ~acknowledge & ~apply_stage & ~acknowledge_stage;
 
   always_comb begin

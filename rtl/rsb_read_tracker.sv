@@ -48,6 +48,11 @@ module rsb_read_tracker (
   logic        ar_in_window;
   logic [10:0] ar_start;
   logic [3:0]  ar_mask;
+  logic [7:0]  ar_step;                // one-hot transfer size, zero for FIXED
+  logic [15:0] ar_low_mask;
+  logic [15:0] ar_base;
+  logic [6:0]  ar_low;                 // start bits below the transfer size
+  logic [15:0] ar_wrap_mask;
   logic [9:0]  ar_first_line;
   logic [9:0]  ar_last_line;
   logic [9:0]  read_sequence;
@@ -88,14 +93,15 @@ module rsb_read_tracker (
   logic [5:0]  p2_slot;
   logic [7:0]  p2_count;
   logic [63:0] p2_word;
-  logic [31:0] unused_store_bits;
-  logic [10:0] p2_start;
-  logic [4:0]  p2_low;
-  logic [3:0]  p2_mask;
-  logic        p2_wrap;
+  logic [5:0]  unused_store_bits;
+  logic [15:0] p2_base;
+  logic [6:0]  p2_low;
+  logic [15:0] p2_wrap_mask;
+  logic [7:0]  p2_step;
   logic        p2_checkable;
-  logic [10:0] p2_sum;
-  logic [10:0] p2_beat;
+  logic [15:0] p2_offset;
+  logic [15:0] p2_sum;
+  logic [15:0] p2_beat;
   logic        p3_end;
   logic [5:0]  p3_slot;
   logic        p4_end;
@@ -128,6 +134,15 @@ module rsb_read_tracker (
   assign ar_mask = ar_wrap ? ar_len[3:0] : 4'd0;
   assign ar_first_line = ar_start[10:1] & ~{7'd0, ar_mask[3:1]};
   assign ar_last_line = ar_wrap ? (ar_first_line | {7'd0, ar_mask[3:1]}) : 10'((ar_start + {3'd0, ar_len}) >> 1);
+
+  // TRANSFER ADDRESSES
+  // Base, step and wrap mask of every transfer are set here, so that the beat
+  // stage only adds. A WRAP of a length that AXI4 forbids is numbered as INCR.
+  assign ar_step = (ar_burst == 2'b00) ? 8'd0 : 8'd1 << ar_size;
+  assign ar_low_mask = (16'd1 << ar_size) - 16'd1;
+  assign ar_base = (ar_burst == 2'b00) ? ar_addr[15:0] : ar_addr[15:0] & ~ar_low_mask;
+  assign ar_low = ar_addr[6:0] & ~ar_base[6:0];
+  assign ar_wrap_mask = (ar_wrap && ar_wrap_length) ? ({12'd0, ar_len[3:0]} << ar_size) | ar_low_mask : '1;
 
   // UNSUPPORTED READ RECORD
   always_ff @(posedge clk)
@@ -215,7 +230,7 @@ module rsb_read_tracker (
     .test_enable   (scan_en),
     .write         (ar_valid),
     .write_address (slot_new),
-    .write_data    ({32'd0, read_sequence, ar_supported & ar_in_window, ar_wrap, ar_mask, ar_addr[4:0], ar_start}),
+    .write_data    ({6'd0, read_sequence, ar_supported & ar_in_window, ar_step, ar_wrap_mask, ar_low, ar_base}),
     .write_mask    ('1),
     .read          (r_valid & r_listed),
     .read_address  (r_head),
@@ -286,14 +301,22 @@ module rsb_read_tracker (
     p2_count <= beat_count[r_id];
   end
 
-  assign p2_start = p2_word[10:0];
-  assign p2_low = p2_word[15:11];
-  assign p2_mask = p2_word[19:16];
-  assign p2_wrap = p2_word[20];
-  assign p2_checkable = p2_word[21];
-  assign unused_store_bits = p2_word[63:32];
-  assign p2_sum = p2_start + {3'd0, p2_count};
-  assign p2_beat = p2_wrap ? ((p2_start & ~{7'd0, p2_mask}) | (p2_sum & {7'd0, p2_mask})) : p2_sum;
+  assign p2_base = p2_word[15:0];
+  assign p2_low = p2_word[22:16];
+  assign p2_wrap_mask = p2_word[38:23];
+  assign p2_step = p2_word[46:39];
+  assign p2_checkable = p2_word[47];
+  assign unused_store_bits = p2_word[63:58];
+
+  always_comb begin
+    p2_offset = '0;
+    for (int i = 0; i < 8; i++)
+      if (p2_step[i])
+        p2_offset = p2_offset | (16'(p2_count) << i);
+  end
+
+  assign p2_sum = p2_base + p2_offset;
+  assign p2_beat = (p2_base & ~p2_wrap_mask) | (p2_sum & p2_wrap_mask);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -314,8 +337,8 @@ module rsb_read_tracker (
     beat_error <= ~p2_protocol & (p2_resp != 2'b00);
     beat_id <= p2_id;
     beat_resp <= p2_resp;
-    beat_address <= {p2_beat, (p2_count == 8'd0) ? p2_low : 5'd0};
-    beat_sequence <= p2_word[31:22];
+    beat_address <= p2_beat | {9'd0, (p2_count == 8'd0) ? p2_low : 7'd0};
+    beat_sequence <= p2_word[57:48];
   end
 
   // A read ends when its last beat has passed the prior store read.
