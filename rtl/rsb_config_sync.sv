@@ -44,6 +44,7 @@ module rsb_config_sync (
   logic        command_kept;
   logic        clear_kept;
   logic        payload_command;
+  logic        payload_reset_seen;     // raised while CORE_READY was low
   logic [2:0]  payload_control;
   logic [19:0] payload_window;
 
@@ -55,6 +56,7 @@ module rsb_config_sync (
   logic        apply_stage;
   logic        acknowledge_stage;
   logic        snapshot_load;
+  logic        ready_for_commands;
   logic        captured_command;
   logic [2:0]  captured_control;
   logic        snapshot_started;
@@ -80,7 +82,7 @@ module rsb_config_sync (
 
   rsb_sync u_core_ready_sync (
     .clk (ring_clk),
-    .d   (core_rst_n),
+    .d   (ready_for_commands),
     .q   (core_ready)
   );
 
@@ -90,9 +92,8 @@ module rsb_config_sync (
   assign raise = ~request & ~acknowledge_ring;
   assign capture = request & acknowledge_ring;
 
-  // Commands are dropped here while CORE_READY is low, a waiting one too. The
-  // core drops only requests that reach it in reset, so a command held here
-  // would otherwise ride a request that arrives after the reset has ended.
+  // Commands are dropped here while CORE_READY is low, a waiting one too, so
+  // a request never carries both a command and the reset seen bit.
   assign command_kept = (command_pending | command) & core_ready;
   assign clear_kept = (clear_requested | (command & control[2])) & core_ready;
 
@@ -128,6 +129,7 @@ module rsb_config_sync (
   always_ff @(posedge ring_clk)
     if (ring_rst_n && raise) begin
       payload_command <= command_kept;
+      payload_reset_seen <= ~core_ready;
       payload_control <= {clear_kept, control[1:0]};
       payload_window <= window;
     end
@@ -187,10 +189,21 @@ module rsb_config_sync (
       acknowledge_stage <= apply_stage;
     end
 
+  // READY FOR COMMANDS
+  // A core reset holds commands off until a request raised after the ring side
+  // saw CORE_READY low has been captured. A request raised before that may
+  // carry a command written while the pin was low, and arrive after a short
+  // reset has ended, so it is captured and acknowledged but not applied.
+  always_ff @(posedge core_clk)
+    if (!core_rst_n)
+      ready_for_commands <= 1'b0;
+    else if (request_seen && payload_reset_seen)
+      ready_for_commands <= 1'b1;
+
   // CAPTURE
   always_ff @(posedge core_clk)
     if (request_seen) begin
-      captured_command <= payload_command;
+      captured_command <= payload_command & ready_for_commands;
       captured_control <= payload_control;
     end
 
