@@ -78,7 +78,7 @@
       "+test=onebank +seed=5",
       "+test=throttle +seed=6",
       "+test=errors,wburst +seed=7",
-      "+test=resets +seed=8",
+      "+test=resets,commands +seed=8",
       "+test=ring +seed=9",
       "+test=backpressure +seed=10",
       "+test=scan +seed=11",

@@ -20,25 +20,38 @@ module mocoa_rsb_tb;
   localparam bit [31:0] LOG_CLEAR = 32'd4;
 
   localparam int READS_THRESHOLD = 60;
-  localparam int TABLE_DEPTH = 48;               // write table entries
+  localparam int AW_THRESHOLD = 5;               // AW queue level that raises throttle
+  localparam int TABLE_DEPTH = 48;               // write table entries that the interface states
   localparam int B_LIMIT = 2 * TABLE_DEPTH;      // AW to B under the throughput conditions
+  localparam int DEPTH_MIN = 48;                 // depths that fit the prior and strobe stores
+  localparam int DEPTH_MAX = 64;
+
+  // The bench can't set the depth, so test=table measures it at the ports. Until then the drain bound below
+  // takes the deepest table that fits.
+  int table_depth = 0;
 
   // Nothing at the ports shows the write table, so the bench waits out the block's own bound. A read leaves the
   // tracker five cycles after its last R beat, and an entry that it held is freed two cycles after the table's
-  // scan next visits it, at most TABLE_DEPTH cycles on (55 cycles). Writes to that line wait behind it in a
-  // chain. Each takes eleven cycles from the free of the line to its own (allocate, commit its two beats, apply
-  // its B, close, check and free), and one more for each further beat. The AW queue and the W skid hold at most
-  // nine AWs and twelve beats, so the table is empty 166 cycles after the last transfer.
-  localparam int FREE_CYCLES = 5 + TABLE_DEPTH + 2;
-  localparam int DRAIN_CYCLES = FREE_CYCLES + 9 * 11 + 12;
+  // scan next visits it, at most one cycle an entry on (55 cycles at 48 entries). Writes to that line wait behind
+  // it in a chain. Each takes eleven cycles from the free of the line to its own (allocate, commit its two beats,
+  // apply its B, close, check and free), and one more for each further beat. The AW queue and the W skid hold at
+  // most nine AWs and twelve beats, so the table is empty 166 cycles after the last transfer at 48 entries.
   localparam int RECORD_CYCLES = 16;             // fail FIFO, output and holding registers at one a cycle
+
+  function automatic int free_cycles();
+    return 5 + (table_depth > 0 ? table_depth : DEPTH_MAX) + 2;
+  endfunction
+
+  function automatic int drain_cycles();
+    return free_cycles() + 9 * 11 + 12;
+  endfunction
 
   // One-beat writes to distinct lines, each B a fixed number of cycles after its AW. A write holds its entry from
   // three cycles after its AW until seven after its B, and a freed entry waits at most six cycles for the next AW
   // once throttle falls.
-  function automatic real table_rate(int b_cycles);
+  function automatic real table_rate(int depth, int b_cycles);
     real rate;
-    rate = real'(TABLE_DEPTH) / real'(b_cycles + 10);
+    rate = real'(depth) / real'(b_cycles + 10);
     return rate < 1.0 ? rate : 1.0;
   endfunction
 
@@ -145,9 +158,18 @@ module mocoa_rsb_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // A slip stretches one low phase of the ring clock, which moves its edges against the core's
+  real ring_slip_ns = 0.0;
+
   initial begin
     #0.37;
-    forever #2.5 ring_clk = ~ring_clk;
+    forever begin
+      #2.5 ring_clk = ~ring_clk;
+      if (!ring_clk && ring_slip_ns > 0.0) begin
+        #(ring_slip_ns);
+        ring_slip_ns = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -265,8 +287,8 @@ module mocoa_rsb_tb;
       // A write can wait in the block for as long as a read tapped before a B
       // holds that B's entry, and drains within the bound after that read.
       if (model.tracking && !model.uncertain(now) && now - tracking_since > 12 && core_rst_n &&
-          now > core_reset_rise + 10 && now - last_write_activity > DRAIN_CYCLES &&
-          now - model.hold_end > DRAIN_CYCLES && throttle === 1'b1 && !reads_may_throttle() && !model.may_hold())
+          now > core_reset_rise + 10 && now - last_write_activity > drain_cycles() &&
+          now - model.hold_end > drain_cycles() && throttle === 1'b1 && !reads_may_throttle() && !model.may_hold())
         fail($sformatf("throttle high with %0d reads outstanding and no write in the block",
                        reads_started[(now - 2) & 31] - reads_ended[(now - 2) & 31]));
     end
@@ -503,6 +525,8 @@ module mocoa_rsb_tb;
   int ring_cycle = -1;
   int ring_words = 0;
   int ring_frame_kind = 0;           // 0 passes, 1 served read, 2 served write
+  int ring_data_ticket = -1;         // ticket of the last data word driven
+  int ring_data_cycle = -1;          // core cycle in which it was driven
   bit ring_reset_request = 1'b1;
   int ring_reset_fall = 0;
   int ring_hold_until = 0;
@@ -560,8 +584,11 @@ module mocoa_rsb_tb;
           ring_frame_kind = word.word[31] ? 2 : 1;
         end
         ring_expect.push_back('{ring_cycle + 2, out_word, 1'b0, -1});
-      end else
+      end else begin
         ring_expect.push_back('{ring_cycle + 2, word.word, ring_frame_kind == 1, word.ticket});
+        ring_data_ticket = word.ticket;
+        ring_data_cycle = now;
+      end
       ring_words++;
     end else begin
       if (ring_tx.size() > 0 && ring_tx[0].gap > 0 && ring_rst_n === 1'b1)
@@ -728,7 +755,7 @@ module mocoa_rsb_tb;
       sink_mode = 0;
       ready_since = now;
     end
-    while (now - last_transfer < DRAIN_CYCLES || now - ready_since < RECORD_CYCLES)
+    while (now - last_transfer < drain_cycles() || now - ready_since < RECORD_CYCLES)
       cycles(1);
     if (core_checks && core_rst_n && now > core_reset_rise + 10 && throttle !== 1'b0)
       fail($sformatf("throttle high %0d cycles after the last transfer, past the block's drain bound",
@@ -1354,6 +1381,143 @@ module mocoa_rsb_tb;
     check_log("conflicts", 0);
   endtask
 
+  // TABLE DEPTH
+  // One-beat writes to distinct lines whose Bs are held back take an entry each. Once the table is full the AWs
+  // behind wait at allocation, so throttle rises on the AW queue's level after depth + 5 AWs. They are spaced
+  // eight cycles apart, which leaves throttle time to stop the next one.
+  task automatic measure_depth(int first_line);
+    rsb_burst burst;
+    rsb_burst writes[$];
+    int first;
+    int accepted;
+    first = now + 10;
+    for (int index = 0; index < DEPTH_MAX + 16; index++) begin
+      burst = make_write(4'(index), line_addr(first_line + index), 1);
+      burst.not_before = first + 8 * index;
+      burst.w_lag = 0;
+      burst.b_delay = 8 * (DEPTH_MAX + 16) + 200;
+      issue(burst);
+      writes.push_back(burst);
+    end
+    while (throttle !== 1'b1 && now < first + 8 * (DEPTH_MAX + 16))
+      cycles(1);
+    cycles(12);
+    accepted = 0;
+    foreach (writes[index])
+      if (writes[index].issue_cycle >= 0)
+        accepted++;
+    if (writes[0].b_cycle >= 0)
+      fail("bench: a B of the depth probe came before throttle rose");
+    table_depth = accepted - AW_THRESHOLD;
+    note($sformatf("throttle rose after %0d one-beat writes with no B, so the write table has %0d entries", accepted,
+                   table_depth));
+    if (table_depth < DEPTH_MIN || table_depth > DEPTH_MAX)
+      fail_and_stop($sformatf("throttle rose after %0d one-beat writes with no B, which gives a write table of %0d entries, outside %0d to %0d",
+                              accepted, table_depth, DEPTH_MIN, DEPTH_MAX));
+    drain();
+  endtask
+
+  // WRITES AT THE B BOUND
+  // Writes alone at one beat a cycle with every B exactly b_cycles after its AW. The lines follow one another
+  // around the region, so the banks turn beat by beat and a line comes back only after the region's length in
+  // cycles. Each AW leads its first W beat by the cycles in its plan, zero included. A lead is cut where it would
+  // put the AW ahead of the one before or give five AWs W data outstanding.
+  task automatic bound_stream(int b_cycles, int first_line, int line_count, int sizes[$], int leads[$]);
+    rsb_burst burst;
+    rsb_burst bursts[$];
+    int aw_cycles[$];
+    int first_beats[$];
+    int line;
+    int beats;
+    int lead;
+    int start;
+    int finish;
+    int open_bursts;
+    int high_cycles;
+    int first_high;
+    int high_burst;
+    int late;
+    int off_bound;
+    int last_beat;
+
+    // PLAN
+    start = now + 20;
+    finish = start;
+    line = 0;
+    foreach (sizes[index]) begin
+      beats = sizes[index];
+      if (((first_line + line) % 64) * 2 + beats > 128)
+        beats = 128 - ((first_line + line) % 64) * 2;
+      lead = leads[index];
+      if (index > 0 && finish - lead <= aw_cycles[index - 1])
+        lead = finish - aw_cycles[index - 1] - 1;
+      forever begin
+        open_bursts = 0;
+        for (int other = index > 8 ? index - 8 : 0; other < index; other++)
+          if (first_beats[other] + bursts[other].beats() - 1 >= finish - lead)
+            open_bursts++;
+        if (open_bursts <= 3 || lead == 0)
+          break;
+        lead--;
+      end
+      burst = make_write(4'(index), line_addr(first_line + line), beats);
+      burst.not_before = finish - lead;
+      burst.w_lag = lead;
+      burst.b_delay = 100000;
+      bursts.push_back(burst);
+      aw_cycles.push_back(finish - lead);
+      first_beats.push_back(finish);
+      finish += beats;
+      line = (line + beats / 2) % line_count;
+    end
+    ctrl.b_deadline = b_cycles;
+    engine.max_w_open = 4;
+    foreach (bursts[index])
+      issue(bursts[index]);
+
+    // STREAM
+    high_cycles = 0;
+    first_high = -1;
+    high_burst = -1;
+    while (now < finish) begin
+      cycles(1);
+      if (throttle === 1'b1 && now >= start) begin
+        high_cycles++;
+        if (first_high < 0) begin
+          first_high = now - start;
+          foreach (first_beats[index])
+            if (first_beats[index] <= now)
+              high_burst = index;
+        end
+      end
+    end
+    drain();
+    ctrl.b_deadline = 0;
+
+    late = 0;
+    off_bound = 0;
+    last_beat = start;
+    foreach (bursts[index]) begin
+      if (bursts[index].last_cycle > last_beat)
+        last_beat = bursts[index].last_cycle;
+      if (bursts[index].issue_cycle != aw_cycles[index] ||
+          bursts[index].last_cycle != first_beats[index] + bursts[index].beats() - 1)
+        late++;
+      if (bursts[index].b_cycle - bursts[index].issue_cycle != b_cycles)
+        off_bound++;
+    end
+    note($sformatf("%0d bursts, %0d beats in %0d cycles with every B %0d cycles after its AW: throttle high for %0d, %0d bursts off their plan",
+                   bursts.size(), finish - start, last_beat + 1 - start, b_cycles, high_cycles, late));
+    if (high_cycles > 0)
+      fail($sformatf("throttle high for %0d cycles for writes alone with every B %0d cycles after its AW, first in cycle %0d of the stream, in a %0d-beat burst whose AW led its data by %0d cycles",
+                     high_cycles, b_cycles, first_high, bursts[high_burst].beats(),
+                     first_beats[high_burst] - aw_cycles[high_burst]));
+    else if (late > 0)
+      fail($sformatf("bench: %0d bursts of the stream left their planned cycles with throttle low", late));
+    if (off_bound > 0)
+      fail($sformatf("bench: %0d Bs of the stream missed %0d cycles after their AW", off_bound, b_cycles));
+  endtask
+
   // TABLE
   task automatic test_table();
     rsb_burst slow;
@@ -1366,7 +1530,9 @@ module mocoa_rsb_tb;
     bit [255:0] stale_prior;
     bit [35:0] region;
     rsb_burst probe;
-    int walk_lines = TABLE_DEPTH - 1;
+    int sizes[$];
+    int leads[$];
+    int walk_lines;
     int walk_b_delay;
     counters_t baseline;
     int high_cycles;
@@ -1374,14 +1540,16 @@ module mocoa_rsb_tb;
     int cycles_before;
     int b_cycles;
     real rate;
-    limit_cycles = 80000;
+    limit_cycles = 100000;
     setup(pick_window());
     read_counters(baseline);
     quiet_profile();
+    measure_depth(128);
+    walk_lines = table_depth - 1;
 
     // R6: a slow read over as many lines as the table has entries holds
     // every entry that its writes open
-    slow = make_read(0, line_addr(256), 2 * TABLE_DEPTH);
+    slow = make_read(0, line_addr(256), 2 * table_depth);
     slow.fetch_delay = 0;
     slow.r_delay = 900;
     slow.gapless = 1;
@@ -1389,9 +1557,9 @@ module mocoa_rsb_tb;
     issue(slow);
     wait_issued(slow);
     high_cycles = throttle_cycles;
-    for (int index = 0; index < TABLE_DEPTH + 32; index++) begin
+    for (int index = 0; index < table_depth + 32; index++) begin
       burst = make_write(4'(1 + index % 15),
-                         line_addr(index < TABLE_DEPTH + 8 ? 256 + index % TABLE_DEPTH : 320 + index), 2);
+                         line_addr(index < table_depth + 8 ? 256 + index % table_depth : 320 + index), 2);
       burst.b_delay = rng.span(1, 8);
       issue(burst);
     end
@@ -1403,98 +1571,88 @@ module mocoa_rsb_tb;
 
     // Every entry that the read held is freed once it ends, so a new write
     // to each of its lines merges and a read of the old bytes fails.
-    snapshot(line_addr(256), 2 * TABLE_DEPTH, old_data);
-    for (int line = 0; line < TABLE_DEPTH; line++) begin
+    snapshot(line_addr(256), 2 * table_depth, old_data);
+    for (int line = 0; line < table_depth; line++) begin
       burst = make_write(4'(line), line_addr(256 + line), 2);
       foreach (burst.wdata[index])
         burst.wdata[index] = distinct_beat(old_data[2 * line + index], old_data[2 * line + index]);
       issue(burst);
     end
     drain();
-    for (int line = 0; line < TABLE_DEPTH; line++) begin
+    for (int line = 0; line < table_depth; line++) begin
       line_data = {old_data[2 * line], old_data[2 * line + 1]};
       stale_read(4'(line), line_addr(256 + line), line_data, burst);
     end
     drain();
     verify_lines(line_addr(256), 128, 10);
 
-    // R5 and R11: all writes, each B a fixed time after its AW, slow reads
-    // elsewhere. Bursts start on 512-byte boundaries so that the bank order
-    // carries on from one burst to the next. An entry lives a few cycles past
-    // its B, so at the limit itself the stream may run slightly below one
-    // beat a cycle. Throttle must stay low eight cycles inside it.
-    traffic.keep_conditions = 1;
-    traffic.start_align = 512;
-    traffic.read_percent = 0;
-    traffic.first_line = 384;
-    traffic.line_count = 512;
-    traffic.min_beats = 16;
-    traffic.max_beats = 16;
-    traffic.b_delay_min = 400;
-    traffic.b_delay_max = 400;
-    traffic.writes_queued = 4;
-    traffic.slow_first = 960;
-    traffic.slow_count = 64;
-    traffic.slow_delay = 400;
+    // R5 and R11: writes alone at the B bound and eight cycles inside it, with slow reads of other lines
+    // outstanding. Two-beat bursts come first with their AWs 0, 1 and 2 cycles ahead of their data, then bursts
+    // of 2 to 16 beats with leads of 0 to 6 cycles.
+    sizes.delete();
+    leads.delete();
+    for (int lead = 0; lead <= 2; lead++)
+      repeat (300) begin
+        sizes.push_back(2);
+        leads.push_back(lead);
+      end
+    repeat (400) begin
+      sizes.push_back(rng.chance(40) ? 2 : 2 * rng.span(2, 8));
+      leads.push_back(rng.span(0, 6));
+    end
     for (int margin = 0; margin <= 8; margin += 8) begin
-      b_cycles = B_LIMIT - margin;
+      reads.delete();
+      for (int index = 0; index < 4; index++) begin
+        burst = make_read(4'(12 + index), line_addr(960 + 16 * index), 16);
+        burst.r_delay = sizes.sum() + 300;
+        corrupt(burst, 3);
+        issue(burst);
+        reads.push_back(burst);
+      end
+      foreach (reads[index])
+        wait_issued(reads[index]);
+      bound_stream(2 * table_depth - margin, 384, 512, sizes, leads);
+    end
+    verify_lines(line_addr(384), 512, 3);
+
+    // R11 outside the conditions: one-beat writes at a 64-byte stride open an entry a beat, so the table fills
+    // although each B comes within the limit. With each B a fixed time after its AW the table still sustains its
+    // stated rate, which an entry freed late by the table's scan misses. The table must fill with the B eight
+    // cycles inside the bound, whatever the entry's life past its B. At B equal to the depth only the rate is
+    // held.
+    for (int pass = 0; pass < 2; pass++) begin
+      b_cycles = pass == 0 ? table_depth : 2 * table_depth - 8;
       ctrl.b_deadline = b_cycles;
-      traffic.enabled = 1;
-      cycles(800);
-      high_cycles = throttle_cycles;
+      writes.delete();
+      for (int index = 0; index < (pass == 0 ? 1800 : 1200); index++) begin
+        burst = make_write(4'(index), line_addr(384 + index % 512), 1);
+        burst.b_delay = 8 * table_depth;
+        issue(burst);
+        writes.push_back(burst);
+      end
+      cycles(600);
       beats_before = ctrl.w_beats;
       cycles_before = now;
-      cycles(3000);
+      high_cycles = throttle_cycles;
+      cycles(1000);
       high_cycles = throttle_cycles - high_cycles;
-      note($sformatf("writes alone with B at %0d cycles: %0d beats in %0d cycles (%.3f a cycle), throttle high for %0d",
-                     b_cycles, ctrl.w_beats - beats_before, now - cycles_before,
-                     real'(ctrl.w_beats - beats_before) / real'(now - cycles_before), high_cycles));
-      if (margin > 0 && high_cycles > 0)
-        fail($sformatf("throttle was high for %0d cycles for writes alone with B at %0d cycles", high_cycles,
-                       b_cycles));
+      rate = real'(ctrl.w_beats - beats_before) / real'(now - cycles_before);
+      note($sformatf("one-beat writes with B at %0d cycles: %0d beats in %0d cycles (%.3f a cycle, at least %.3f), throttle high for %0d",
+                     b_cycles, ctrl.w_beats - beats_before, now - cycles_before, rate,
+                     table_rate(table_depth, b_cycles), high_cycles));
+      if (pass == 1 && high_cycles == 0)
+        fail($sformatf("throttle never rose for one-beat writes with B at %0d cycles, which fill the table", b_cycles));
+      if (rate < table_rate(table_depth, b_cycles))
+        fail($sformatf("one-beat writes with B at %0d cycles ran at %.3f beats a cycle, below %.3f", b_cycles, rate,
+                       table_rate(table_depth, b_cycles)));
       drain();
+      foreach (writes[index])
+        if (writes[index].b_cycle - writes[index].issue_cycle != b_cycles) begin
+          fail($sformatf("bench: a B of the one-beat writes came %0d cycles after its AW",
+                         writes[index].b_cycle - writes[index].issue_cycle));
+          break;
+        end
     end
-    if (traffic.late_b > 0)
-      fail($sformatf("bench: %0d Bs came more than %0d cycles after their AW", traffic.late_b, B_LIMIT));
-    traffic.keep_conditions = 0;
-    traffic.slow_count = 0;
-    ctrl.b_deadline = 0;
-
-    // R11 outside the conditions: one-beat writes at a 64-byte stride open
-    // an entry a beat, so the table fills although each B comes within the
-    // limit. With each B a fixed time after its AW the table still sustains
-    // its stated rate, which an entry freed late by the table's scan misses.
-    b_cycles = TABLE_DEPTH;
-    ctrl.b_deadline = b_cycles;
-    writes.delete();
-    for (int index = 0; index < 1800; index++) begin
-      burst = make_write(4'(index), line_addr(384 + index % 512), 1);
-      burst.b_delay = 4 * B_LIMIT;
-      issue(burst);
-      writes.push_back(burst);
-    end
-    cycles(600);
-    beats_before = ctrl.w_beats;
-    cycles_before = now;
-    high_cycles = throttle_cycles;
-    cycles(1000);
-    high_cycles = throttle_cycles - high_cycles;
-    rate = real'(ctrl.w_beats - beats_before) / real'(now - cycles_before);
-    note($sformatf("one-beat writes with B at %0d cycles: %0d beats in %0d cycles (%.3f a cycle, at least %.3f), throttle high for %0d",
-                   b_cycles, ctrl.w_beats - beats_before, now - cycles_before, rate, table_rate(b_cycles),
-                   high_cycles));
-    if (high_cycles == 0)
-      fail("throttle never rose for one-beat writes that fill the table");
-    if (rate < table_rate(b_cycles))
-      fail($sformatf("one-beat writes with B at %0d cycles ran at %.3f beats a cycle, below %.3f", b_cycles, rate,
-                     table_rate(b_cycles)));
-    drain();
-    foreach (writes[index])
-      if (writes[index].b_cycle - writes[index].issue_cycle != b_cycles) begin
-        fail($sformatf("bench: a B of the one-beat writes came %0d cycles after its AW",
-                       writes[index].b_cycle - writes[index].issue_cycle));
-        break;
-      end
     ctrl.b_deadline = 0;
     verify_lines(line_addr(384), 512, 3);
 
@@ -1820,6 +1978,19 @@ module mocoa_rsb_tb;
     expect_register(REG_STATUS, 32'hB, 32'h9, what);
   endtask
 
+  // Every R beat of the read has SLVERR and its READ_ERROR record must show the beat's transfer address
+  task automatic error_read(bit [3:0] id, bit [35:0] addr, bit [1:0] kind, bit [2:0] size, int beats);
+    rsb_burst burst;
+    burst = make_read(id, addr, beats);
+    burst.kind = kind;
+    burst.size = size;
+    burst.complete();
+    foreach (burst.rresp[index])
+      burst.rresp[index] = 2'd2;
+    issue(burst);
+    drain();
+  endtask
+
   task automatic test_errors();
     rsb_burst burst;
     rsb_burst probe;
@@ -1879,6 +2050,16 @@ module mocoa_rsb_tb;
     burst.inject[2] = 32'h0000_0010;
     issue(burst);
     drain();
+
+    // Read errors of FIXED and narrow reads carry each transfer's own address: the start address for every
+    // beat of a FIXED burst, else the start and then the aligned address stepped by the size, wrapping at the
+    // burst's boundary for WRAP.
+    error_read(3, base + 36'h1240, 2'd0, 3'd5, 4);
+    error_read(6, base + 36'hC020, 2'd1, 3'd1, 4);
+    error_read(7, base + 36'h2348, 2'd2, 3'd2, 4);
+    error_read(8, base + 36'h3456, 2'd1, 3'd2, 4);
+    error_read(9, base + 36'h5A18, 2'd2, 3'd3, 4);
+    error_read(10, base + 36'h6E0B, 2'd1, 3'd0, 8);
 
     // write error: the shadow keeps the new data
     snapshot(line_addr(30), 2, old_data);
@@ -2174,6 +2355,103 @@ module mocoa_rsb_tb;
     restart(window ^ 20'h0_0101, 0);
     checked_traffic(1500);
     check_log("after the one-domain resets");
+  endtask
+
+  // COMMANDS DURING A CORE RESET
+  // A CONTROL frame comes while core_rst_n is low, its command word in ring cycle command_cycle after the pin
+  // fell. The pin rises rise_cycles core cycles after the ring edge that samples the data word. The command must
+  // be lost, so the block stays stopped and a LOG_CLEAR leaves the log as it was.
+  task automatic command_in_reset(bit [31:0] value, int command_cycle, int rise_cycles, string what);
+    int ticket;
+    bit [31:0] reply;
+    ring_slip_ns = real'(rng.below(1250)) / 1000.0;
+    @(posedge ring_clk);
+    core_reset_request = 1;
+    ticket = ring_send(command(1, 0, 0, REG_CONTROL), value, command_cycle, 0);
+    while (ring_data_ticket != ticket)
+      @(posedge ring_clk);
+    repeat (rise_cycles)
+      @(posedge core_clk);
+    core_reset_request = 0;
+    ring_wait(ticket, reply);
+    repeat (100) @(posedge ring_clk);
+    expect_register(REG_STATUS, 32'hB, 32'h8, what);
+    expect_register(REG_CONTROL, 32'h7, value & (START | ARM), what);
+    log_kept(what);
+  endtask
+
+  // A clear that was applied in error empties the log, and the model follows so that one fault gives one message
+  task automatic log_kept(string what);
+    bit [31:0] status;
+    ring_read(REG_LOG_STATUS, status);
+    if (status[7:0] != 8'(model.log_records.size())) begin
+      fail($sformatf("%s: LOG_STATUS %08h, the log held %0d records", what, status, model.log_records.size()));
+      if (status[7:0] == 8'd0)
+        model.log_clear();
+    end
+  endtask
+
+  task automatic test_commands();
+    string what;
+    bit [31:0] value;
+    limit_cycles = 60000;
+    setup(pick_window());
+    make_records(12, 0);
+
+    // idle port, block stopped with CONTROL = 0 before the reset
+    for (int trial = 0; trial < 12; trial++) begin
+      value = trial % 2 == 0 ? START | ARM : START | ARM | LOG_CLEAR;
+      ring_write(REG_CONTROL, START | ARM);
+      wait_not_busy("start before the reset");
+      model.start(window);
+      model.arm(1);
+      halted_after_reset = 0;
+      ring_write(REG_CONTROL, 32'd0);
+      wait_not_busy("stop before the reset");
+      model.stopped();
+      what = $sformatf("CONTROL %0h written in ring cycle %0d of a core reset, the pin rising %0d core cycles after its data word",
+                       value, 4 + trial % 7, trial < 7 ? 8 + trial : 16 + 2 * (trial - 7));
+      command_in_reset(value, 4 + trial % 7, trial < 7 ? 8 + trial : 16 + 2 * (trial - 7), what);
+    end
+
+    // in mid-traffic, a core reset of 20 core cycles, with W beats of AWs from before it still to come
+    restart(window, 0);
+    for (int trial = 0; trial < 2; trial++) begin
+      value = trial == 0 ? START | ARM : START | ARM | LOG_CLEAR;
+      background_traffic();
+      cycles(300);
+      mid_traffic_reset(value);
+      traffic.enabled = 0;
+      restart(window, 0);
+      checked_traffic(1000);
+      check_log($sformatf("traffic after a core reset with CONTROL %0h written during it", value), 0);
+    end
+  endtask
+
+  task automatic mid_traffic_reset(bit [31:0] value);
+    int ticket;
+    int fall;
+    bit [31:0] reply;
+    string what;
+    ring_slip_ns = real'(rng.below(1250)) / 1000.0;
+    @(posedge ring_clk);
+    core_reset_request = 1;
+    ticket = ring_send(command(1, 0, 0, REG_CONTROL), value, 1, 0);
+    while (core_rst_n !== 1'b0)
+      @(posedge core_clk);
+    fall = core_reset_fall;
+    while (now < fall + 19)
+      @(posedge core_clk);
+    core_reset_request = 0;
+    if (ring_data_ticket != ticket)
+      fail("bench: the CONTROL frame came after the core reset");
+    ring_wait(ticket, reply);
+    what = $sformatf("CONTROL %0h written in a core reset of 20 core cycles in mid-traffic, its data word sampled %0d core cycles before the pin rose",
+                     value, fall + 20 - (ring_data_cycle + 2));
+    note(what);
+    repeat (100) @(posedge ring_clk);
+    expect_register(REG_STATUS, 32'hB, 32'h8, what);
+    log_kept(what);
   endtask
 
   // REGISTER RING
@@ -2648,6 +2926,7 @@ module mocoa_rsb_tb;
         "throttle": test_throttle();
         "errors": test_errors();
         "resets": test_resets();
+        "commands": test_commands();
         "ring": test_ring();
         "backpressure": test_backpressure();
         "scan": test_scan();

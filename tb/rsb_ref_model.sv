@@ -303,11 +303,12 @@ class rsb_ref_model;
     compared = armed && request.supported && request.in_window;
     timed = expected.size() == 0 && ready_low_cycle < cyc &&
             (!last_w_cycle.exists(addr[35:6]) || cyc - last_w_cycle[addr[35:6]] > 64);
+    // An armed read in the window gives a READ_ERROR at each transfer's own address, supported or not
     if (resp != 2'd0) begin
       value = record(3, id);
       value[49:48] = resp;
       value[47:32] = addr[15:0];
-      expect_record(value, cyc, !compared, timed);
+      expect_record(value, cyc, !(armed && request.in_window), timed);
     end else if (compared) begin
       checked_beats++;
       if (bad != 32'd0) begin
