@@ -20,7 +20,9 @@ module mocoa_rsb_tb;
   localparam bit [31:0] LOG_CLEAR = 32'd4;
 
   localparam int READS_THRESHOLD = 60;
-  localparam int AW_THRESHOLD = 5;               // AW queue level that raises throttle
+  localparam int AW_DEPTH = 12;                  // AW queue
+  localparam int AW_THRESHOLD = 8;               // AW queue level that raises throttle
+  localparam int SKID_DEPTH = 16;                // W skid, in beats
   localparam int TABLE_DEPTH = 48;               // write table entries that the interface states
   localparam int B_LIMIT = 2 * TABLE_DEPTH;      // AW to B under the throughput conditions
   localparam int DEPTH_MIN = 48;                 // depths that fit the prior and strobe stores
@@ -35,7 +37,7 @@ module mocoa_rsb_tb;
   // scan next visits it, at most one cycle an entry on (55 cycles at 48 entries). Writes to that line wait behind
   // it in a chain. Each takes eleven cycles from the free of the line to its own (allocate, commit its two beats,
   // apply its B, close, check and free), and one more for each further beat. The AW queue and the W skid hold at
-  // most nine AWs and twelve beats, so the table is empty 166 cycles after the last transfer at 48 entries.
+  // most twelve AWs and sixteen beats, so the table is empty 203 cycles after the last transfer at 48 entries.
   localparam int RECORD_CYCLES = 16;             // fail FIFO, output and holding registers at one a cycle
 
   function automatic int free_cycles();
@@ -43,7 +45,7 @@ module mocoa_rsb_tb;
   endfunction
 
   function automatic int drain_cycles();
-    return free_cycles() + 9 * 11 + 12;
+    return free_cycles() + AW_DEPTH * 11 + SKID_DEPTH;
   endfunction
 
   // One-beat writes to distinct lines, each B a fixed number of cycles after its AW. A write holds its entry from
@@ -1381,11 +1383,44 @@ module mocoa_rsb_tb;
     check_log("conflicts", 0);
   endtask
 
+  // AW QUEUE THRESHOLD
+  // A write whose B is held back keeps its line's entry, so a second write to that line waits at allocation and
+  // the one-beat writes behind it wait in AW order. Throttle then rises on the AW queue's level alone, whatever
+  // the table's depth, and their beats stay below the W skid's threshold.
+  task automatic measure_aw_threshold(int first_line, output int queued);
+    rsb_burst burst;
+    rsb_burst writes[$];
+    int first;
+    first = now + 10;
+    for (int index = 0; index < AW_DEPTH + 6; index++) begin
+      burst = make_write(4'(index), line_addr(first_line + (index > 0 ? index - 1 : 0)), 1);
+      burst.not_before = first + 8 * index;
+      burst.w_lag = 0;
+      burst.b_delay = 8 * (AW_DEPTH + 6) + 200;
+      issue(burst);
+      writes.push_back(burst);
+    end
+    while (throttle !== 1'b1 && now < first + 8 * (AW_DEPTH + 6))
+      cycles(1);
+    cycles(12);
+    queued = 0;
+    foreach (writes[index])
+      if (index > 0 && writes[index].issue_cycle >= 0)
+        queued++;
+    if (writes[0].b_cycle >= 0)
+      fail("bench: the B that holds the line came before throttle rose");
+    note($sformatf("throttle rose after %0d one-beat writes waited behind a held line", queued));
+    if (queued != AW_THRESHOLD)
+      fail($sformatf("throttle rose after %0d one-beat writes waited behind a held line, so the AW queue's threshold is %0d, not %0d",
+                     queued, queued, AW_THRESHOLD));
+    drain();
+  endtask
+
   // TABLE DEPTH
   // One-beat writes to distinct lines whose Bs are held back take an entry each. Once the table is full the AWs
-  // behind wait at allocation, so throttle rises on the AW queue's level after depth + 5 AWs. They are spaced
-  // eight cycles apart, which leaves throttle time to stop the next one.
-  task automatic measure_depth(int first_line);
+  // behind wait at allocation, so throttle rises on the AW queue's level after depth + threshold AWs. They are
+  // spaced eight cycles apart, which leaves throttle time to stop the next one.
+  task automatic measure_depth(int first_line, int queue_threshold);
     rsb_burst burst;
     rsb_burst writes[$];
     int first;
@@ -1408,12 +1443,12 @@ module mocoa_rsb_tb;
         accepted++;
     if (writes[0].b_cycle >= 0)
       fail("bench: a B of the depth probe came before throttle rose");
-    table_depth = accepted - AW_THRESHOLD;
+    table_depth = accepted - queue_threshold;
     note($sformatf("throttle rose after %0d one-beat writes with no B, so the write table has %0d entries", accepted,
                    table_depth));
     if (table_depth < DEPTH_MIN || table_depth > DEPTH_MAX)
-      fail_and_stop($sformatf("throttle rose after %0d one-beat writes with no B, which gives a write table of %0d entries, outside %0d to %0d",
-                              accepted, table_depth, DEPTH_MIN, DEPTH_MAX));
+      fail_and_stop($sformatf("throttle rose after %0d one-beat writes with no B and an AW queue threshold of %0d, which gives a write table of %0d entries, outside %0d to %0d",
+                              accepted, queue_threshold, table_depth, DEPTH_MIN, DEPTH_MAX));
     drain();
   endtask
 
@@ -1540,11 +1575,13 @@ module mocoa_rsb_tb;
     int cycles_before;
     int b_cycles;
     real rate;
+    int queue_threshold;
     limit_cycles = 100000;
     setup(pick_window());
     read_counters(baseline);
     quiet_profile();
-    measure_depth(128);
+    measure_aw_threshold(96, queue_threshold);
+    measure_depth(128, queue_threshold);
     walk_lines = table_depth - 1;
 
     // R6: a slow read over as many lines as the table has entries holds
