@@ -101,7 +101,7 @@ of 30 and 19 of 20, with the survivors of C19 and C20, and the same coverage.
      - high
      - Entries are allocated ahead of the beats. W beats wait in the W
        skid, whose level raises ``throttle``, and R is never held. The W
-       skid is 12 deep (C1).
+       skid is 16 deep (C1, C10).
      - ``bench: test=table`` (a 128-beat read held 900 cycles while writes
        fill the table, ``throttle``, no loss, read-back)
    * - R7
@@ -184,7 +184,7 @@ of 30 and 19 of 20, with the survivors of C19 and C20, and the same coverage.
      - Check reads take every slot they need and never wait for a merge,
        since they compare against the W skid. The R path is a fixed
        pipeline with no skid. A displaced write-back is replayed from the
-       W skid, now 12 deep, whose level stalls only the W side.
+       W skid, now 16 deep, whose level stalls only the W side.
      - ``model: pipeline`` (replay).
        ``bench: test=table`` (four gapless 128-beat reads, R every cycle,
        with forty 16-beat writes to the same and nearby lines)
@@ -209,7 +209,7 @@ of 30 and 19 of 20, with the survivors of C19 and C20, and the same coverage.
      - The AW queue's level raised ``throttle``, which stopped the W beats
        that the queue needed to drain: four 16-beat AWs, then their data.
      - high
-     - AW queue 9 deep with its threshold at 5. An AW leaves once it is
+     - AW queue 12 deep with its threshold at 8. An AW leaves once it is
        allocated and all its beats have entered the W skid. The level
        leaves out the head AW in the cycle it leaves.
      - ``model: messages`` (no deadlock).
@@ -293,19 +293,26 @@ of 30 and 19 of 20, with the survivors of C19 and C20, and the same coverage.
        may then not send the rest of the burst ahead of it, and nothing
        drains.
      - high
-     - The AW queue threshold (5) is above the W lead (4).
+     - The AW queue threshold (8) is above the W lead (4).
      - ``model: messages_queue_at_lead`` (deadlock). ``bench: test=throttle``
        (four 16-beat AWs ahead of their data).
    * - C10
-     - With every B at exactly twice the table depth in cycles, a stream of
-       writes alone was worked out to run slightly below one beat a cycle
-       (about 0.98 for 64 entries and 128 cycles), because an entry lives
-       about 7 cycles past its B.
-     - low
-     - None needed. Entries are taken shortly before their first beat, not
-       at the AW, which covers the 7 cycles at 48 entries.
-     - ``bench: test=table`` measures writes alone at B = 96 and at B = 88
-       cycles: 3,000 beats in 3,000 cycles at both, ``throttle`` never high.
+     - With every B at exactly twice the table depth in cycles, an entry is
+       taken three cycles after its AW and again seven cycles after its B,
+       so the table is two entries short and lines are allocated up to
+       seven cycles after their first beat. With each AW in the cycle of its
+       first W beat, two-beat bursts raised ``throttle`` through the W skid
+       (eleven beats against a threshold of 8), and with mixed AW leads
+       through the AW queue (seven AWs against 5).
+     - high
+     - The W skid is 16 deep with its threshold at 12, the AW queue 12 deep
+       with its threshold at 8, and the B pool holds 16. Both levels then
+       stay below their thresholds at the bound, for every AW lead and
+       burst mix, at depths 48 and 64.
+     - ``bench: test=table`` sends writes alone with every B exactly 2D
+       cycles after its AW: two-beat bursts with the AW 0, 1 and 2 cycles
+       ahead of its data, then bursts of 2 to 16 beats with leads of 0 to 6,
+       and fails on any ``throttle`` cycle. It runs again at B = 2D - 8.
    * - C11
      - After stitching, most chains end on a flop without reset. In
        functional mode ``scan_out`` follows that flop, so it is unknown

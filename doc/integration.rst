@@ -219,9 +219,11 @@ off. No port takes a transfer while the logic behind it is in reset.
 Reset                 Seen at the ports
 ====================  ============================================================
 ``core_rst_n`` alone  ``throttle`` high and ``fail_valid`` low during it. The taps
-                      are ignored until the next ``START`` command, and commands
-                      written meanwhile are lost. The core is stopped and
-                      disarmed. The log keeps its records.
+                      are ignored until the next ``START`` command. Commands
+                      written from the fall of the pin until ``CORE_READY``
+                      reads 1 again, at most 16 ``ring_clk`` cycles after the
+                      pin rises, are lost. The core is stopped and disarmed.
+                      The log keeps its records.
 ``ring_rst_n`` alone  ``ring_out_valid`` low and ring words in flight lost.
                       ``CONTROL`` and ``WINDOW`` clear, which stops and disarms the
                       core. The log keeps its records.
@@ -263,7 +265,8 @@ short:
   later reads are reported.
 
 The sustained rate of one beat a cycle holds under the conditions in the same
-document's section Throughput, among them a B within 96 cycles of its AW.
+document's section Throughput, among them a B within 96 cycles of its AW
+(twice the table depth), for any AW lead that the engine contract allows.
 
 Macro clock gating
 ------------------

@@ -150,16 +150,16 @@ cycle exactly when, in the cycle before, one of these held:
      - Threshold
      - Drains without new transfers because
    * - W skid buffer (beats tapped and not yet merged)
+     - 16
      - 12
-     - 8
      - Beats leave once their AW is allocated, and allocation waits only on
        Bs and reads of transfers already made
    * - AW queue (AWs tapped whose beats have not all entered the W skid, or
        that are not yet allocated)
-     - 9
-     - 5
-     - With five AWs queued, the four-AW rule means the oldest has all its W
-       beats, so it leaves once allocated
+     - 12
+     - 8
+     - With eight AWs queued, the four-AW rule means that at least four have
+       all their W beats, so the oldest leaves once allocated
    * - Outstanding reads
      - 64
      - 60
@@ -180,6 +180,9 @@ at 800 MHz), with ``throttle`` low, when all of these hold:
 - No read of a written line is still outstanding when that write's B returns.
 - No write goes to a line whose earlier write's entry is still held (until six
   cycles after that write's B, or later while a read holds it).
+
+This holds for every AW lead that the engine contract allows, an AW in the
+cycle of its first W beat included.
 
 Outside these conditions ``throttle`` rises and no beat is lost. Two cases are
 known and tested. Single-beat writes at a 256-byte stride all land in one bank
@@ -535,13 +538,22 @@ acknowledge handshake that runs all the time.
   the core is out of reset. The write is in the ring cycle in which its data
   word leaves the node, so the next frame reads ``BUSY`` high. It is also high
   for the command that follows a ring reset.
-- Counters and ``STARTED``, ``ARMED`` and ``CORE_READY`` are snapshots of the
-  core. A read 32 ring cycles or more after a core event shows it. After a
-  ring reset they read zero until the first snapshot, within 32 ring cycles.
+- Counters and ``STARTED`` and ``ARMED`` are snapshots of the core. A read 32
+  ring cycles or more after a core event shows it. After a ring reset they
+  read zero until the first snapshot, within 32 ring cycles.
+- ``CORE_READY`` is high while the core applies commands. It falls within
+  three ``core_clk`` and four ``ring_clk`` cycles of ``core_rst_n`` falling.
+  After the reset it rises once a handshake has shown the core that the ring
+  side saw it low, at most 16 ``ring_clk`` cycles after the pin rises.
+- A ``CONTROL`` command whose data word arrives from the fall of
+  ``core_rst_n`` until ``CORE_READY`` rises is lost, however short the reset,
+  and does not raise ``BUSY``. One written after a ``STATUS`` read that shows
+  ``CORE_READY`` set is applied. A command in the ``ring_clk`` cycle in which
+  ``CORE_READY`` rises may go either way.
 - ``CONTROL`` reads back ``START`` and ``ARM`` as last written. ``LOG_CLEAR``
   reads back as 1 until the clear has been applied. While it is high,
   ``LOG_STATUS[7:0]``, ``LOG_LOW`` and ``LOG_HIGH`` read zero and nothing is
-  removed. A clear written while the core is in reset is lost, like any
+  removed. A clear written while ``CORE_READY`` is low is lost, like any
   command. A lost clear reads back 0 once its handshake ends, and the log
   keeps its records.
 - ``LOG_STATUS[31:16]`` keeps its value across a reset of one domain and
@@ -569,8 +581,9 @@ after the pin rises. The clock must run during reset.
        ``ARMED`` fall, so the taps are ignored until the next ``CONTROL``
        command with ``START`` set, which must come with the port idle,
        because a monitor can't tell old transactions from new ones.
-       Commands written while the core is in reset are lost (``CORE_READY``
-       is low then). ``FAIL_COUNT``, ``DROP_COUNT``, ``UNSUPPORTED_COUNT`` and
+       For commands the reset ends when ``CORE_READY`` rises, at most 16
+       ``ring_clk`` cycles after the pin rises, and commands written until
+       then are lost (section Register ring). ``FAIL_COUNT``, ``DROP_COUNT``, ``UNSUPPORTED_COUNT`` and
        ``CHECKED_BEATS`` clear. ``throttle`` is high and ``fail_valid`` low
        during it.
        The shadow keeps no meaning, so the window must be written again

@@ -53,16 +53,16 @@ Unit                    Clock       Contents
 ``rsb_tap``             core        Pin registers of the five channels, one clock
                                     gate per channel. Transfer flags are gated
                                     by reset and ``STARTED``.
-``rsb_write_path``      core        AW queue (9), W skid buffer (12, one clock
+``rsb_write_path``      core        AW queue (12), W skid buffer (16, one clock
                                     gate per entry, also the replay buffer),
                                     allocation one line a cycle, the four-stage
                                     issue pipeline, the compare of an R beat
-                                    against the 12 skid entries, the W burst
+                                    against the 16 skid entries, the W burst
                                     count and its ``PROTOCOL`` record
 ``rsb_write_table``     core        WRITE_TABLE_DEPTH entries of line, burst tag,
                                     merged halves, closed flag and S_B. Line
                                     CAMs for allocation, issue and check. Burst
-                                    lists per ID, the B pool (12), the free
+                                    lists per ID, the B pool (16), the free
                                     check, the prior and strobe stores.
 ``rsb_bank`` (x8)       core        Two 256x128 macros, read row register beside
                                     them, write data register, merge under
@@ -92,8 +92,8 @@ Wrappers                            ``rsb_sram_256x128``, ``rsb_sram_64x256``,
 ======================  ==========  ================================================
 
 Compared with the first plan there is no R skid buffer and no AR queue (the
-tracker takes one AR every cycle), the W skid buffer is 12 deep instead of 8,
-and the AW queue 9 deep instead of 8. The reasons are cases C1 and C3 of
+tracker takes one AR every cycle), the W skid buffer is 16 deep instead of 8,
+and the AW queue 12 deep instead of 8. The reasons are cases C1, C3 and C10 of
 *Mocoa-RSB design review*.
 
 Banks interleave on beat address. The bank is address bits [7:5] and the row
@@ -116,8 +116,10 @@ Cycle  Work
 =====  ==================================================================
 c1     R tap register. The head slot of ``rid`` (flops) selects the tracker
        slot, and the 64x64 read is presented.
-c2     Tracker word and the per-ID beat counter give the beat address
-       (INCR or WRAP), registered.
+c2     Tracker word and the per-ID beat counter give the transfer's address
+       as AXI4 gives it: the base plus the beat count shifted by the
+       transfer size, under the wrap mask, with the start address's low bits
+       on the first beat. Registered.
 c3     Line CAM of the write table gives entry and hit, registered. The R
        data is compared per byte, under strobe, with every W skid entry of
        the same beat address, giving a 32-bit new-value vector. The bank is
@@ -225,10 +227,10 @@ setup by 573 ps at SS (run record *Release 1.2 as a functional ECO*).
 ==========================  ====  ==================================================
 Register                    Bits  Use
 ==========================  ====  ==================================================
-AW queue ``length`` (x9)    8     ``len`` of the AW
+AW queue ``length`` (x12)   8     ``len`` of the AW
 AW queue ``address_low``    5     Address bits [4:0] of the AW
-(x9)
-AW queue ``single`` (x9)    1     ``len`` is 0
+(x12)
+AW queue ``single`` (x12)   1     ``len`` is 0
 ``aw_single`` in the tap    1     ``len`` is 0, registered with the AW
 ``w_count``                 8     Beats of the current W burst taken
 ``w_next_final``            1     The next beat of the burst is beat ``len`` + 1
@@ -365,7 +367,7 @@ B pool and free check
 ---------------------
 
 A B for an ID with no open burst gives ``PROTOCOL`` and is otherwise ignored.
-Every other B goes into a 12-place pool with S_B, the read sequence number at
+Every other B goes into a 16-place pool with S_B, the read sequence number at
 its tap. An AR in the same cycle as the B counts before it. A B with ``bresp``
 other than OKAY also gives ``WRITE_ERROR`` at once, and its write stays in the
 shadow.
@@ -394,9 +396,11 @@ interface states as a rule (case C7).
 Read tracker
 ------------
 
-The tracker has 64 slots. Its 64x64 store holds, per read, the first beat,
-the low address bits, the WRAP mask and flag, the checkable flag and the
-sequence number (32 of the 64 bits). Flops hold per slot the valid bit, the
+The tracker has 64 slots. Its 64x64 store holds, per read, the base address
+(the start address aligned to the transfer size, or the start address of a
+FIXED read), the start address's bits below the transfer size, the transfer
+size as a one-hot step (zero for FIXED), the wrap mask, the checkable flag and
+the sequence number (58 of the 64 bits). Flops hold per slot the valid bit, the
 line range in the window, the sequence number and the next slot of its ID, and
 per ID the head, tail and beat counter. The free slot for the next AR is
 chosen a cycle ahead. An AR is written from its tap register, so an R beat
@@ -408,8 +412,8 @@ Throttle
 --------
 
 ``throttle`` is a register at its pin. It is set during core reset, and
-otherwise set when in the cycle before the W skid level was at least 8, the AW
-queue at least 5 or the outstanding reads at least 60. The W skid level counts
+otherwise set when in the cycle before the W skid level was at least 12, the
+AW queue at least 8 or the outstanding reads at least 60. The W skid level counts
 the beat in the tap register too.
 
 Memories
@@ -665,8 +669,13 @@ Reset                 In the block
                       sets ``throttle``. During it the core's acknowledge
                       follows the synchronized request, so a command in
                       flight is dropped and the last command is not applied
-                      again when the reset ends. The log write pointer is
-                      kept.
+                      again when the reset ends. The core's ready flag, which
+                      the ring side reads as ``CORE_READY``, stays clear
+                      after the reset until the core captures a request that
+                      the ring side raised while it read ``CORE_READY`` low.
+                      Until then the core applies no command, and the ring
+                      side drops every command written while ``CORE_READY``
+                      is low. The log write pointer is kept.
 ``ring_rst_n`` alone  Clears the ring node, ``CONTROL`` and ``WINDOW``. When it
                       ends the ring side raises one command with the cleared
                       values, which stops and disarms the core. The log read
@@ -869,28 +878,36 @@ throttled level therefore has a depth of its threshold plus four.
 =================  =====  =========  ==============================================
 Level              Depth  Threshold  Threshold from
 =================  =====  =========  ==============================================
-W skid buffer      12     8          A beat counts from its tap register to its
-                                     commit, four to five cycles, so about five
-                                     are resident at one beat a cycle. The rest
-                                     absorbs bank conflicts and a replay, which
-                                     costs three issue slots.
-AW queue           9      5          With five AWs queued, the four-AW rule means
-                                     the oldest has all its beats and leaves once
-                                     allocated. The threshold must exceed the
-                                     W lead of four (case C9).
+W skid buffer      16     12         A beat counts from its tap register to its
+                                     commit, five cycles at least. With every B
+                                     at twice the table depth, a line can be
+                                     allocated up to seven cycles after its
+                                     first beat, whatever its AW lead, so up to
+                                     eleven beats are resident at one beat a
+                                     cycle.
+AW queue           12     8          An AW counts from its tap register until it
+                                     is allocated and its burst has ended. At
+                                     the B bound its last line is allocated at
+                                     most six cycles after its ``wlast`` beat.
+                                     At most four AWs have W data due, and
+                                     bursts of two beats or more end at most
+                                     three times in six cycles, so up to seven
+                                     AWs are queued. The threshold must also
+                                     exceed the W lead of four (case C9).
 Outstanding reads  64     60         The 64-deep tracker store
 =================  =====  =========  ==============================================
 
 The B pool needs no threshold. A B waits only for beats of its burst that are
-still in the W skid, so at most 12 Bs wait at once. The fail FIFO holds 8
+still in the W skid, so at most 16 Bs wait at once. The fail FIFO holds 8
 records and the output register one more.
 
 At one beat a cycle of whole-line bursts, a line opens every two cycles. An
-entry lives from shortly before its first beat to about 7 cycles after its B,
-so a table of depth D carries B latencies up to about 2D cycles. Because the
-entry is taken shortly before the first beat and not at the AW, writes alone
-run at one beat a cycle with every B at exactly 96 cycles at 48 entries
-(``bench: test=table``, case C10).
+entry is taken three cycles after its AW is on the pins and can be taken again
+seven cycles after its B is on the pins, so a table of depth D carries B
+latencies up to 2D - 4 cycles on its own. Between that and 2D, a line that
+reuses an entry is allocated up to seven cycles after its first beat, whatever
+its own AW lead. Its beats wait in the W skid and its AW in the AW queue, and
+both thresholds allow for them (``bench: test=table``, case C10).
 
 ==========================  =================  ======================================
 Ports (clock)               Delay outside      Left inside the block
