@@ -180,10 +180,27 @@ regress-cases:
 	  else echo "$$name: exit $$code, expected a judged failure"; exit 1; fi; \
 	done
 
+# DEFECT CASES
+# Each case patches a copy of the RTL back to a defect that the bench must find, runs the tests and seeds in its
+# file runs, and must fail with the message in its file expect.
+DEFECT_CASES := $(BUILD)/defect_cases
+.PHONY: defect-cases
+defect-cases:
+	@for case in tests/cases/bench_defect_*; do \
+	  name=$$(basename $$case); out=$(DEFECT_CASES)/$$name; \
+	  rm -rf $$out && mkdir -p $$out && cp --parents $(RTL_FILES) $$out && patch -s -d $$out -p1 < $$case/rtl.patch || exit 1; \
+	  python3 checks/bench_regress.py --simulator "$(BENCH_VERILATE)" --rtl-root $$out --out $$out --jobs 1 \
+	    --build-jobs 4 $$(cat $$case/runs) > $$out/regress.log 2>&1; code=$$?; \
+	  grep -E '^regress: FAILED' $$out/regress.log | head -2 | cut -c1-240; \
+	  if [ $$code -eq 1 ] && grep -E '^regress: FAILED' $$out/regress.log | grep -q -E "$$(cat $$case/expect)"; then \
+	    echo "$$name: rejected as expected"; \
+	  else echo "$$name: exit $$code, expected a failure on: $$(cat $$case/expect)"; tail -4 $$out/regress.log; exit 1; fi; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The function checks (bench, coverage, mutants) run beside the directed bench and the flow through placement.
 CI_STEPS := bench-assert directed place equiv early check
-CI_CASES := bench-assert-cases directed-cases check-cases
+CI_CASES := bench-assert-cases directed-cases defect-cases check-cases
 ci:
 	@mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory function > $(BUILD)/ci_function.log 2>&1 & function_pid=$$!; \
