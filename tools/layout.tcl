@@ -19,7 +19,13 @@ proc tree_without_gate_copies {} {
 # Has wire estimates follow the extraction rules. Without them the tool prices wires by the platform's layer values,
 # and on global routes it prices clock wires by their layers alone.
 proc estimate_from_rules {rules} {
+    set_estimate_model forecast
     set_extraction_rules_file $rules
+}
+
+# Has wire estimates take the layer values again, with the rules left loaded.
+proc estimate_from_layers {} {
+    set_estimate_model openroad
 }
 
 # HOLD REPAIR
@@ -35,9 +41,14 @@ proc route_check {report} {
     detailed_route -check_only -output_drc $report -verbose 0
 }
 
-# Option that stops an incremental detailed route after the given minutes.
-proc route_time_option {minutes} {
-    list -droute_time_limit $minutes
+# Option that stops an incremental detailed route after the given seconds.
+proc route_time_option {seconds} {
+    list -droute_time_limit $seconds
+}
+
+# Mends the markers that a routed design still has, and returns the count left.
+proc mend_route_markers {} {
+    finish_route
 }
 
 # Opens and dangling wires that the router left, as a count.
