@@ -19,9 +19,9 @@ LIBERTY_SS := $(foreach vt,R L SL,\
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN_TOP).v
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/stage_checks.tcl flow/floorplan.tcl \
+FLOORPLAN_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/libraries.tcl flow/stage_checks.tcl flow/floorplan.tcl \
   flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/stage_checks.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/libraries.tcl flow/stage_checks.tcl flow/place.tcl flow/scan_stitch.tcl
 
 SYNTH_DIR := $(FLOW)/synth
 export FLOW_BUILD := $(FLOW)

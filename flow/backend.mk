@@ -1,9 +1,9 @@
-CTS_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/cts.tcl
-ROUTE_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/route.tcl
-ECO_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/eco_extract.tcl flow/eco.tcl \
+CTS_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/scenes.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/scenes.tcl flow/route.tcl
+ECO_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/scenes.tcl flow/eco_extract.tcl flow/eco.tcl \
   flow/vt_recover.tcl
-FINISH_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/scenes.tcl flow/finish.tcl
-VIEW_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/views.tcl
+FINISH_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/scenes.tcl flow/finish.tcl
+VIEW_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/views.tcl
 VIEW_CORNERS := ss tt ff
 VIEWS := $(FLOW)/views
 
@@ -33,8 +33,9 @@ $(FLOW)/5_route.odb: $(FLOW)/keys/route.key
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW)/5_route.log
 
 # ECO ON THE ROUTED DATABASE
-# Two rounds, each on the extracted parasitics of the one before. Only the second stops on a slew miss. Between them,
-# cells with slack to spare take their RVT twin in place, which leaves the wires and the first round's SPEF as they are.
+# Two rounds, each on the extracted parasitics of the one before. The first reports what it leaves, the second stops
+# on any slew, hold or setup miss, router marker or unbuffered port that its own mending leaves. Between them, cells
+# with slack to spare take their RVT twin in place, which leaves the wires and the first round's SPEF as they are.
 eco: $(FLOW)/5_eco.odb
 $(FLOW)/5_eco.def: $(FLOW)/5_eco.odb
 $(FLOW)/5_eco.odb: $(FLOW)/keys/eco.key

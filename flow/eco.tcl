@@ -350,15 +350,19 @@ foreach inst [$block getInsts] {
 puts "eco: $gates_swapped register clock gates and $feeds_swapped macro clock gates take another Vt"
 
 # CELLS BEFORE THE EDITS
-set before {}
-foreach inst [$block getInsts] {
-    set nets [lmap iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        $net getName
-    }]
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+proc cell_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets [lmap iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            $net getName
+        }]
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    }
+    return $cells
 }
+set before [cell_snapshot]
 
 global_route -start_incremental
 
@@ -411,19 +415,28 @@ proc size_up_drivers {} {
         replace_cell $driver $choice
         $inst setDoNotTouch $kept
         puts "eco: $driver $master to $choice for [format %.2f $ratio] times the slew limit"
+        if {!$kept} { lappend ::sized_drivers $driver }
         incr sized
     }
     follow_tree
     return $sized
 }
 
-if {[tcl::mathop::+ {*}[dict values [slew_counts]]] > 0} {
-    set_dont_use $hold_cells
-    size_up_drivers
+# Drivers sized up here are kept from the repairs that follow until the round's placement is legal, since
+# repair_design sized some of them down again on the estimates of their nets (route-38).
+set sized_drivers {}
+proc repair_slew {} {
+    set_dont_use $::hold_cells
+    set sized [size_up_drivers]
+    if {[llength $::sized_drivers]} { set_dont_touch $::sized_drivers }
     lift_test_cases
     repair_design -slew_margin 10 -cap_margin 10
     follow_tree
-    unset_dont_use $hold_cells
+    unset_dont_use $::hold_cells
+    return $sized
+}
+if {[tcl::mathop::+ {*}[dict values [slew_counts]]] > 0} {
+    repair_slew
 }
 
 # PORT BUFFERS
@@ -479,50 +492,59 @@ if {$hold_missed} {
 
 # LEGAL PLACEMENT
 # Cells that kept their master and place are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [dict get $before $name] master location
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# CHANGED NETS
-set changed {}
-set kept 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
+proc legalize_changes {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
         lassign [dict get $before $name] master location
         if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-            incr kept
-            continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
+    check_placement -verbose
 }
-set inst_names [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
-dict for {name record} $before {
-    if {[dict exists $inst_names $name]} continue
-    foreach net [lindex $record 2] { dict set changed $net 1 }
+legalize_changes $before
+if {[llength $sized_drivers]} { unset_dont_touch $sized_drivers }
+
+# CHANGED NETS
+proc changed_nets {before} {
+    set changed {}
+    set kept 0
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location
+            if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+                incr kept
+                continue
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
+        }
+    }
+    set inst_names [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
+    dict for {name record} $before {
+        if {[dict exists $inst_names $name]} continue
+        foreach net [lindex $record 2] { dict set changed $net 1 }
+    }
+    puts "eco: [expr {[dict size $before] - $kept}] cells changed, moved or removed, [dict size $changed] nets touched"
+    dict keys $changed
 }
-puts "eco: [expr {[dict size $before] - $kept}] cells changed, moved or removed, [dict size $changed] nets touched"
+set changed [changed_nets $before]
 
 # ROUTING
 # The wires of the changed nets and of the nets at the router's markers are destroyed and routed again. The router
 # once went on for 20 minutes over one marker at a pin of the log macro, so each call has a time limit, and what is
-# left is counted below.
+# left is counted below. A second pass takes the nets of the markers that are left.
 set route_time_limit 600
 proc destroy_wires {names} {
     set count 0
@@ -538,54 +560,106 @@ proc destroy_wires {names} {
     return $count
 }
 
-set destroyed [destroy_wires [lsort -unique [concat [dict keys $changed] $marker_nets]]]
-puts "eco: wires of $destroyed nets destroyed"
-global_route -end_incremental
-if {$destroyed > 0} {
-    detailed_route -output_drc ${eco_output}_drc.rpt -verbose 1 {*}[route_time_option $route_time_limit]
-    set markers [read_markers ${eco_output}_drc.rpt]
-}
-
-# A second round takes the nets of the markers that are left.
-if {[lindex $markers 0] > 0} {
-    puts "eco: [lindex $markers 0] markers after the first route, routing their nets again"
-    global_route -start_incremental
-    destroy_wires [lindex $markers 2]
+proc route_changes {names markers} {
+    set report ${::eco_output}_drc.rpt
+    set destroyed [destroy_wires $names]
+    puts "eco: wires of $destroyed nets destroyed"
     global_route -end_incremental
-    detailed_route -output_drc ${eco_output}_drc.rpt -verbose 1 {*}[route_time_option $route_time_limit]
+    if {$destroyed > 0} {
+        detailed_route -output_drc $report -verbose 1 {*}[route_time_option $::route_time_limit]
+        set markers [read_markers $report]
+    }
+    if {[lindex $markers 0] > 0} {
+        puts "eco: [lindex $markers 0] markers after the first route, routing their nets again"
+        global_route -start_incremental
+        destroy_wires [lindex $markers 2]
+        global_route -end_incremental
+        detailed_route -output_drc $report -verbose 1 {*}[route_time_option $::route_time_limit]
+    }
+    check_routes $report
 }
-set markers [check_routes ${eco_output}_drc.rpt]
+set markers [route_changes [lsort -unique [concat $changed $marker_nets]] $markers]
 
 # DATABASE
 write_db $eco_output.odb
 write_def $eco_output.def
 
 # RESULT
-extract $eco_output.spef
-report_state end $markers
-set faults {}
-set unbuffered [unbuffered_ports]
-if {[llength $unbuffered]} {
-    lappend faults "[expr {[llength $unbuffered] / 2}] input ports without a buffer"
-}
-set unbuffered [unbuffered_outputs]
-if {[llength $unbuffered]} {
-    lappend faults "[llength $unbuffered] output ports without a buffer"
-}
-if {[info exists ::env(ECO_LAST)]} {
+proc eco_faults {} {
+    set faults {}
+    set unbuffered [unbuffered_ports]
+    if {[llength $unbuffered]} {
+        lappend faults "[expr {[llength $unbuffered] / 2}] input ports without a buffer"
+    }
+    set unbuffered [unbuffered_outputs]
+    if {[llength $unbuffered]} {
+        lappend faults "[llength $unbuffered] output ports without a buffer"
+    }
     dict for {corner count} [slew_counts] {
         if {$count > 0} { lappend faults "$count pins over the slew limit at $corner" }
     }
-}
-foreach scene [sta::scenes] {
-    set name [scene_name $scene]
-    lassign [scene_slack $name min] hold_wns
-    if {$hold_wns eq "" || $hold_wns < 0} { lappend faults "hold in $name at '$hold_wns'" }
-    if {[string match *_ss $name]} {
-        lassign [scene_slack $name max] setup_wns
-        if {$setup_wns eq "" || $setup_wns < 0} { lappend faults "setup in $name at '$setup_wns'" }
+    foreach scene [sta::scenes] {
+        set name [scene_name $scene]
+        lassign [scene_slack $name min] hold_wns
+        if {$hold_wns eq "" || $hold_wns < 0} { lappend faults "hold in $name at '$hold_wns'" }
+        if {[string match *_ss $name]} {
+            lassign [scene_slack $name max] setup_wns
+            if {$setup_wns eq "" || $setup_wns < 0} { lappend faults "setup in $name at '$setup_wns'" }
+        }
     }
+    return $faults
 }
-if {[llength $faults]} {
-    error "eco: [join $faults {, }]"
+
+extract $eco_output.spef
+report_state end $markers
+if {![info exists ::env(ECO_LAST)]} {
+    set faults [eco_faults]
+    if {[llength $faults]} { puts "eco: left to the next round: [join $faults {, }]" }
+} else {
+    # SLEW AFTER THE LAST ROUTE
+    # The last round's own repairs and reroutes can leave a few nets over the slew limit once extracted. In route-38
+    # six two-pin nets of 30 to 40 um below the notch were routed as 170 to 257 um of wire. Their drivers are sized up
+    # by the ratio of the extracted slew to the limit, other drivers get buffers, and only the changed nets are routed
+    # again, at most three times.
+    set slew_passes 0
+    while {$slew_passes < 3 && [tcl::mathop::+ {*}[dict values [slew_counts]]] > 0} {
+        incr slew_passes
+        set before [cell_snapshot]
+        set sized_drivers {}
+        global_route -start_incremental
+        repair_slew
+        legalize_changes $before
+        if {[llength $sized_drivers]} { unset_dont_touch $sized_drivers }
+        set markers [route_changes [changed_nets $before] $markers]
+        write_db $eco_output.odb
+        write_def $eco_output.def
+        extract $eco_output.spef
+        report_state "slew pass $slew_passes" $markers
+    }
+
+    # ROUTER MARKERS AFTER THE LAST ROUTE
+    # Sign-off's DRC counts every marker between wires or cells. The nets of those left are routed again once more,
+    # and the router's own mending takes what that leaves.
+    if {[lindex $markers 0] > 0} {
+        puts "eco: [lindex $markers 0] markers left, routing their nets again"
+        global_route -start_incremental
+        destroy_wires [lindex $markers 2]
+        global_route -end_incremental
+        detailed_route -output_drc ${eco_output}_drc.rpt -verbose 1 {*}[route_time_option $route_time_limit]
+        set markers [check_routes ${eco_output}_drc.rpt]
+        if {[lindex $markers 0] > 0} {
+            puts "eco: [mend_route_markers] markers left after mending"
+            set markers [check_routes ${eco_output}_drc.rpt]
+        }
+        write_db $eco_output.odb
+        write_def $eco_output.def
+        extract $eco_output.spef
+        report_state "markers mended" $markers
+    }
+
+    set faults [eco_faults]
+    if {[lindex $markers 0] > 0} { lappend faults "[lindex $markers 0] router markers" }
+    if {[llength $faults]} {
+        error "eco: [join $faults {, }]"
+    }
 }

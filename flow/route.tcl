@@ -5,10 +5,13 @@ source flow/scenes.tcl
 read_db $build_dir/4_cts.odb
 define_modes
 source $platform_dir/setRC.tcl
-# Estimates follow the extraction rules. On global routes without them, the registers' clock at FF came 27 ps later than
-# extracted on average, and up to 60 ps later behind long gated branches. Hold repair here then mended 700 ends that
-# routing met, with 3,913 buffers, of which the routed design needed 38 (route-35).
-estimate_from_rules $platform_dir/rcx_patterns.rules
+# Hold is repaired on estimates that follow the extraction rules, slew and setup on the platform's layer values. On
+# global routes without the rules, the registers' clock at FF came 27 ps later than extracted on average, and up to
+# 60 ps later behind long gated branches, so hold repair mended 700 ends that routing met, with 3,913 buffers, of which
+# the routed design needed 38 (route-35). With the rules for every repair, the slew and setup repairs, whose margins
+# were set on the layer values, left 122 pins over the slew limit and -29.7 ps of setup at SS once routed (route-36),
+# against 44 pins and +25.1 ps on the layer values (route-37).
+set extraction_rules $platform_dir/rcx_patterns.rules
 set_thread_count $thread_count
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
@@ -38,11 +41,15 @@ lift_test_cases
 repair_design -slew_margin 35 -cap_margin 35
 follow_tree
 repair_timing -setup -setup_margin $setup_margin
+estimate_from_rules $extraction_rules
+estimate_parasitics -global_routing
 # The tree stage mended only the ends that missed, on estimates too rough for a margin. The 10 ps kept in hand for
 # sign-off are kept here, where estimates come within a few picoseconds of extraction, so that the ECO stage has little
 # left to mend. Ends that meet the margin are not padded further.
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin {*}[hold_without_padding]
+estimate_from_layers
+estimate_parasitics -global_routing
 lift_test_cases
 repair_design -slew_margin 35 -cap_margin 35
 follow_tree
