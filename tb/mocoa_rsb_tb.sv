@@ -529,6 +529,8 @@ module mocoa_rsb_tb;
   int ring_frame_kind = 0;           // 0 passes, 1 served read, 2 served write
   int ring_data_ticket = -1;         // ticket of the last data word driven
   int ring_data_cycle = -1;          // core cycle in which it was driven
+  int ring_data_on = -1;             // ticket of the data word on ring_in_data now
+  logic ring_data_pin[int];          // core_rst_n at the ring edge that sampled each data word
   bit ring_reset_request = 1'b1;
   int ring_reset_fall = 0;
   int ring_hold_until = 0;
@@ -537,11 +539,16 @@ module mocoa_rsb_tb;
   always @(negedge ring_clk)
     ring_step();
 
+  always @(posedge ring_clk)
+    if (ring_data_on >= 0)
+      ring_data_pin[ring_data_on] = core_rst_n;
+
   task automatic ring_step();
     ring_expect_t entry;
     ring_word_t word;
     bit [31:0] out_word;
     ring_cycle++;
+    ring_data_on = -1;
 
     // RESET PIN
     if (ring_reset_request && ring_rst_n !== 1'b0) begin
@@ -590,6 +597,7 @@ module mocoa_rsb_tb;
         ring_expect.push_back('{ring_cycle + 2, word.word, ring_frame_kind == 1, word.ticket});
         ring_data_ticket = word.ticket;
         ring_data_cycle = now;
+        ring_data_on = word.ticket;
       end
       ring_words++;
     end else begin
@@ -2428,10 +2436,173 @@ module mocoa_rsb_tb;
     end
   endtask
 
+  // SHORT CORE RESETS
+  // A slip that keeps the ring edges at least 20 ps from every core edge, so that the bench can count core
+  // edges against a ring edge without a tie
+  function automatic real safe_slip();
+    real phase;
+    real slip;
+    real moved;
+    phase = $realtime - 0.1;
+    phase = phase - period_ns / 2.0 * $floor(phase / (period_ns / 2.0));
+    slip = real'(rng.below(1250)) / 1000.0;
+    forever begin
+      moved = phase + slip;
+      moved = moved - period_ns / 2.0 * $floor(moved / (period_ns / 2.0));
+      if (moved > 0.02 && moved < period_ns / 2.0 - 0.02)
+        return slip;
+      slip = slip + 0.05;
+    end
+  endfunction
+
+  int ready_first;                   // earliest STATUS read after a rise that showed CORE_READY, in ring cycles
+  int ready_last;
+
+  // A CONTROL frame is sent and core_rst_n falls so that lead core edges, the fall included, come before the
+  // ring edge that samples the data word. A lead of zero or less puts the fall after that edge. The pin stays low
+  // for pulse core cycles. The command must not be in effect once CORE_READY is back. With apply_next set, a
+  // START and ARM written right after the first STATUS read that shows CORE_READY must be applied.
+  task automatic short_reset_command(bit [31:0] value, int pulse, int lead, bit apply_next, string what);
+    int ticket;
+    int edges;
+    int fall_ring;
+    int rise_ring;
+    int asked;
+    real sample;
+    bit [31:0] status;
+    bit [31:0] reply;
+    ring_slip_ns = safe_slip();
+    repeat (3) @(posedge ring_clk);
+    if (ring_tx.size() != 0)
+      fail("bench: the ring was busy before a short core reset");
+
+    // data word sampled eight ring edges on
+    ticket = ring_send(command(1, 0, 0, REG_CONTROL), value, 6, 0);
+    sample = $realtime + 8.0 * 5.0;
+    forever begin
+      @(posedge core_clk);
+      edges = int'($ceil((sample - ($realtime + period_ns / 2.0)) / period_ns));
+      if (edges <= lead)
+        break;
+    end
+    if (edges != lead)
+      fail($sformatf("bench: %0d core edges before the data word, %0d planned", edges, lead));
+    core_reset_request = 1;
+    fall_ring = ring_cycle;
+    repeat (pulse)
+      @(posedge core_clk);
+    core_reset_request = 0;
+    rise_ring = ring_cycle;
+    ring_wait(ticket, reply);
+    if (!ring_data_pin.exists(ticket) || ring_data_pin[ticket] !== (lead > 0 ? 1'b0 : 1'b1))
+      fail($sformatf("bench: %s, but core_rst_n was %b when its data word was sampled", what,
+                     ring_data_pin.exists(ticket) ? ring_data_pin[ticket] : 1'bx));
+    ring_data_pin.delete(ticket);
+
+    // CORE_READY has fallen four ring cycles after the pin, and is back 16 after it rose
+    while (ring_cycle < fall_ring + 5 || ring_cycle < rise_ring)
+      @(posedge ring_clk);
+    forever begin
+      asked = ring_cycle;
+      ring_read(REG_STATUS, status);
+      if (status[3]) begin
+        ready_first = asked - rise_ring < ready_first ? asked - rise_ring : ready_first;
+        ready_last = asked - rise_ring > ready_last ? asked - rise_ring : ready_last;
+        break;
+      end
+      if (asked > rise_ring + 17) begin
+        fail($sformatf("%s: CORE_READY still low %0d ring cycles after the pin rose", what, asked - rise_ring));
+        break;
+      end
+    end
+
+    // first access once CORE_READY is set
+    if (apply_next) begin
+      ring_write(REG_CONTROL, START | ARM);
+      wait_not_busy("START and ARM after CORE_READY");
+      ring_settle();
+      expect_register(REG_STATUS, 32'hB, 32'hB, $sformatf(
+          "%s: START and ARM written right after the STATUS read %0d ring cycles after the pin rose", what,
+          asked - rise_ring));
+      model.start(window);
+      model.arm(1);
+      halted_after_reset = 0;
+      expect_register(REG_CONTROL, 32'h7, START | ARM, what);
+      log_kept(what);
+      ring_write(REG_CONTROL, 32'd0);
+      wait_not_busy("stop after the reset");
+      model.stopped();
+      return;
+    end
+
+    repeat (100) @(posedge ring_clk);
+    expect_register(REG_STATUS, 32'hB, 32'h8, what);
+    expect_register(REG_CONTROL, 32'h7, value & (START | ARM), what);
+    log_kept(what);
+  endtask
+
+  task automatic short_reset_trials();
+    string what;
+    bit [31:0] value;
+    int pulse;
+    int lead;
+    int trial;
+    int leads[4];
+    int leads_before[10] = '{0, -1, -2, -3, -4, -6, -8, -10, -12, -14};
+    int long_pulses[4] = '{13, 16, 20, 24};
+    ready_first = 1000;
+    ready_last = -1;
+
+    // Pulses of 3 to 12 core cycles, the rise just after the data word, the fall just before it and one at
+    // random, then one at random with a command right after CORE_READY
+    trial = 0;
+    for (pulse = 3; pulse <= 12; pulse++) begin
+      leads = '{pulse, 1, rng.span(1, pulse), rng.span(1, pulse)};
+      foreach (leads[index]) begin
+        value = trial % 2 == 0 ? START | ARM : START | ARM | LOG_CLEAR;
+        what = $sformatf("CONTROL %0h in a core reset of %0d core cycles that fell in core cycle %0d before its data word was sampled",
+                         value, pulse, leads[index]);
+        short_reset_command(value, pulse, leads[index], index == 3, what);
+        trial++;
+      end
+    end
+
+    // Every lead again for pulses of 3 to 6, which the ring side may never see
+    for (pulse = 3; pulse <= 6; pulse++)
+      for (lead = 1; lead <= pulse; lead++) begin
+        value = trial % 2 == 0 ? START | ARM : START | ARM | LOG_CLEAR;
+        what = $sformatf("CONTROL %0h in a core reset of %0d core cycles that fell in core cycle %0d before its data word was sampled",
+                         value, pulse, lead);
+        short_reset_command(value, pulse, lead, 0, what);
+        trial++;
+      end
+
+    // a few longer pulses
+    foreach (long_pulses[index])
+      for (int round = 0; round < 2; round++) begin
+        pulse = long_pulses[index];
+        lead = round == 0 ? pulse : rng.span(1, pulse);
+        value = round == 0 ? START | ARM : START | ARM | LOG_CLEAR;
+        what = $sformatf("CONTROL %0h in a core reset of %0d core cycles that fell in core cycle %0d before its data word was sampled",
+                         value, pulse, lead);
+        short_reset_command(value, pulse, lead, 0, what);
+      end
+
+    // commands just before the fall, applied and undone, or lost
+    foreach (leads_before[index]) begin
+      pulse = rng.span(3, 8);
+      what = $sformatf("CONTROL 3 whose data word was sampled in core cycle %0d before a core reset of %0d core cycles",
+                       1 - leads_before[index], pulse);
+      short_reset_command(START | ARM, pulse, leads_before[index], 0, what);
+    end
+    note($sformatf("short core resets: CORE_READY read 1 in STATUS reads sent %0d to %0d ring cycles after the pin rose",
+                   ready_first, ready_last));
+  endtask
+
   task automatic test_commands();
     string what;
     bit [31:0] value;
-    limit_cycles = 60000;
+    limit_cycles = 150000;
     setup(pick_window());
     make_records(12, 0);
 
@@ -2450,6 +2621,7 @@ module mocoa_rsb_tb;
                        value, 4 + trial % 7, trial < 7 ? 8 + trial : 16 + 2 * (trial - 7));
       command_in_reset(value, 4 + trial % 7, trial < 7 ? 8 + trial : 16 + 2 * (trial - 7), what);
     end
+    short_reset_trials();
 
     // in mid-traffic, a core reset of 20 core cycles, with W beats of AWs from before it still to come
     restart(window, 0);
