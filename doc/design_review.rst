@@ -10,7 +10,8 @@ the clock mux, C15 while answering the review of C6 (section Review of the
 write bypass departure), C16 and C17 while the bench was built with
 assertions, C18 from a warning of synthesis, C19 to C21 from the mutants
 that the sign-off leaves alive on the RTL of release 1.1, and C22 from one
-that it left alive on release 1.2, and M1 to M5 in the review of the macro
+that it left alive on release 1.2, C23 to C25 from those that it leaves on
+release 1.3 with the three RTL repairs, and M1 to M5 in the review of the macro
 clock gates of release 1.3 (section Review of the macro clock gates). All
 are kept in the
 same form. The fixes below are those now
@@ -29,6 +30,9 @@ function checks on the same RTL caught 28 of 30 and 19 of 20, with the
 survivors of C19 to C21, and measured 100% of lines and 99.5% of branches.
 With the bench of commit ac272dc, which checks the rate of C21, they caught 29
 of 30 and 19 of 20, with the survivors of C19 and C20, and the same coverage.
+On release 1.3 with the three RTL repairs (commit 003fe39) they caught 28 of
+30 and 17 of 20, with the survivors of C19, C20 and C23 to C25, and measured
+100% of lines and 99.5% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +545,42 @@ of 30 and 19 of 20, with the survivors of C19 and C20, and the same coverage.
        24 of 24, and the RTL passes them. The sign-off's function checks on
        release 1.2's sources catch it in ``errors,wburst`` seed 7, and every
        mutant drawn in the W burst logic is caught.
+   * - C23
+     - On the RTL of release 1.3 with the three repairs, sign-off leaves
+       mutant 27 alive: ID 1's write of ``alloc_entry`` into ``list_head``,
+       under ``if (apply_single)``, is enabled on every apply.
+     - low
+     - None possible. When an apply finds more than one burst in ID 1's
+       list, the ``else`` arm writes ``apply_next`` into the same register
+       in the same cycle, and that later write wins, so ``list_head[1]``
+       takes the RTL's value in every cycle. The sign-off's prover gave up
+       on it in its time.
+     - The mutant by hand and the sign-off's mutated design give outputs
+       equal to the RTL's in every cycle over the twelve tests at seeds 1 to
+       10. The fault that the mutant's wording suggests, ``if (1'b1)`` in
+       the source, fails 10 of the 12 runs.
+   * - C24
+     - Sign-off leaves mutant 106 alive: the clear of ID 12's
+       ``complete_count`` is enabled in every cycle, not only in reset.
+     - low
+     - None possible. The count's update is enabled in exactly the cycles
+       out of reset and is the later write to the same register, so it
+       overrides the clear, and reset still clears the count.
+     - As C23, outputs equal in every cycle over 120 runs. A reset value of
+       1, which the wording also suggests, fails 9 of the 12 runs.
+   * - C25
+     - Sign-off leaves mutant 107 alive: the open gate of
+       read tracker slot 19 is enabled whenever slot 19 is the lowest free
+       slot, even with no AR.
+     - low
+     - None possible. The extra clocks load only a free slot's
+       ``holds``, ``low``, ``high`` and sequence number, which the hold
+       query reads only with the slot's valid bit set, and an AR that takes
+       the slot loads all four in both designs. It is a power-saving enable
+       whose extra loads nothing uses, which the sign-off's prover did not
+       settle in its time.
+     - As C23, outputs equal in every cycle over 120 runs, while slot 19's
+       ``low`` changes 28 times in the workload run.
 
 The first review also recomputed the budgets by reading. The runs have since
 replaced its figures.
