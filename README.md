@@ -141,17 +141,21 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with assertions, the directed bench, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off run, and the floorplan and scan check; then the bad cases, among them release 1.1's write path, where the directed bench's burst tests must fail. `.ci/run` installs what is missing and calls it. |
+| `make ci` | The test command: the bench with assertions, the directed bench, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off run, and the floorplan and scan check; then the bad cases, among them release 1.1's write path, where the directed bench's burst tests must fail, and the defect cases. `.ci/run` installs what is missing and calls it. |
 | `make signoff` | From a clean checkout: every stage, views and picture, release 1.2's floorplan for the frozen check, the sign-off command with `signoff/mocoa_rsb.toml`, the own checks and the views' read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make place`, `make cts route eco finish views` | The stages into `build/flow/` |
 | `make power-units`, `make leakage CHECK_CORNER=SS` | Sign-off's power table by unit and group, and leakage by Vt at one corner |
 | `make own-checks` | Scan shift through every chain, four-state reset, clock skew, insertion and macro clocks against the mean, SLVT share, hold budget and TT hold; `make own-check-cases` shows each failing on a bad input |
 | `make directed` | The directed bench of the write path, write table and banks on the RTL in `DIRECTED_RTL`, with the tests expected to pass and to fail in `DIRECTED_PASS` and `DIRECTED_FAIL`; `make directed-cases` shows it failing on a bad RTL |
 | `make regress` | The twelve tests over seeds 1 to 100, four runs side by side, outside sign-off; `make regress-cases` shows it failing on a bad RTL |
+| `make defect-cases` | Patches a copy of the RTL back to each repaired defect (`tests/cases/bench_defect_*`) and requires the named test to fail on it; part of `make ci` |
 | `make model` | The Murphi models of the messages and of the write and check pipeline (needs Debian's rumur) |
 
 To rebuild release 1.1, check out commit c4d3ed4 and run `make signoff`.
-To rebuild release 1.2, check out commit 73ef531 and run `make signoff`. `build/` is a link to a
+To rebuild release 1.2, check out commit 73ef531 and run `make signoff`. `eco/` and
+`signoff/mocoa_rsb_eco.toml` hold release 1.2's functional ECO of release 1.1's routed
+database. The current layout is built from the sources and does not use them; they run
+at commit 73ef531, whose Makefile includes `eco/eco.mk`. `build/` is a link to a
 folder under `/var/cache` on the development machine. Every result is rebuilt
 from the committed files.
 
