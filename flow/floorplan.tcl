@@ -171,11 +171,14 @@ foreach {low high} $shadows {
     $channel setSoft
 }
 
-# The buses turn the inside corner over M5 to M7, so global placement leaves the cells below them to repair and legalization.
+# The buses turn the inside corner over M5 to M7, so global placement leaves the cells below them to repair and
+# legalization, on both sides of the corner. The write buses leave the notch's south edge east of the corner, and with
+# the keep-out on its west side alone every router marker of route-38's last ECO round lay within 8 um east of it.
 set corner [expr {round($corner_keepout * $dbu)}]
 set corner_x [expr {round(($notch_x - $core_margin) * $dbu)}]
 set corner_y [expr {round(($notch_y - $core_margin) * $dbu)}]
-set sparse [odb::dbBlockage_create $block [expr {$corner_x - $corner}] [expr {$corner_y - $corner}] $corner_x $corner_y]
+set sparse [odb::dbBlockage_create $block [expr {$corner_x - $corner}] [expr {$corner_y - $corner}] \
+                [expr {$corner_x + $corner}] $corner_y]
 $sparse setSoft
 
 # TAPS
