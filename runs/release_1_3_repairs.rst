@@ -91,3 +91,56 @@ defect and requires the named test to fail on the named message. On commit
 data), the tracker before its repair (``test=errors``), the configuration
 sync before both repairs and with the ring-side mask only
 (``test=commands``).
+
+Layout
+------
+
+The repaired RTL was laid out with release 1.3's flow from an empty build
+folder, 8 threads, after three changes to the flow that the runs below asked
+for. route-36 was first run again as it stood (route-36r). Its second ECO
+round did not repeat route-36's: it stopped with 1,008 router markers, 23 slew
+pins over the limit at SS and -18.7 ps of hold at shift FF, so the flow does
+not repeat exactly at 8 threads from the ECO on.
+
+- Global route (route-38, from route-36r's tree). Slew and setup are repaired
+  on the layer estimates, whose margins were set on them, and hold on the
+  extraction rules. The routed design read +17.9 ps of setup and 54 slew
+  pins at SS (route-36: -29.7 ps and 122). The second ECO round ended at
+  +18.3 ps of setup and +9.0 ps of hold at FF, with 6/3/2 slew pins at
+  SS/TT/FF and 43 markers.
+- Last ECO round. The six nets were two-pin nets of 30 to 40 um below the
+  notch, routed as 170 to 257 um of wire, and the round's own
+  ``repair_design`` had sized their drivers down again after the round had
+  sized them up. Sized drivers are now kept until the round's placement is
+  legal, and after the last route the drivers of nets that still miss are
+  sized up on the extracted slew and routed again, up to three times. On
+  route-38's Vt output (eco-t1) the round left 3/2/1 pins and one such pass
+  none. Markers left after the last route are routed again and mended by
+  the router, and the round stops on any marker. eco-t1's process ended
+  without a message after the slew pass, and the cause was not found.
+- Floorplan. Every marker of route-38's last round lay within 8 um east of
+  the soft keep-out at the inside corner, which covered only its west side.
+  route-39, the repaired RTL on that floorplan, ended its first ECO round with
+  732 markers and was stopped. With the keep-out 16 um on each side of the
+  corner (route-40), the routed design had no marker and five slew pins at
+  SS.
+
+=========================  ==============  ==============  ==============
+ECO round end              route-38        route-39        route-40
+=========================  ==============  ==============  ==============
+Round 1 setup, func SS     +18.1 ps        +22.8 ps        +42.9 ps
+Round 1 hold, FF           -11.2 ps        +9.3 ps         +2.1 ps
+Round 1 slew pins          7 / 3 / 2       30 / 15 / 10    0 / 0 / 0
+Round 1 markers            26              732             0
+Round 2 setup, func SS     +18.3 ps        (stopped)       +41.7 ps
+Round 2 hold, FF           +9.0 ps                         +10.1 ps
+Round 2 slew pins          6 / 3 / 2                       0 / 0 / 0
+Round 2 markers            43                              0 (8 routed
+                                                           again)
+=========================  ==============  ==============  ==============
+
+route-40's stages ran in a worktree whose flow, constraints and RTL equal
+commit 82487a8's. Its make was stopped by mistake while the first ECO round's
+session was ending. That session ran to its end and wrote its database, and
+the Vt step and the second round were then run by hand with the commands of
+the flow's recipe, after which make took the finish and the views.
