@@ -56,7 +56,12 @@ reason = "Gray-coded pointers of the fail log, one bit changes per step, into rs
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset.u_sync.second_stage$*", "u_ring_reset.u_sync.second_stage$*"]
-reason = "synchronized reset of one domain, seen by the other through rsb_sync for core_ready and for clearing the log pointers"
+reason = "synchronized reset of one domain, seen by the other through rsb_sync for clearing the log pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.ready_for_commands"]
+reason = "the core's ready flag, a level that a core reset clears and a handshake sets again, read on the ring side as CORE_READY through rsb_sync"
 
 [[crossing]]
 scheme = "qualified"
