@@ -7,35 +7,63 @@ in sixteen 256x128 SRAM macros, follows every open write in a 48-entry table,
 and reports each returned byte that the memory could not legally have held.
 Fail records leave on a 64-bit valid/ready stream and fill a two-clock log that
 software reads over a 32-bit register ring. The block is one flat level,
-`mocoa_rsb`, in ASAP7 at 800 MHz, with 21 SRAM macros and about 54,000 cells,
+`mocoa_rsb`, in ASAP7 at 800 MHz, with 21 SRAM macros and about 58,000 cells,
 hardened once and placed eight times beside the subchannel controllers.
 
 ![Routed layout](doc/images/mocoa_rsb.png)
 
-The picture is drawn by `flow/image.py` from the final DEF of run route-35
-(release 1.2, whose placement keeps release 1.1's): the L outline, the 21 macros outlined and labelled by size, and
-the standard cells coloured by the top-level unit they belong to, with routing
-hidden. The shadow bank row runs along the south, the prior and strobe stores
-and the tracker stand in the northwest, the log in the southwest, and the
-controller takes the notch in the northeast.
+The picture is drawn by `flow/image.py` from the final DEF of run route-40
+(release 1.3, in release 1.2's outline and pins): the L outline, the 21 macros
+outlined and labelled by size, and the standard cells coloured by the
+top-level unit they belong to, with routing hidden. The shadow bank row runs
+along the south, the prior and strobe stores and the tracker stand in the
+northwest, the log in the southwest, and the controller takes the notch in the
+northeast.
 
 ## Releases
 
-**Release 1.3** is in progress and not signed off. Its job is power and area
-in release 1.2's place on the chip: release 1.2 is folded into `rtl/` and
-`tb/` (the testbench equals the locked one), every macro clock pin has a
-clock gate enabled only when its port is accessed, the fail output's FIFO
-slots and holding registers are gated, hold repair no longer pads ends that
-meet their margin and estimates global routes with the extraction rules, and
-cells with slack go to RVT between the ECO rounds. The floorplan keeps
-release 1.2's outline and pins, which the sign-off's `frozen` check compares
-with release 1.2's floorplan (`make release-1.2-floorplan`). The baseline,
-release 1.2's logic laid out afresh with the flow as it stood (base-1,
-`runs/release_1_3_baseline.rst`), read 99.41 mW and 3.92% of hold buffers
-against 1.59% needed. The two candidates route-36 and route-37 stopped on
-the second ECO round's slew, setup and hold checks
-(`runs/release_1_3_closing.rst`), so release 1.3 has no final database yet,
-and its power, hold-buffer and Vt targets are not measured (`signoff/pending`).
+**Release 1.3** keeps release 1.2's place on the chip: the sign-off's `frozen`
+check holds its ports, pins, pin order and outline to release 1.2's floorplan
+(`make release-1.2-floorplan`). It repairs three defects of release 1.2's RTL:
+
+- A `CONTROL` command written while `core_rst_n` was low could be applied
+  when the reset ended. Commands are now lost from the fall of the pin until
+  `CORE_READY` reads 1 again, at most 16 ring cycles after the pin rises,
+  however short the reset (*Mocoa-RSB interface*, Register ring and Resets).
+- `throttle` rose at the stated B bound when an AW came in the cycle of its
+  first W beat. The W skid is now 16 deep with its threshold at 12, the AW
+  queue 12 deep with its threshold at 8 and the B pool 16, so the block takes
+  one beat a cycle with every B at twice the table depth, for every AW lead
+  that the engine contract allows (case C10 of *Mocoa-RSB design review*).
+- `READ_ERROR` records of FIXED and narrow reads carried wrong beat
+  addresses. Each now carries its transfer's address as AXI4 gives it.
+
+Each repair has a test of the testbench that fails on the RTL before it
+(`make defect-cases`, in CI; run record `runs/release_1_3_repairs.rst`). The
+repairs took synthesis from 52,867 to 57,862 cells, most of them the four new
+W skid places.
+
+Release 1.3 also carries the power and area work that began with it: a clock
+gate at every macro clock pin and on the fail output's slots, hold repair
+without padding, and Vt by slack between the ECO rounds. Its power target of
+70 mW is met (57.2 mW) and so is its setup target of +30 ps (+46.0 ps). Its
+hold-buffer target of 2.0% is missed by 0.01 points, and its area target of
+under 13,011 um2 by the repair's growth (13,685 um2).
+
+The flow of this release repairs slew and setup on layer estimates and hold on
+the extraction rules at global route, mends its own slew misses and router
+markers after the last ECO route, and keeps cells off both sides of the inside
+corner. Release 1.3's layout, run route-40 of commit 22bb61d, reads **SIGNOFF
+OPEN**: 28 checks pass and `rtl` stands open on a `tool:` row, since the
+sign-off's RTL reader cannot map the fail FIFO's gated storage (`make equiv`,
+the RTL against the placed netlist, stands in and passes). Four of the five
+own checks pass; the clock tree check fails on the macro clock pins of banks 4
+and 5, which trail the mean register by up to 5.6 ps at SS, and the views'
+read-back on `axi_wlast`, 14.5 ps off. Release 1.3 is therefore not signed
+off. The sign-off reused the stage databases of route-40, whose flow,
+constraints and RTL equal commit 22bb61d's; its make was stopped once by
+mistake and its last two ECO steps were run by hand with the recipe's
+commands (`runs/release_1_3_repairs.rst`).
 
 **Release 1.2** adds the W burst length rule (*Mocoa-RSB interface*, W burst
 length): the block counts each W burst's beats against its AW's `len`, drops
@@ -79,42 +107,46 @@ on release 1.2 in every CI run.
 
 ## Targets and results
 
-The release 1.2 column comes from run route-35, a clean `make signoff
-SIGNOFF_FLAGS=--record` of commit 73ef531 (`runs/signoff_route35.rst`,
-`runs/signoff.csv`), the release 1.1 column from run route-30 of commit
-c4d3ed4 (`runs/signoff_route30.rst`). Macro timing and power rest on the
-macros' typical-only views and are estimates. Release 1.3 has no signed-off figures
-yet; its baseline and candidates are in the run records named above.
+The release 1.3 column comes from run route-40, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit 22bb61d with the stage
+databases of route-40 (`runs/release_1_3_repairs.rst`, `runs/signoff.csv`);
+it reads SIGNOFF OPEN, four of the five own checks pass, and the views' read-back fails. The release 1.2
+column comes from run route-35, a clean `make signoff SIGNOFF_FLAGS=--record`
+of commit 73ef531 (`runs/signoff_route35.rst`), the release 1.1 column from run
+route-30 of commit c4d3ed4 (`runs/signoff_route30.rst`). Macro timing and power
+rest on the macros' typical-only views and are estimates. Misses of release
+1.3 stand in `signoff/pending`.
 
-| Target | Limit | Release 1.2 (route-35) | Release 1.1 (route-30) |
-|---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | +30.8 ps in func; shift +864.3 ps | +95.9 ps; shift +884.0 ps |
-| Hold, both modes, SS, TT and FF | >= 0 | +32.0 / +21.1 / +12.4 ps; TT +21.1 ps in both modes | +32.3 / +21.3 / +12.5 ps |
-| Hold buffers per corner | < 10% of cell area | 4.38% placed (8,645 cells, 570.3 um2); 0.48 / 0.57 / 1.13% needed | 4.46% (8,599 cells); 0.50 / 0.59 / 1.12% needed |
-| Core tree skew / insertion at SS, all sinks | 80 ps / 350 ps | 66.5 ps / 310.7 ps (56.9 / 54.2 ps skew at TT / FF) | 66.6 ps / 305.8 ps |
-| Clock slew at TT | 60 ps | 49.988 ps (0 of 19,624 pins over) | 49.8 ps |
-| Macro clock pins against the mean register | none after it | all ahead, least lead 2.7 / 2.5 / 2.6 ps | least lead 1.8 / 1.8 / 2.1 ps |
-| Ring tree skew | 80 ps | 17.4 ps | 17.5 ps |
-| Port registers against the mean arrival | 62.5 ps | 22.9 ps | 23.1 ps |
-| Release 1.1's ports, pins, pin order, outline, placement | unchanged | 0 changes (sign-off `frozen`) | |
-| ECO cells added / removed / resized / moved, nets rerouted | figures | 4,193 / 1,777 / 8 / 7 (at most 1.08 um, listed), 10,022 | |
-| SLVT share | <= 25% | 3.4% | 3.4% |
-| Static IR drop per rail | <= 3% | 1.62% VDD, 1.53% VSS | 1.62%, 1.53% |
-| Outline (box of the L) | <= 91,900 um2 | 91,898.1 um2 | 91,898.1 um2 |
-| Throughput, stated conditions | 25.6 GB/s | 25.6 GB/s | 25.6 GB/s |
-| Fail record after the beat | <= 10 cycles | 10 cycles | 10 cycles |
-| Synthesized cells (planned about 54,000) | ceiling 94,000 | 54,383 | 53,507 |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.5% | 100% / 99.5% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 (survivors 16 and 93, cases C19 and C20) | 29 of 30 / 19 of 20 |
-| Seeds 1 to 100 of the twelve runs | all pass | 1,200 of 1,200 with the bench of 0685d94, which 73ef531 carries (1,199 with that of 67e8605) | 1,200 of 1,200 |
-| Equivalence with the new synthesis, RTL match, gate simulation, crossings | pass | pass | pass |
-| Routing, DRC, LVS | clean | 0 violations, 0 of 83,887 nets open, 0 shorts | clean |
-| Scan shift through every chain, four-state reset | pass | 16 chains of 1,212 to 1,343 flops shift; no control output unknown | 1,212 to 1,213 flops |
-| Views read back against flat timing | 5 ps or 3% | 6 of 6 pairs, worst 1.7 ps | worst 2.6 ps |
-| Power at TT | figure | 99.4 mW (macros 82.0 mW) | 99.3 mW |
+| Target | Limit | Release 1.3 (route-40) | Release 1.2 (route-35) | Release 1.1 (route-30) |
+|---|---|---|---|---|
+| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | +46.0 ps in func; shift +980.8 ps | +30.8 ps in func; shift +864.3 ps | +95.9 ps; shift +884.0 ps |
+| Hold, both modes, SS, TT and FF | >= 0 | +28.3 / +19.0 / +6.9 ps; TT +19.0 ps func, +18.6 ps shift | +32.0 / +21.1 / +12.4 ps; TT +21.1 ps in both modes | +32.3 / +21.3 / +12.5 ps |
+| Hold buffers per corner | < 10% of cell area (release 1.3: 2.0%) | 2.01% placed (3,648 cells, 274.6 um2); 0.38 / 0.49 / 0.94% needed | 4.38% placed (8,645 cells, 570.3 um2); 0.48 / 0.57 / 1.13% needed | 4.46% (8,599 cells); 0.50 / 0.59 / 1.12% needed |
+| Core tree skew / insertion at SS, all sinks | 80 ps / 350 ps | 74.0 ps / 321.6 ps (66.4 / 62.1 ps skew at TT / FF) | 66.5 ps / 310.7 ps (56.9 / 54.2 ps skew at TT / FF) | 66.6 ps / 305.8 ps |
+| Clock slew at TT | 60 ps | 42.4 ps | 49.988 ps (0 of 19,624 pins over) | 49.8 ps |
+| Macro clock pins against the mean register | none after it | **missed**: banks 4 and 5 trail by up to 5.6 / 13.4 / 18.8 ps at SS / TT / FF | all ahead, least lead 2.7 / 2.5 / 2.6 ps | least lead 1.8 / 1.8 / 2.1 ps |
+| Ring tree skew | 80 ps | 31.1 ps | 17.4 ps | 17.5 ps |
+| Port registers against the mean arrival | 62.5 ps | 26.7 ps | 22.9 ps | 23.1 ps |
+| The previous release's ports, pins, pin order, outline (release 1.2: placement too) | unchanged | release 1.2's ports, pins, pin order and outline: 0 changes (sign-off `frozen`); laid out afresh | 0 changes (sign-off `frozen`) |  |
+| ECO cells added / removed / resized / moved, nets rerouted | figures | not an ECO | 4,193 / 1,777 / 8 / 7 (at most 1.08 um, listed), 10,022 |  |
+| SLVT share | <= 25% | 2.8% (R 75,744, L 1,870, SL 2,196 cells) | 3.4% | 3.4% |
+| Static IR drop per rail | <= 3% | 0.85% (5.9 mV), worst rail | 1.62% VDD, 1.53% VSS | 1.62%, 1.53% |
+| Outline (box of the L) | <= 91,900 um2 | 91,898.1 um2 | 91,898.1 um2 | 91,898.1 um2 |
+| Throughput, stated conditions | 25.6 GB/s | 25.6 GB/s, and one beat a cycle at the B bound for every AW lead | 25.6 GB/s | 25.6 GB/s |
+| Fail record after the beat | <= 10 cycles | 10 cycles | 10 cycles | 10 cycles |
+| Synthesized cells (planned about 58,000) | ceiling 94,000 | 57,841 | 54,383 | 53,507 |
+| Standard-cell area | release 1.3: under 13,011 um2 | **missed**: 13,685 um2 | not a target |  |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.5% | 100% / 99.5% | 100% / 99.5% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 (survivors 17, 27, 93, 106, 107; cases C19, C20, C23 to C25) | 29 of 30 / 19 of 20 (survivors 16 and 93, cases C19 and C20) | 29 of 30 / 19 of 20 |
+| Seeds 1 to 100 of the twelve runs | all pass | not run | 1,200 of 1,200 with the bench of 0685d94, which 73ef531 carries (1,199 with that of 67e8605) | 1,200 of 1,200 |
+| Equivalence with the new synthesis, RTL match, gate simulation, crossings | pass | pass, but RTL match open (`tool:` row; `make equiv` stands in) | pass | pass |
+| Routing, DRC, LVS | clean | 0 violations, 0 router markers | 0 violations, 0 of 83,887 nets open, 0 shorts | clean |
+| Scan shift through every chain, four-state reset | pass | 16 chains of 1,320 to 1,321 flops shift; no control output unknown | 16 chains of 1,212 to 1,343 flops shift; no control output unknown | 1,212 to 1,213 flops |
+| Views read back against flat timing | 5 ps or 3% | **missed**: 2 or 3 of 1,614 figures off in each of the 6 pairs, worst 14.5 ps (`axi_wlast` setup, func SS) | 6 of 6 pairs, worst 1.7 ps | worst 2.6 ps |
+| Power at TT | figure (release 1.3: 70 mW) | 57.2 mW (macros 40.2, clock 3.9, sequential 6.3, combinational 6.8, leakage 2.8 mW) | 99.4 mW (macros 82.0 mW) | 99.3 mW |
 
-Sign-off also records `clock_skew_ns`, 94.4 ps in route-35 (94.2 ps in
-route-30), which none of its limits judges. It is the spread of `scan_clk` in
+Sign-off also records `clock_skew_ns`, 70.1 ps in route-40, 94.4 ps in route-35 (94.2 ps in
+route-30), which none of its limits judges. In route-35 it is the spread of `scan_clk` in
 `shift` at SS over the ring and core trees together, from
 `u_config_sync.unsupported_count_ring[23]` at 248.9 ps to
 `g_bank[5].u_bank.row[202]` at 343.3 ps. The requirements set no skew for scan
@@ -123,10 +155,20 @@ shift, and its hold is met. In `func` at SS the same table reads 52.3 ps on
 
 ## Open items
 
-- Release 1.3 is not signed off: its candidates stopped in the second ECO
-  round (`runs/release_1_3_closing.rst`), and `signoff/pending` lists its
-  unmeasured targets.
+Each stands in `signoff/pending` with its figure.
 
+- Release 1.3 is not signed off. Sign-off's `rtl` check stands open on a
+  `tool:` row: its reader cannot map the fail FIFO's storage, written on eight
+  gated clocks, and `make equiv` (the RTL against the placed netlist) stands
+  in. Coding the storage as a packed array lets the reader take it, but
+  renames its 512 registers and so needs a new layout.
+- The own clock tree check fails: the macro clock pins of banks 4 and 5 trail
+  the mean core register by up to 5.6 ps at SS (18.8 ps at FF). Hold is met.
+- The views' read-back fails on `axi_wlast` (14.5 ps at func SS) and on two
+  or three other figures of 1,614 in each pair.
+- Release 1.3's hold buffers are 2.01% against 2.0%, and its standard-cell
+  area 13,685 um2 against under 13,011 um2, after the B bound's repair.
+- `make regress` has not been run on release 1.3's RTL and bench.
 - The chip must confirm the engine and controller rules of
   [doc/integration.rst](doc/integration.rst).
 - The macros have typical-only views, so macro timing, power and drop are
