@@ -13,9 +13,11 @@ them, so the abstract's outline and pins and the block's place on the chip
 stay valid. Release 1.1 (commit c4d3ed4, run route-30) is release 1.1's RTL
 laid out from scratch. Release 1.2 (commit 73ef531, run route-35) adds the W
 burst length rule as a functional ECO of release 1.1's routed database.
-Release 1.3 (this commit) is release 1.2's logic with every macro clock pin
-gated, laid out from scratch inside release 1.2's outline and pins, which the
-sign-off's frozen check holds. Its placement, netlist, scan chains and
+Release 1.3 (commit 22bb61d, run route-40, not signed off) is release 1.2's
+logic with every macro clock pin gated and three RTL repairs (commands written
+during a core reset, the B bound for any AW lead, and the addresses of
+``READ_ERROR`` records), laid out from scratch inside release 1.2's outline
+and pins, which the sign-off's frozen check holds. Its placement, netlist, scan chains and
 timing models are new. Each release is rebuilt by ``make signoff`` on its
 own commit.
 

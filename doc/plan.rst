@@ -15,7 +15,7 @@ The block is one flat level, ``mocoa_rsb``, in ASAP7, with 21 SRAM macros. It
 is timed at 800 MHz at SS (0.63 V, 100 C) with 5% OCV. It is hardened once and
 placed eight times, one copy per subchannel, with the subchannel's controller
 in the notch of its L-shaped outline. With the write table at 48 entries it
-synthesizes to about 54,000 cells (see Write table depth).
+synthesizes to about 58,000 cells (see Write table depth).
 
 We track writes by line. A line is 64 bytes, two beats, one BL16 burst on a
 32-bit subchannel.
@@ -737,8 +737,8 @@ netlist of that RTL has 9,459 um2 of cells (LEF areas, scan flops included) besi
 this gives H = 239.50 um and W = 383.20 um, rounded up to 239.76 um (four
 rows of 0.27 um) and 383.292 um (two sites of 0.054 um). The L then covers
 0.75 x 383.292 x 239.76 = 68,924 um2, and the starting utilization is 51.9%
-(runs place-8 and place-9). Release 1.3's netlist has 9,439 um2 of cells
-and starts at 51.9% in the same L (route-36). The floorplan stage fails above 55%.
+(runs place-8 and place-9). Release 1.3's netlist has 10,306 um2 of cells
+and starts at 53.2% in the same L (route-40). The floorplan stage fails above 55%.
 
 The core stands 2.16 um inside every edge of the die, the notch included, so
 that the outer rails keep their vias (run record *Floorplan: rails along the
@@ -943,13 +943,17 @@ Depth 64                       56,191       20,026       commit 8fb869c, also th
 Depth 48                       53,672       19,402       commit 8fb869c
 Depth 48, final constraints    53,713       19,402       commit 1b12451, netlist of
                                                          place-4 and place-5
+Depth 48, release 1.3          57,862       21,124       commit 22bb61d, netlist of
+                                                         route-40
 =============================  ===========  ===========  ==========================
 
 Both depths lie above 47,000, and 48 comes nearest, so WRITE_TABLE_DEPTH is 48.
 The planned size is corrected to about 54,000 cells, since the 47,000 of the
 requirements was an estimate made before any synthesis. No logic was added to
 reach it. The B latency condition of *Mocoa-RSB interface* is
-2 x 48 = 96 cycles.
+2 x 48 = 96 cycles. Release 1.3's gated macros and its deeper W skid, AW queue
+and B pool, which hold one beat a cycle at that bound for every AW lead, bring
+the planned size to about 58,000 cells.
 
 The testbench figures in *Mocoa-RSB design review* were first taken at
 depth 64, and again at depth 48 in the sign-off run of route-15.
@@ -1122,9 +1126,10 @@ Release     Commit      Layout
                         scratch (route-30)
 1.2         73ef531     The W burst length rule as a functional ECO of
                         release 1.1's routed database (route-35)
-1.3         this one    Release 1.2's logic with gated macro clocks, laid
-                        out from scratch inside release 1.2's outline and
-                        pins
+1.3         22bb61d     Release 1.2's logic with gated macro clocks and
+                        three RTL repairs, laid out from scratch inside
+                        release 1.2's outline and pins (route-40, not
+                        signed off)
 ==========  ==========  =================================================
 
 Each release is rebuilt by ``make signoff`` on its own commit. Release 1.2
@@ -1134,7 +1139,8 @@ testbench that the make flow applied to a copy, and an ECO stage that
 synthesized the patched copy, built each changed register's input cone in
 the routed database gate for gate, locked every start cell, and routed the
 changed nets again. The ECO stage, its patch and its sign-off configuration
-stay in commit 73ef531, with its run record *Release 1.2 as a functional
+are kept in ``eco/`` and ``signoff/mocoa_rsb_eco.toml``, outside the build,
+and run at commit 73ef531, with its run record *Release 1.2 as a functional
 ECO*.
 
 Release 1.3 folds release 1.2 into the sources, so ``rtl/`` and ``tb/`` hold
