@@ -31,7 +31,7 @@ module rsb_fail_out #(
   logic [5:1]       hold_clk;
 
   // FIFO
-  logic [63:0]              storage [DEPTH];
+  logic [DEPTH-1:0][63:0]   storage;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   occupancy;
