@@ -102,13 +102,27 @@ proc slew_counts {} {
     return $counts
 }
 
+# An input counts as buffered only where every load is a buffer beside its pin. Repairs can leave a port whose one
+# load is a buffer further in: in route-40 axi_wlast reached a slew buffer 28 um away over 105 um of wire (2.9 kohm,
+# 21.7 fF), which its timing model can only give as a lumped pin load, and its read-back setup and hold were 14.5 and
+# 13.1 ps off flat timing. Such a buffer gets a port buffer in front of it.
+set port_buffer_reach 10   ;# um from the pin to the buffer's input
 proc unbuffered_ports {} {
     set ports {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
+    set block [ord::get_db_block]
+    set reach [expr {$::port_buffer_reach * [$block getDbUnitsPerMicron]}]
+    foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         if {[$bterm getName] in {core_clk ring_clk scan_clk}} continue
-        set logic [lmap iterm [$net getITerms] { if {[is_buffer [$iterm getInst]]} continue; set iterm }]
+        set pin_box [$bterm getBBox]
+        set logic [lmap iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2) +
+                                abs(([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2)}]
+            if {[is_buffer [$iterm getInst]] && $distance <= $reach} continue
+            set iterm
+        }]
         if {[llength $logic]} { lappend ports $bterm $logic }
     }
     return $ports
@@ -285,7 +299,7 @@ foreach inst [$block getInsts] {
 
 foreach clock $skew_clocks {
     lassign [register_spread $clock ss] mean($clock) earliest($clock)
-    lassign [register_spread $clock ff] mean_ff($clock) -
+    lassign [register_spread $clock ff] mean_ff($clock) earliest_ff($clock)
     puts [format "eco: %s: mean %.1f ps, earliest %.1f ps at SS, mean %.1f ps at FF" $clock $mean($clock) \
         $earliest($clock) $mean_ff($clock)]
 }
@@ -366,6 +380,193 @@ set before [cell_snapshot]
 
 global_route -start_incremental
 
+# MACRO FEEDS MOVED
+# A macro clock pin that still leads the mean register by less than the floor, once its gate is in SLVT, is fed from
+# another net of its tree. In route-40 the gates of banks 4 and 5 hung on a third-level buffer at the far end of a
+# leaf net routed as 179 um of wire, which the tree stage's estimate put 28 ps earlier than extraction, and their pins
+# trailed the mean by up to 5.6 ps at SS and 18.8 ps at FF in the clock tree check. Each net of the tree is judged
+# here by the extracted arrival at its pin nearest the gate, with an allowance for the stub to the gate, and the net
+# that leaves the pin the most margin over both floors is taken. The branches do not scale alike between corners, so a
+# pin that leads by 8 ps at FF can lead by 50 at SS. The gate's slower twins, whose delays are measured in place,
+# take back part of that, and the tree stage's window end of 30 ps at SS is widened to 45 ps here. A pin must also
+# stay 10 ps behind the earliest register at SS and FF, so that it never becomes the early end of the skew. Of the
+# choices that clear both floors by 6 ps, the one that leads least at SS is taken, and failing that the one with the
+# most margin. Each net takes at most one moved gate: in a trial on route-40's database, four gates and their stubs
+# on one leaf net slowed the whole net, and a pin that was already on it came to trail by 11 ps more at FF. A delay
+# buffer left without loads goes too, and the wires of every net touched are routed again in this round. Only the
+# first round moves feeds, so that the last ends on figures extracted after the move.
+set feed_window_late 45         ;# ps before the mean at SS
+set feed_earliest_margin 10     ;# ps behind the earliest register
+set feed_move_margin 6          ;# ps over both floors, for the projection's error
+set feed_move_reach 60          ;# um from the gate to the nearest pin of a new feed net
+set stub_allowance {ss {1.0 0.15} ff {0.6 0.10}}  ;# ps, and ps a um, added to that pin's arrival
+set moved_feed_nets {}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# The net that the clock mux drives, above a gate's clock pin.
+proc tree_root {net} {
+    while 1 {
+        set driver [driver_iterm $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Nets below the root through buffers, less the macro feeds' own delay nets.
+proc feed_candidates {root} {
+    set found {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set driver [driver_iterm $net]
+        if {$driver ne "" && [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+            set output [[$iterm getInst] findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+    return $found
+}
+
+proc iterm_pin {iterm} {
+    sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc iterm_distance {iterm x y} {
+    set box [[$iterm getInst] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}
+}
+
+# The net that a feed would best move to and the gate's Vt there, or nothing.
+proc feed_choice {pin clock gate} {
+    set clock_input [$gate findITerm CLK]
+    set old_net [$clock_input getNet]
+    lassign [pin_arrival $pin $clock ss] - late
+    lassign [pin_arrival $pin $clock ff] - late_ff
+    set master [[$gate getMaster] getName]
+    set slowdown {SL {0 0}}
+    foreach vt {L R} {
+        swap_master $gate [vt_twin $master $vt]
+        lassign [pin_arrival $pin $clock ss] - twin
+        lassign [pin_arrival $pin $clock ff] - twin_ff
+        dict set slowdown $vt [list [expr {$twin - $late}] [expr {$twin_ff - $late_ff}]]
+    }
+    swap_master $gate $master
+    set lead [expr {$::mean($clock) - $late}]
+    set lead_ff [expr {$::mean_ff($clock) - $late_ff}]
+    lassign [pin_arrival [iterm_pin $clock_input] $clock ss] - gate_ss
+    lassign [pin_arrival [iterm_pin $clock_input] $clock ff] - gate_ff
+    set box [$gate getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach net [feed_candidates [tree_root $old_net]] {
+        if {$net eq $old_net || [dict exists $::feed_taken [$net getName]]} continue
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            set distance [iterm_distance $iterm $x $y]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $iterm $distance] }
+        }
+        if {$nearest eq "" || [lindex $nearest 1] > $::feed_move_reach} continue
+        lassign $nearest iterm distance
+        lassign [pin_arrival [iterm_pin $iterm] $clock ss] - at_ss
+        lassign [pin_arrival [iterm_pin $iterm] $clock ff] - at_ff
+        if {$at_ss eq "" || $at_ff eq ""} continue
+        lassign [dict get $::stub_allowance ss] fixed per_um
+        set new_lead [expr {$lead + $gate_ss - ($at_ss + $fixed + $per_um * $distance)}]
+        lassign [dict get $::stub_allowance ff] fixed per_um
+        set new_lead_ff [expr {$lead_ff + $gate_ff - ($at_ff + $fixed + $per_um * $distance)}]
+        dict for {vt delays} $slowdown {
+            lassign $delays slower slower_ff
+            set vt_lead [expr {$new_lead - $slower}]
+            set vt_lead_ff [expr {$new_lead_ff - $slower_ff}]
+            if {$vt_lead > min($::feed_window_late, $::mean($clock) - $::earliest($clock) - $::feed_earliest_margin) ||
+                $vt_lead_ff > $::mean_ff($clock) - $::earliest_ff($clock) - $::feed_earliest_margin} continue
+            set margin [expr {min($vt_lead - [dict get $::feed_lead_floor ss], $vt_lead_ff - [dict get $::feed_lead_floor ff])}]
+            if {$margin < 0} continue
+            set option [list $net $margin $vt_lead $vt_lead_ff $distance $vt]
+            if {$best eq ""} {
+                set best $option
+            } elseif {[lindex $best 1] < $::feed_move_margin} {
+                if {$margin > [lindex $best 1]} { set best $option }
+            } elseif {$margin >= $::feed_move_margin && $vt_lead < [lindex $best 2]} {
+                set best $option
+            }
+        }
+    }
+    if {$best eq ""} {
+        puts [format "eco: %s stays on %s: %.1f ps before the mean at SS, %.1f at FF, and no net within %d um does better" \
+            [get_full_name $pin] [$old_net getName] $lead $lead_ff $::feed_move_reach]
+        return ""
+    }
+    lassign $best net margin new_lead new_lead_ff distance vt
+    puts [format "eco: %s to move to %s, %.0f um from its nearest pin, gate in %sVT: %.1f to %.1f ps before the mean at\
+        SS, %.1f to %.1f at FF, as projected" [get_full_name $pin] [$net getName] $distance $vt $lead $new_lead $lead_ff \
+        $new_lead_ff]
+    list $net $vt
+}
+
+# Delay buffers of the old feed that drive nothing once the gate has left are removed.
+proc move_feed {gate net vt} {
+    swap_master $gate [vt_twin [[$gate getMaster] getName] $vt]
+    set clock_input [$gate findITerm CLK]
+    set old_net [$clock_input getNet]
+    $clock_input disconnect
+    $clock_input connect $net
+    lappend ::moved_feed_nets [$net getName]
+    while {[llength [$old_net getITerms]] == 1} {
+        set driver [driver_iterm $old_net]
+        if {$driver eq "" || ![string match clkbuf_macro_* [[$driver getInst] getName]]} break
+        set buffer [$driver getInst]
+        set upstream [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+        set old_net $upstream
+    }
+    lappend ::moved_feed_nets [$old_net getName]
+}
+
+# Every choice is made on the extracted timing before any feed moves, since a moved net loses its parasitics.
+set feed_moves {}
+set feed_taken {}
+if {![info exists ::env(ECO_LAST)]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macro_masters} continue
+        foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+            if {![get_property $pin is_clock]} continue
+            set clock ""
+            foreach candidate $skew_clocks {
+                if {[llength [pin_arrival $pin $candidate ss]]} { set clock $candidate }
+            }
+            if {$clock eq ""} continue
+            set gate [[driver_iterm [[sta::sta_to_db_pin $pin] getNet]] getInst]
+            if {![string match ICG*_SL [[$gate getMaster] getName]]} continue
+            lassign [pin_arrival $pin $clock ss] - late
+            lassign [pin_arrival $pin $clock ff] - late_ff
+            if {$mean($clock) - $late >= [dict get $feed_lead_floor ss] &&
+                $mean_ff($clock) - $late_ff >= [dict get $feed_lead_floor ff]} continue
+            set choice [feed_choice $pin $clock $gate]
+            if {$choice ne ""} {
+                lappend feed_moves $gate {*}$choice
+                dict set feed_taken [[lindex $choice 0] getName] 1
+            }
+        }
+    }
+    foreach {gate net vt} $feed_moves {
+        move_feed $gate $net $vt
+    }
+    puts "eco: [expr {[llength $feed_moves] / 3}] macro clock feeds moved to another net"
+}
+
 # SLEW
 # Only a layout that misses the limit is repaired, and with a small margin, since every repaired net has to be routed
 # again and may detour. Below the notch the router gave nets up to four times their span (267 um for 69 um in one
@@ -440,8 +641,8 @@ if {[tcl::mathop::+ {*}[dict values [slew_counts]]] > 0} {
 }
 
 # PORT BUFFERS
-# Repairs take out or bypass port buffers, so each input whose loads are not all buffers gets one again here, in
-# front of its other loads, and so does each output driven by logic. Every buffer on a port is then kept with
+# Repairs take out or bypass port buffers, so each input not served by buffers beside its pin gets one again here,
+# in front of its other loads, and so does each output driven by logic. Every buffer on a port is then kept with
 # set_dont_touch, so that the timing repairs below leave it in place.
 set port_buffers 0
 foreach {bterm logic} [unbuffered_ports] {
@@ -449,6 +650,11 @@ foreach {bterm logic} [unbuffered_ports] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set pins [lmap iterm $logic { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+
+    # A buffer further in may have been kept as the port's own by an earlier round.
+    foreach iterm $logic {
+        if {[[$iterm getInst] isDoNotTouch]} { unset_dont_touch [[$iterm getInst] getName] }
+    }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pins] -location [list $x $y] \
         -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
     incr port_buffers
@@ -578,7 +784,7 @@ proc route_changes {names markers} {
     }
     check_routes $report
 }
-set markers [route_changes [lsort -unique [concat $changed $marker_nets]] $markers]
+set markers [route_changes [lsort -unique [concat $changed $marker_nets $moved_feed_nets]] $markers]
 
 # DATABASE
 write_db $eco_output.odb
