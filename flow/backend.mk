@@ -2,24 +2,27 @@ CTS_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/sce
 ROUTE_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/scenes.tcl flow/route.tcl
 ECO_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/scenes.tcl flow/eco_extract.tcl flow/eco.tcl \
   flow/vt_recover.tcl
+FEED_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/scenes.tcl flow/feed.tcl
 FINISH_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/scenes.tcl flow/finish.tcl
 VIEW_SCRIPTS := flow/settings.tcl tools/layout.tcl flow/stage_checks.tcl flow/views.tcl
 VIEW_CORNERS := ss tt ff
 VIEWS := $(FLOW)/views
 
-.PHONY: cts route eco finish views
+.PHONY: cts route eco feed finish views
 
 # STAGE KEYS
 KEY_cts := $(FLOW)/3_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)
 KEY_route := $(FLOW)/4_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(ROUTE_SCRIPTS)
 KEY_eco := $(FLOW)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS)
-KEY_finish := $(FLOW)/5_eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(FINISH_SCRIPTS)
+KEY_feed := $(FLOW)/5_eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(FEED_SCRIPTS)
+KEY_finish := $(FLOW)/5_feed.odb $(SDC_FUNC) $(SDC_SHIFT) $(FINISH_SCRIPTS)
 KEY_views := $(FLOW)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_SCRIPTS)
 
 $(FLOW)/keys/cts.key: $(FLOW)/3_place.odb
 $(FLOW)/keys/route.key: $(FLOW)/4_cts.odb
 $(FLOW)/keys/eco.key: $(FLOW)/5_route.odb
-$(FLOW)/keys/finish.key: $(FLOW)/5_eco.odb
+$(FLOW)/keys/feed.key: $(FLOW)/5_eco.odb
+$(FLOW)/keys/finish.key: $(FLOW)/5_feed.odb
 $(FLOW)/keys/views.key: $(FLOW)/6_final.odb
 
 # CLOCK TREE
@@ -43,6 +46,12 @@ $(FLOW)/5_eco.odb: $(FLOW)/keys/eco.key
 	ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 $(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/5_eco_1.log
 	ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_vt $(LAYOUT) flow/vt_recover.tcl 2>&1 | tee $(FLOW)/5_eco_vt.log
 	ECO_INPUT=5_eco_vt ECO_OUTPUT=5_eco ECO_LAST=1 $(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/5_eco.log
+
+# EARLY MACRO CLOCK PINS
+# Delay buffers for a macro clock pin that the ECO leaves ahead of the earliest register with its gate in RVT.
+feed: $(FLOW)/5_feed.odb
+$(FLOW)/5_feed.odb: $(FLOW)/keys/feed.key
+	$(LAYOUT) flow/feed.tcl 2>&1 | tee $(FLOW)/5_feed.log
 
 # FILL, FINAL DATABASE AND GDS
 finish: $(FLOW)/6_final.gds

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/stage_checks.tcl
 source flow/scenes.tcl
 
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_feed.odb
 define_modes
 source $platform_dir/setRC.tcl
 set_thread_count $thread_count
