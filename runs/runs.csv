@@ -76,6 +76,8 @@ route-36,"commit 9b77510: gated macros and fail output, hold fix, Vt by slack, 8
 route-37,"as route-36 without the hold fix (branch nohold, commit 859a367), 8 threads, clean worktree",ECO round 2 (stopped: slew 7/2/2 pins at SS/TT/FF; setup +27.1 ps at func SS; 54 markers),0.027,0.000,0.013,,54,,release_1_3_closing.rst
 route-36r,"route-36 again (commit 1566b3b, same RTL and flow), 8 threads",ECO round 2 (stopped: slew 23/11/9 pins at SS/TT/FF; hold -18.7 ps shift FF; 1008 markers),0.024,0.000,-0.019,,1008,,release_1_3_repairs.rst
 route-38,"RTL of route-36; slew and setup on layer estimates and hold on the rules at global route (from route-36r's tree)",ECO round 2 (stopped: slew 6/3/2 pins at SS/TT/FF; 43 markers; setup +18.3 ps; hold FF +9.0 ps),0.018,0.000,0.009,,43,,release_1_3_repairs.rst
-eco-t1,"route-38's Vt step output, last ECO round with the slew passes",ECO round 2 (slew 3/2/1 after the round and 0/0/0 after one slew pass; 51 markers; the process ended without a message after it, cause not found),0.018,0.000,0.008,,51,,release_1_3_repairs.rst
+eco-t1,"route-38's Vt step output, last ECO round with the slew passes","ECO round 2 (slew 3/2/1 after the round and 0/0/0 after one slew pass; 51 markers; the process ended without a message after it, cause not found)",0.018,0.000,0.008,,51,,release_1_3_repairs.rst
 route-39,"repaired RTL (commit 0928a5a), corner keep-out west of the corner only",ECO round 1 (stopped by hand: 732 markers; slew 30/15/10 pins at SS/TT/FF),0.023,0.000,0.009,,732,,release_1_3_repairs.rst
-route-40,"repaired RTL, keep-out on both sides of the inside corner (content of commit 82487a8)",finish with GDS (ECO round 1: 0 markers, 0 slew pins, setup +42.9 ps; round 2: 0 markers, 0 slew pins, setup +41.7 ps, hold FF +10.1 ps),0.042,0.000,0.010,,0,,release_1_3_repairs.rst
+route-40,"repaired RTL, keep-out on both sides of the inside corner (content of commit 82487a8)","finish with GDS (ECO round 1: 0 markers, 0 slew pins, setup +42.9 ps; round 2: 0 markers, 0 slew pins, setup +41.7 ps, hold FF +10.1 ps)",0.042,0.000,0.010,,0,,release_1_3_repairs.rst
+eco-t2,"route-40's ECO database (5_eco), a first ECO round with the draft of commit 267fe63: port buffers beside their pins, feed moves with several gates allowed onto one net","ECO round 1 (trial; 14 ports buffered and 6 feeds moved, 4 of them onto one leaf net; 0 markers; clock tree check on its extraction: core skew 83.2 ps at SS and banks 4, 5 and 7 trailing by up to 13.7 ps at FF)",0.025,0.000,0.010,,0,,signoff_route41.rst
+route-41,"RTL of commit e344942 (fail FIFO storage packed), flow of commits 267fe63 and b012048 (port buffers beside their pins, feed moves, feed stage)","finish with GDS (ECO round 1: 2 feeds moved, 15 ports buffered, 0 markers, setup +76.6 ps; last round: 0 markers, 0 slew pins, setup +27.0 ps, hold FF +10.1 ps; feed stage: 1 delay buffer; sign-off: SIGNOFF PASS, setup +58.1 ps, hold FF +4.1 ps)",0.027,0.000,0.010,,0,13682.2,signoff_route41.rst

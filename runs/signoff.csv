@@ -1,19 +1,19 @@
 name,figure,value
 mocoa_rsb,bench_fail_latency_cycles,10
 mocoa_rsb,bench_throughput_gbps,25.6
-mocoa_rsb,cell_area_um2,13685.5
+mocoa_rsb,cell_area_um2,13682.2
 mocoa_rsb,core_area_um2,89225.2
 mocoa_rsb,die_area_um2,91898.1
 mocoa_rsb,excepted_endpoints,396
 mocoa_rsb,exceptions,18
-mocoa_rsb,hold_slack_ns,0.006929
+mocoa_rsb,hold_slack_ns,0.004126
 mocoa_rsb,max_delays_ns,1.25
 mocoa_rsb,period_ns,1.25
-mocoa_rsb,power_mw,57.153
-mocoa_rsb,setup_slack_ns,0.045977
+mocoa_rsb,power_mw,56.9728
+mocoa_rsb,setup_slack_ns,0.058074
 mocoa_rsb,synth_cells,57841
 mocoa_rsb,timed_endpoints,91428
-mocoa_rsb,wire_length_um,1.58257e+06
+mocoa_rsb,wire_length_um,1.5514e+06
 mocoa_rsb_eco,bench_fail_latency_cycles,10
 mocoa_rsb_eco,bench_throughput_gbps,25.6
 mocoa_rsb_eco,cell_area_um2,13011.3
