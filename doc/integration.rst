@@ -13,7 +13,7 @@ them, so the abstract's outline and pins and the block's place on the chip
 stay valid. Release 1.1 (commit c4d3ed4, run route-30) is release 1.1's RTL
 laid out from scratch. Release 1.2 (commit 73ef531, run route-35) adds the W
 burst length rule as a functional ECO of release 1.1's routed database.
-Release 1.3 (commit 22bb61d, run route-40, not signed off) is release 1.2's
+Release 1.3 (commit b012048, run route-41) is release 1.2's
 logic with every macro clock pin gated and three RTL repairs (commands written
 during a core reset, the B bound for any AW lead, and the addresses of
 ``READ_ERROR`` records), laid out from scratch inside release 1.2's outline
@@ -110,8 +110,8 @@ controller's tree. The tap budgets count from the mean clock arrival at the
 block's port registers, so the controller's launching registers must be
 balanced to that arrival at SS, TT and FF, and not to the block's clock pin.
 The arrival, the spread of the port registers around it and the insertion
-over all core sinks are in the tables of route-30 (release 1.1) and route-35
-(release 1.2) figures. The timing models
+over all core sinks are in the tables of route-30 (release 1.1), route-35
+(release 1.2) and route-41 (release 1.3) figures. The timing models
 carry the insertion as minimum and maximum clock-tree-path arcs on each clock
 pin.
 
@@ -128,8 +128,8 @@ AO22 behind an inverter on the select, and a change of the select with both of
 its clocks high gives the tree a short low pulse (case C13 of *Mocoa-RSB
 design review*).
 
-Sign-off records ``clock_skew_ns``, 94.4 ps in route-35 (94.2 ps in
-route-30), which none of its limits judges. It is the spread of ``scan_clk``
+Sign-off records ``clock_skew_ns``, 56.2 ps in route-41, 94.4 ps in route-35
+(94.2 ps in route-30), which none of its limits judges. It is the spread of ``scan_clk``
 in ``shift`` at SS over the ring and core trees together, from
 ``u_config_sync.unsupported_count_ring[23]`` at 248.9 ps to
 ``g_bank[5].u_bank.row[202]`` at 343.3 ps. In ``func`` at SS the same table
@@ -192,6 +192,11 @@ only, so any arc through a macro is an estimate.
   that put the budgets on the clock pin failed hold at every input. With
   ideal clocks the timer applies the clock-tree-path arcs at the clock pin,
   so the arcs count from the registers inside, as the budgets do.
+- Each input's pin load in the models is one lumped capacitance. From
+  release 1.3 every input has its buffer within 10 um of the pin, so the wire
+  behind the pin is short and the lumped load holds. In route-40 a slew
+  buffer 105 um of wire behind ``axi_wlast`` put that pin's setup and hold
+  14.5 and 13.1 ps off flat timing, the hold in the unsafe direction.
 - The models leave out exceptions given with ``-through`` or ``-to``. Here
   those are the bounds on the crossings between ``core_clk`` and ``ring_clk``
   inside the block, and no port in scope depends on them.
@@ -316,7 +321,8 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` and shift at
-100 MHz with ``test_mode`` and ``scan_en`` high. In release 1.2 they hold
+100 MHz with ``test_mode`` and ``scan_en`` high. In release 1.3 they hold
+1,320 to 1,321 flops each. In release 1.2 they held
 1,212 to 1,343 flops: the ECO's 221 new flops joined chains 1, 3, 4 and 7
 (1,214, 1,294, 1,343 and 1,222 flops), and the others kept release 1.1's
 1,212 or 1,213. Chain 0 starts with the ring
@@ -433,17 +439,49 @@ Scan chains                        16 of 1,212 to 1,343 flops
 Rows in ``signoff/pending``        none
 =================================  =============================================
 
+Figures of run route-41
+-----------------------
+
+Run route-41 is release 1.3 from a clean checkout of commit b012048 (run
+record *Sign-off of release 1.3, route-41*). It keeps release 1.2's outline,
+ports and pins, with a new netlist, placement, trees and scan chains, and
+reads SIGNOFF PASS with all five own checks and the views' read-back.
+
+=================================  =============================================
+Figure                             route-41
+=================================  =============================================
+Core mean arrival, port registers  270.1 / 202.9 / 168.1 ps at SS / TT / FF
+Port registers, worst from mean    37.3 ps at SS (limit 62.5)
+Core insertion, all sinks          315.5 / 245.8 / 211.3 ps at SS / TT / FF,
+                                   no derates (limit 350 at SS)
+Core skew, all sinks               77.4 / 66.1 / 64.4 ps at SS / TT / FF, no
+                                   derates (limit 80)
+Macro clock pins                   at least 10.5 / 8.4 / 4.3 ps before the mean
+                                   register at SS / TT / FF
+Clock slew at TT                   44.9 ps (limit 60)
+Ring mean arrival, port registers  126.0 ps at SS
+View read-back, worst difference   1.1 ps (``fail_data[63]`` late, func SS),
+                                   6 of 6 pairs within the limit
+Power, ``func``, TT, workload      56.97 mW, of which the macros 40.15 mW
+                                   (estimate)
+Static drop, worst rail            0.71% (4.98 mV)
+Scan chains                        16 of 1,320 to 1,321 flops
+Rows in ``signoff/pending``        one, the standard-cell area target of the
+                                   release (13,682 um2), which sign-off does
+                                   not judge
+=================================  =============================================
+
 Open items
 ----------
 
-Release 1.2 is signed off (section Figures of run route-35). Its views are
-written from the ECO's database, and the chip should take them in place of
-release 1.1's.
+Release 1.3 is signed off (section Figures of run route-41). Its views are
+written from route-41's final database, and the chip should take them in
+place of release 1.2's. Its port registers' mean arrival at SS is 270.1 ps,
+3.8 ps earlier than release 1.2's 273.9 ps, so the controller's launching
+registers must be balanced to the new figures at each corner.
 
-The sign-off command and the five own checks pass route-30 (release 1.1)
-and route-35 (release 1.2), and ``signoff/pending`` is empty. Chip
-integration must confirm the engine and controller rules above, and that the
-controller's launching registers are balanced to the port registers' mean
-arrival at each corner, which moved 0.7 ps earlier at SS than in route-23.
-The macros' typical-only views make every figure through a macro an
-estimate.
+The sign-off command and the five own checks pass route-30 (release 1.1),
+route-35 (release 1.2) and route-41 (release 1.3). ``signoff/pending`` holds
+only release 1.3's area target, which sign-off does not judge. Chip
+integration must confirm the engine and controller rules above. The macros'
+typical-only views make every figure through a macro an estimate.

@@ -598,10 +598,31 @@ mean in the same way. The gates stand in their SLVT twin from the tree
 stage on, so that the ECO can still make an early pin later with the LVT or
 RVT twin, as it did with the feed buffers.
 
-The window is an estimate made before routing. After extraction and the
-ECO, route-30's least lead was only 1.8 ps at SS and 2.1 ps at FF (see the
-table above), so the window does not by itself give the macro inputs their
-50 ps of hold. Hold into the macros is repaired and signed off at FF on the
+The window is an estimate made before routing, and it can miss by more than
+its width. In route-40 the gates of banks 4 and 5 hung on a buffer at the far
+end of a leaf net that was routed as 179 um of wire, which the estimate put
+28 ps early, and their pins trailed the mean register by up to 18.8 ps at FF.
+The first ECO round therefore moves the feed of every pin that leads by less
+than 12 ps at SS or 8 ps at FF, once its gate is in SLVT, to another net of its
+tree. The new net is chosen on the extracted arrival at its pin nearest the
+gate, with an allowance for the stub, and on the gate's Vt twins measured in
+place. The pin must then lead by at most 45 ps at SS and stay 10 ps behind the
+earliest register at SS and FF. Each net takes at most one moved gate, since
+in a trial on route-40's database four gates on one leaf net slowed it and a
+pin already on it came to trail by 11 ps more at FF. The moved nets are routed
+again in that round, and the last round judges the result on a new extraction.
+
+A move can overshoot, and the ECO's Vt step has no slower twin left once a
+gate is in RVT. A feed stage after the ECO therefore puts delay buffers beside
+the driver of such a gate's clock net until its pin arrives behind the
+earliest register, while the pin still leads the mean by the same floors. In
+route-41 the first round moved bank 7's low half with its gate in RVT, the pin
+came out 16.5 ps ahead of the earliest register, and one buffer took the core
+skew at SS from 85.2 to 72.2 ps on the flow's extraction.
+
+After extraction and the ECO, route-30's least lead was only 1.8 ps at SS and
+2.1 ps at FF (see the table above), so the window does not by itself give the
+macro inputs their 50 ps of hold. Hold into the macros is repaired and signed off at FF on the
 extracted layout like any other hold path, and the own clock tree check
 requires every macro pin to lead the mean register arrival at SS, TT and
 FF. The known risk of short shadow read paths at FF is therefore argued at
@@ -738,7 +759,7 @@ this gives H = 239.50 um and W = 383.20 um, rounded up to 239.76 um (four
 rows of 0.27 um) and 383.292 um (two sites of 0.054 um). The L then covers
 0.75 x 383.292 x 239.76 = 68,924 um2, and the starting utilization is 51.9%
 (runs place-8 and place-9). Release 1.3's netlist has 10,306 um2 of cells
-and starts at 53.2% in the same L (route-40). The floorplan stage fails above 55%.
+and starts at 53.2% in the same L (route-40 and route-41). The floorplan stage fails above 55%.
 
 The core stands 2.16 um inside every edge of the die, the notch included, so
 that the outer rails keep their vias (run record *Floorplan: rails along the
@@ -862,7 +883,14 @@ M9 is left free for the chip grid. Signals stay on M2 to M7 and the clock
 trees on M4 to M7. Static drop is at most 3% on each rail. The analysis takes
 1.5 mW for each 256x128 and 64x256 macro and 0.6 mW for each two-port, 28.8 mW
 for the 21 macros, and the standard cells at the activity of the sustained
-workload run. Neither the cell power nor the drop has been computed yet.
+workload run.
+
+Sign-off of route-41 (release 1.3) computes 56.97 mW at TT on the workload
+run: 40.15 mW in the macros, 3.83 mW in the clock trees, 6.30 mW in the other
+sequential cells, 6.69 mW in combinational cells and 2.81 mW of leakage. The
+macro figure rests on the macro views, which charge every clock edge whatever
+the enable, so most of the saving of the macro clock gates shows there. The
+worst static drop is 0.71% (4.98 mV).
 
 The 3% is the block's own share, measured from its supply pins. In a
 hierarchy the drops of the levels add, so the chip grid's drop to the block
@@ -943,8 +971,8 @@ Depth 64                       56,191       20,026       commit 8fb869c, also th
 Depth 48                       53,672       19,402       commit 8fb869c
 Depth 48, final constraints    53,713       19,402       commit 1b12451, netlist of
                                                          place-4 and place-5
-Depth 48, release 1.3          57,862       21,124       commit 22bb61d, netlist of
-                                                         route-40
+Depth 48, release 1.3          57,862       21,124       commit e344942, netlist of
+                                                         route-41
 =============================  ===========  ===========  ==========================
 
 Both depths lie above 47,000, and 48 comes nearest, so WRITE_TABLE_DEPTH is 48.
@@ -1116,6 +1144,14 @@ The block is one level with no hardened blocks inside it, so its own timing is
 its flat timing. Chip integration times it through its Liberty views, and the
 port budgets above are the contract between the two levels.
 
+A Liberty input pin carries one lumped capacitance and no resistance, so the
+views hold only where the wire behind each input pin is short. Every input
+therefore has a buffer within 10 um of its pin, and the ECO puts one in front
+of any load further in. In route-40, ``axi_wlast`` reached a slew buffer over
+105 um of wire (2.9 kohm, 21.7 fF). In flat timing that resistance screens the
+wire's capacitance from the driver, while the view gives it all to the pin, and
+the read-back of setup and hold at that pin was 14.5 and 13.1 ps off.
+
 Releases
 --------
 
@@ -1126,10 +1162,9 @@ Release     Commit      Layout
                         scratch (route-30)
 1.2         73ef531     The W burst length rule as a functional ECO of
                         release 1.1's routed database (route-35)
-1.3         22bb61d     Release 1.2's logic with gated macro clocks and
+1.3         b012048     Release 1.2's logic with gated macro clocks and
                         three RTL repairs, laid out from scratch inside
-                        release 1.2's outline and pins (route-40, not
-                        signed off)
+                        release 1.2's outline and pins (route-41)
 ==========  ==========  =================================================
 
 Each release is rebuilt by ``make signoff`` on its own commit. Release 1.2

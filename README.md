@@ -12,7 +12,7 @@ hardened once and placed eight times beside the subchannel controllers.
 
 ![Routed layout](doc/images/mocoa_rsb.png)
 
-The picture is drawn by `flow/image.py` from the final DEF of run route-40
+The picture is drawn by `flow/image.py` from the final DEF of run route-41
 (release 1.3, in release 1.2's outline and pins): the L outline, the 21 macros
 outlined and labelled by size, and the standard cells coloured by the
 top-level unit they belong to, with routing hidden. The shadow bank row runs
@@ -45,25 +45,33 @@ W skid places.
 
 Release 1.3 also carries the power and area work that began with it: a clock
 gate at every macro clock pin and on the fail output's slots, hold repair
-without padding, and Vt by slack between the ECO rounds. Its power target of
-70 mW is met (57.2 mW) and so is its setup target of +30 ps (+46.0 ps). Its
-hold-buffer target of 2.0% is missed by 0.01 points, and its area target of
-under 13,011 um2 by the repair's growth (13,685 um2).
+without padding, and Vt by slack between the ECO rounds. Its targets of
+70 mW (56.97 mW), +30 ps of setup (+58.1 ps) and 2.0% of hold buffers (1.84%)
+are met. Its area target of under 13,011 um2 is missed by the repair's growth
+(13,682 um2).
+
+Release 1.3 is commit b012048, laid out from scratch as run route-41. Its
+sign-off from a clean checkout of that commit, beside the locked limits, reads
+**SIGNOFF PASS** with 29 checks passed, `frozen` judged, all five own checks
+and the views' read-back in both modes at SS, TT and FF
+(`runs/signoff_route41.rst`). Release 1.3 is signed off. Three changes since
+run route-40 of commit 22bb61d made it so:
+
+- The fail FIFO's storage is a packed array, which the sign-off's RTL reader
+  maps to registers, so its `rtl` check now runs and passes.
+- Every input port has its buffer within 10 um of the pin. A slew buffer
+  105 um of wire behind `axi_wlast` had put the views 14.5 ps off flat timing.
+- The first ECO round moves a macro clock feed that still trails the mean
+  register once its gate is in SLVT, and a feed stage after the ECO delays a
+  macro clock pin that stays ahead of the earliest register with its gate in
+  RVT. Route-40's banks 4 and 5 had trailed by up to 18.8 ps at FF.
 
 The flow of this release repairs slew and setup on layer estimates and hold on
 the extraction rules at global route, mends its own slew misses and router
 markers after the last ECO route, and keeps cells off both sides of the inside
-corner. Release 1.3's layout, run route-40 of commit 22bb61d, reads **SIGNOFF
-OPEN**: 28 checks pass and `rtl` stands open on a `tool:` row, since the
-sign-off's RTL reader cannot map the fail FIFO's gated storage (`make equiv`,
-the RTL against the placed netlist, stands in and passes). Four of the five
-own checks pass; the clock tree check fails on the macro clock pins of banks 4
-and 5, which trail the mean register by up to 5.6 ps at SS, and the views'
-read-back on `axi_wlast`, 14.5 ps off. Release 1.3 is therefore not signed
-off. The sign-off reused the stage databases of route-40, whose flow,
-constraints and RTL equal commit 22bb61d's; its make was stopped once by
-mistake and its last two ECO steps were run by hand with the recipe's
-commands (`runs/release_1_3_repairs.rst`).
+corner. Route-40, the first layout of the repaired RTL, read SIGNOFF OPEN on
+the `rtl` check's `tool:` row, with the clock tree check and the views'
+read-back failing (`runs/signoff_route40.rst`).
 
 **Release 1.2** adds the W burst length rule (*Mocoa-RSB interface*, W burst
 length): the block counts each W burst's beats against its AW's `len`, drops
@@ -107,45 +115,46 @@ on release 1.2 in every CI run.
 
 ## Targets and results
 
-The release 1.3 column comes from run route-40, `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of commit 22bb61d with the stage
-databases of route-40 (`runs/release_1_3_repairs.rst`, `runs/signoff.csv`);
-it reads SIGNOFF OPEN, four of the five own checks pass, and the views' read-back fails. The release 1.2
+The release 1.3 column comes from run route-41, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit b012048 beside the
+locked limits, on the stage databases that the same flow had built from an
+empty build folder (`runs/signoff_route41.rst`, `runs/signoff.csv`); it reads
+SIGNOFF PASS, and all five own checks and the views' read-back pass. The release 1.2
 column comes from run route-35, a clean `make signoff SIGNOFF_FLAGS=--record`
 of commit 73ef531 (`runs/signoff_route35.rst`), the release 1.1 column from run
 route-30 of commit c4d3ed4 (`runs/signoff_route30.rst`). Macro timing and power
 rest on the macros' typical-only views and are estimates. Misses of release
 1.3 stand in `signoff/pending`.
 
-| Target | Limit | Release 1.3 (route-40) | Release 1.2 (route-35) | Release 1.1 (route-30) |
+| Target | Limit | Release 1.3 (route-41) | Release 1.2 (route-35) | Release 1.1 (route-30) |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | +46.0 ps in func; shift +980.8 ps | +30.8 ps in func; shift +864.3 ps | +95.9 ps; shift +884.0 ps |
-| Hold, both modes, SS, TT and FF | >= 0 | +28.3 / +19.0 / +6.9 ps; TT +19.0 ps func, +18.6 ps shift | +32.0 / +21.1 / +12.4 ps; TT +21.1 ps in both modes | +32.3 / +21.3 / +12.5 ps |
-| Hold buffers per corner | < 10% of cell area (release 1.3: 2.0%) | 2.01% placed (3,648 cells, 274.6 um2); 0.38 / 0.49 / 0.94% needed | 4.38% placed (8,645 cells, 570.3 um2); 0.48 / 0.57 / 1.13% needed | 4.46% (8,599 cells); 0.50 / 0.59 / 1.12% needed |
-| Core tree skew / insertion at SS, all sinks | 80 ps / 350 ps | 74.0 ps / 321.6 ps (66.4 / 62.1 ps skew at TT / FF) | 66.5 ps / 310.7 ps (56.9 / 54.2 ps skew at TT / FF) | 66.6 ps / 305.8 ps |
-| Clock slew at TT | 60 ps | 42.4 ps | 49.988 ps (0 of 19,624 pins over) | 49.8 ps |
-| Macro clock pins against the mean register | none after it | **missed**: banks 4 and 5 trail by up to 5.6 / 13.4 / 18.8 ps at SS / TT / FF | all ahead, least lead 2.7 / 2.5 / 2.6 ps | least lead 1.8 / 1.8 / 2.1 ps |
-| Ring tree skew | 80 ps | 31.1 ps | 17.4 ps | 17.5 ps |
-| Port registers against the mean arrival | 62.5 ps | 26.7 ps | 22.9 ps | 23.1 ps |
+| Core clock at SS, 5% OCV, 40 ps uncertainty | WNS >= 0 | +58.1 ps in func; shift +923.4 ps | +30.8 ps in func; shift +864.3 ps | +95.9 ps; shift +884.0 ps |
+| Hold, both modes, SS, TT and FF | >= 0 | +28.2 / +16.5 / +4.1 ps; TT +16.5 ps func, +16.4 ps shift | +32.0 / +21.1 / +12.4 ps; TT +21.1 ps in both modes | +32.3 / +21.3 / +12.5 ps |
+| Hold buffers per corner | < 10% of cell area (release 1.3: 2.0%) | 1.84% placed (3,635 cells, 252.0 um2); 0.53 / 0.55 / 0.94% needed | 4.38% placed (8,645 cells, 570.3 um2); 0.48 / 0.57 / 1.13% needed | 4.46% (8,599 cells); 0.50 / 0.59 / 1.12% needed |
+| Core tree skew / insertion at SS, all sinks | 80 ps / 350 ps | 77.4 ps / 315.5 ps (66.1 / 64.4 ps skew at TT / FF) | 66.5 ps / 310.7 ps (56.9 / 54.2 ps skew at TT / FF) | 66.6 ps / 305.8 ps |
+| Clock slew at TT | 60 ps | 44.9 ps | 49.988 ps (0 of 19,624 pins over) | 49.8 ps |
+| Macro clock pins against the mean register | none after it | all ahead, least lead 10.5 / 8.4 / 4.3 ps | all ahead, least lead 2.7 / 2.5 / 2.6 ps | least lead 1.8 / 1.8 / 2.1 ps |
+| Ring tree skew | 80 ps | 29.4 ps | 17.4 ps | 17.5 ps |
+| Port registers against the mean arrival | 62.5 ps | 37.3 ps | 22.9 ps | 23.1 ps |
 | The previous release's ports, pins, pin order, outline (release 1.2: placement too) | unchanged | release 1.2's ports, pins, pin order and outline: 0 changes (sign-off `frozen`); laid out afresh | 0 changes (sign-off `frozen`) |  |
 | ECO cells added / removed / resized / moved, nets rerouted | figures | not an ECO | 4,193 / 1,777 / 8 / 7 (at most 1.08 um, listed), 10,022 |  |
-| SLVT share | <= 25% | 2.8% (R 75,744, L 1,870, SL 2,196 cells) | 3.4% | 3.4% |
-| Static IR drop per rail | <= 3% | 0.85% (5.9 mV), worst rail | 1.62% VDD, 1.53% VSS | 1.62%, 1.53% |
+| SLVT share | <= 25% | 3.0% (R 74,065, L 2,308, SL 2,393 cells) | 3.4% | 3.4% |
+| Static IR drop per rail | <= 3% | 0.71% (5.0 mV), worst rail | 1.62% VDD, 1.53% VSS | 1.62%, 1.53% |
 | Outline (box of the L) | <= 91,900 um2 | 91,898.1 um2 | 91,898.1 um2 | 91,898.1 um2 |
 | Throughput, stated conditions | 25.6 GB/s | 25.6 GB/s, and one beat a cycle at the B bound for every AW lead | 25.6 GB/s | 25.6 GB/s |
 | Fail record after the beat | <= 10 cycles | 10 cycles | 10 cycles | 10 cycles |
 | Synthesized cells (planned about 58,000) | ceiling 94,000 | 57,841 | 54,383 | 53,507 |
-| Standard-cell area | release 1.3: under 13,011 um2 | **missed**: 13,685 um2 | not a target |  |
+| Standard-cell area | release 1.3: under 13,011 um2 | **missed**: 13,682 um2 | not a target |  |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.5% | 100% / 99.5% | 100% / 99.5% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 (survivors 17, 27, 93, 106, 107; cases C19, C20, C23 to C25) | 29 of 30 / 19 of 20 (survivors 16 and 93, cases C19 and C20) | 29 of 30 / 19 of 20 |
-| Seeds 1 to 100 of the twelve runs | all pass | not run | 1,200 of 1,200 with the bench of 0685d94, which 73ef531 carries (1,199 with that of 67e8605) | 1,200 of 1,200 |
-| Equivalence with the new synthesis, RTL match, gate simulation, crossings | pass | pass, but RTL match open (`tool:` row; `make equiv` stands in) | pass | pass |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (survivors 17, 30 and 93; see Open items and case C20) | 29 of 30 / 19 of 20 (survivors 16 and 93, cases C19 and C20) | 29 of 30 / 19 of 20 |
+| Seeds 1 to 100 of the twelve runs | all pass | 1,200 of 1,200 (`make regress` on the RTL and bench of commit e344942, which b012048 carries) | 1,200 of 1,200 with the bench of 0685d94, which 73ef531 carries (1,199 with that of 67e8605) | 1,200 of 1,200 |
+| Equivalence with the new synthesis, RTL match, gate simulation, crossings | pass | pass | pass | pass |
 | Routing, DRC, LVS | clean | 0 violations, 0 router markers | 0 violations, 0 of 83,887 nets open, 0 shorts | clean |
 | Scan shift through every chain, four-state reset | pass | 16 chains of 1,320 to 1,321 flops shift; no control output unknown | 16 chains of 1,212 to 1,343 flops shift; no control output unknown | 1,212 to 1,213 flops |
-| Views read back against flat timing | 5 ps or 3% | **missed**: 2 or 3 of 1,614 figures off in each of the 6 pairs, worst 14.5 ps (`axi_wlast` setup, func SS) | 6 of 6 pairs, worst 1.7 ps | worst 2.6 ps |
-| Power at TT | figure (release 1.3: 70 mW) | 57.2 mW (macros 40.2, clock 3.9, sequential 6.3, combinational 6.8, leakage 2.8 mW) | 99.4 mW (macros 82.0 mW) | 99.3 mW |
+| Views read back against flat timing | 5 ps or 3% | 6 of 6 pairs, worst 1.1 ps | 6 of 6 pairs, worst 1.7 ps | worst 2.6 ps |
+| Power at TT | figure (release 1.3: 70 mW) | 56.97 mW (macros 40.15, clock 3.83, sequential 6.30, combinational 6.69, leakage 2.81 mW) | 99.4 mW (macros 82.0 mW) | 99.3 mW |
 
-Sign-off also records `clock_skew_ns`, 70.1 ps in route-40, 94.4 ps in route-35 (94.2 ps in
+Sign-off also records `clock_skew_ns`, 56.2 ps in route-41, 70.1 ps in route-40, 94.4 ps in route-35 (94.2 ps in
 route-30), which none of its limits judges. In route-35 it is the spread of `scan_clk` in
 `shift` at SS over the ring and core trees together, from
 `u_config_sync.unsupported_count_ring[23]` at 248.9 ps to
@@ -155,20 +164,18 @@ shift, and its hold is met. In `func` at SS the same table reads 52.3 ps on
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
+Release 1.3 is signed off. What stands open:
 
-- Release 1.3 is not signed off. Sign-off's `rtl` check stands open on a
-  `tool:` row: its reader cannot map the fail FIFO's storage, written on eight
-  gated clocks, and `make equiv` (the RTL against the placed netlist) stands
-  in. Coding the storage as a packed array lets the reader take it, but
-  renames its 512 registers and so needs a new layout.
-- The own clock tree check fails: the macro clock pins of banks 4 and 5 trail
-  the mean core register by up to 5.6 ps at SS (18.8 ps at FF). Hold is met.
-- The views' read-back fails on `axi_wlast` (14.5 ps at func SS) and on two
-  or three other figures of 1,614 in each pair.
-- Release 1.3's hold buffers are 2.01% against 2.0%, and its standard-cell
-  area 13,685 um2 against under 13,011 um2, after the B bound's repair.
-- `make regress` has not been run on release 1.3's RTL and bench.
+- Release 1.3's standard-cell area is 13,682 um2 against its target of under
+  13,011 um2, after the repair of the B bound added W skid, AW queue and B pool
+  places (`signoff/pending`).
+- Sign-off leaves mutants 17 (the core clock mux's scan clock input inverted)
+  and 30 (an address bit of one B pool place's same-ID compare inverted)
+  alive on route-41. Neither has a test or an answer in *Mocoa-RSB design
+  review* yet; mutant 93 is case C20.
+- The layout flow does not repeat exactly from the ECO on, and the first ECO
+  round prices a moved macro feed's Vt twins on the old feed's edge, which put
+  one pin 15 ps earlier than projected in route-41; the feed stage corrected it.
 - The chip must confirm the engine and controller rules of
   [doc/integration.rst](doc/integration.rst).
 - The macros have typical-only views, so macro timing, power and drop are
@@ -185,7 +192,7 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 |---|---|
 | `make ci` | The test command: the bench with assertions, the directed bench, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off run, and the floorplan and scan check; then the bad cases, among them release 1.1's write path, where the directed bench's burst tests must fail, and the defect cases. `.ci/run` installs what is missing and calls it. |
 | `make signoff` | From a clean checkout: every stage, views and picture, release 1.2's floorplan for the frozen check, the sign-off command with `signoff/mocoa_rsb.toml`, the own checks and the views' read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make place`, `make cts route eco finish views` | The stages into `build/flow/` |
+| `make place`, `make cts route eco feed finish views` | The stages into `build/flow/` |
 | `make power-units`, `make leakage CHECK_CORNER=SS` | Sign-off's power table by unit and group, and leakage by Vt at one corner |
 | `make own-checks` | Scan shift through every chain, four-state reset, clock skew, insertion and macro clocks against the mean, SLVT share, hold budget and TT hold; `make own-check-cases` shows each failing on a bad input |
 | `make directed` | The directed bench of the write path, write table and banks on the RTL in `DIRECTED_RTL`, with the tests expected to pass and to fail in `DIRECTED_PASS` and `DIRECTED_FAIL`; `make directed-cases` shows it failing on a bad RTL |
