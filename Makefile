@@ -132,7 +132,7 @@ bench-assert-cases:
 # pass or end on BENCH FAIL as listed, and a test in neither list must still run.
 DIRECTED_RTL ?= rtl
 DIRECTED_BENCH_ROOT ?= .
-DIRECTED_PASS ?= bypass_timing long_burst short_burst
+DIRECTED_PASS ?= bypass_timing long_burst short_burst pool_order
 DIRECTED_FAIL ?=
 DIRECTED_BUILD ?= $(BUILD)/directed
 DIRECTED_CASES := $(BUILD)/directed_cases

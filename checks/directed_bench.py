@@ -11,7 +11,7 @@ from netlist import NetlistError, model_files
 BENCH_TOP = "rsb_write_path_tb"
 BENCH_FILES = ["tb/write_path/rsb_write_path_tb.sv"]
 MACRO_MODELS = ["sim/macros/fakeram_256x128.sv", "sim/macros/fakeram7_64x256.sv", "sim/macros/fakeregfile_64x64.sv"]
-TESTS = ["bypass_timing", "long_burst", "short_burst"]
+TESTS = ["bypass_timing", "long_burst", "short_burst", "pool_order"]
 
 # Two states from a random start, with the RTL's immediate assertions evaluated, as the bench with assertions.
 BUILD_OPTIONS = ["--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",

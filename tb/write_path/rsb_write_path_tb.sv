@@ -970,6 +970,71 @@ module rsb_write_path_tb;
     check_shadow("short burst", 16'h0100, 6);
   endtask
 
+  // B POOL ORDER
+  // Fourteen Bs wait in the B pool, and only the last (ID 0) has its burst merged. It must apply in the next
+  // cycle although the Bs at places 5 and 12 share an ID, since its own ID is in no earlier place. The
+  // thirteen earlier bursts are held: a burst to bank 2 by check reads of that bank, and twelve AWs (the
+  // AW queue's depth) behind a second write to ID 0's line.
+  bit watch_throttle = 1'b0;
+  int throttle_cycle = -1;
+
+  always @(posedge clk)
+    if (rst_n && watch_throttle) begin
+      if (throttle_cycle < 0 && (skid_throttle || queue_throttle))
+        throttle_cycle = cycle;
+      if ((aw_valid || w_valid) && throttle_cycle >= 0 && cycle >= throttle_cycle + 5)
+        fail($sformatf("bench: transfer %0d cycles after the throttle level, past the engine contract",
+                       cycle - throttle_cycle));
+    end
+
+  task automatic test_pool_order();
+    int ids [13] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 6};
+    int b_cycle;
+    int apply_cycle;
+
+    prefill(16'h0400, 8);
+
+    // ID 0's write merges and its B waits
+    aw(0, 16'h0400, 0);
+    w(ALL, 1'b1);
+    tick(12);
+
+    // A burst to bank 2 that check reads hold in the W skid
+    watch_throttle = 1'b1;
+    planned_bank = 3'd2;
+    planned_reads = 40;
+    tick(2);
+    aw(ids[0], 16'h0440, 0);
+    w(ALL, 1'b1);
+    tick();
+
+    // A second write to ID 0's line, then eleven more, each B a cycle after its beat
+    for (int i = 1; i < 13; i++) begin
+      aw(ids[i], (i == 1) ? 16'h0400 : 16'h0480 + 64 * i, 0);
+      w(ALL, 1'b1);
+      b(ids[i - 1]);
+      tick();
+    end
+    b(ids[12]);
+    tick();
+    b(0);
+    b_cycle = cycle;
+    tick();
+    watch_throttle = 1'b0;
+
+    if (u_write_table.pool_count != 5'd14)
+      fail($sformatf("pool order: %0d Bs in the pool, expected 14", int'(u_write_table.pool_count)));
+    drain("pool order");
+    apply_cycle = first_after(applies, b_cycle, 0);
+    note($sformatf("pool order: ID 0's B tapped in %0d as the fourteenth in the pool, applied in %0d, throttle from %0d",
+                   b_cycle, apply_cycle, throttle_cycle));
+    if (apply_cycle != b_cycle + CHAIN_APPLY)
+      fail($sformatf("pool order: ID 0's B applied %0d cycles after its tap, expected %0d", apply_cycle - b_cycle,
+                     CHAIN_APPLY));
+    check_shadow("pool order", 16'h0400, 2);
+    check_shadow("pool order", 16'h0440, 1);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "bypass_timing";
@@ -980,6 +1045,7 @@ module rsb_write_path_tb;
       "bypass_timing": test_bypass_timing();
       "long_burst":    test_long_burst();
       "short_burst":   test_short_burst();
+      "pool_order":    test_pool_order();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     tick(4);
