@@ -11,7 +11,8 @@ write bypass departure), C16 and C17 while the bench was built with
 assertions, C18 from a warning of synthesis, C19 to C21 from the mutants
 that the sign-off leaves alive on the RTL of release 1.1, and C22 from one
 that it left alive on release 1.2, C23 to C25 from those that it leaves on
-release 1.3 with the three RTL repairs, and M1 to M5 in the review of the macro
+release 1.3 with the three RTL repairs, C26 and C27 from those that it leaves
+on release 1.3's layout route-41 (commit b012048), and M1 to M5 in the review of the macro
 clock gates of release 1.3 (section Review of the macro clock gates). All
 are kept in the
 same form. The fixes below are those now
@@ -581,6 +582,48 @@ On release 1.3 with the three RTL repairs (commit 003fe39) they caught 28 of
        settle in its time.
      - As C23, outputs equal in every cycle over 120 runs, while slot 19's
        ``low`` changes 28 times in the workload run.
+   * - C26
+     - On route-41 (commit b012048) sign-off leaves mutant 30 alive: in the
+       B pool's same-ID check, place 13 compares place 12's ID with place
+       5's instead of its own. No run of the bench fails with it.
+     - low
+     - The mutant can hold a ready B for a cycle and more. It shows when 14
+       Bs wait, places 0 to 12 are not ready, places 5 and 12 share an ID
+       and place 13's burst has merged: the RTL applies place 13's B in the
+       next cycle, the mutant holds it until place 12's clears, and the
+       held line keeps ``throttle`` high about 29 cycles longer. The engine
+       contract allows it: a burst to one bank held in the W skid by check
+       reads, a second write to its line that stops allocation with 12 AWs
+       queued behind it, each B one cycle after its beat and the held
+       write's B last.
+     - ``directed: pool_order`` builds that state, checks that no transfer
+       comes more than four cycles after the throttle level rises, and
+       requires place 13's B to apply in the cycle after its tap, the table
+       to drain and the shadow to read back. It passes on the RTL at seeds
+       1 to 6 and fails on a copy with the mutant at every seed ("ID 0's B
+       applied 30 cycles after its tap, expected 1"); case
+       ``directed_pool_order`` keeps that copy in ``make directed-cases``.
+       The sign-off's mutants check runs only the top-level bench, so it
+       still counts the mutant as a survivor.
+   * - C27
+     - On route-41 sign-off leaves mutant 17 alive: the core clock mux's
+       scan clock input inverted. No run of the bench fails with it.
+     - low
+     - Open. In ``func`` the input is not selected and nothing changes. With
+       ``test_mode`` high every core register is clocked on the falling
+       edge of ``scan_clk``, and entering test mode can give an extra edge.
+       The bench's scan run changes no core input, so the core state and
+       the outputs stay equal: the sign-off's mutated design with the mutant
+       selected gave outputs equal in every cycle over the twelve tests at
+       seeds 1 to 10. A scratch bench, outside the project, that holds
+       ``core_rst_n`` low and enters test mode sees ``throttle`` fall at the
+       first rising ``scan_clk`` edge on the RTL and at the first falling
+       edge, or at once when ``core_clk`` is low, with the mutant.
+     - None yet. A check in the bench's scan run that ``throttle`` stays
+       high until the first rising ``scan_clk`` edge after test mode is
+       entered with ``core_rst_n`` low, and is low just after it, would
+       catch it. It was not written, since the scan run is part of the
+       sign-off's bench and the route-41 sign-off had already run.
 
 The first review also recomputed the budgets by reading. The runs have since
 replaced its figures.

@@ -146,7 +146,7 @@ rest on the macros' typical-only views and are estimates. Misses of release
 | Synthesized cells (planned about 58,000) | ceiling 94,000 | 57,841 | 54,383 | 53,507 |
 | Standard-cell area | release 1.3: under 13,011 um2 | **missed**: 13,682 um2 | not a target |  |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.5% | 100% / 99.5% | 100% / 99.5% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (survivors 17, 30 and 93; see Open items and case C20) | 29 of 30 / 19 of 20 (survivors 16 and 93, cases C19 and C20) | 29 of 30 / 19 of 20 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (survivors 17, 30 and 93; cases C27, C26 and C20) | 29 of 30 / 19 of 20 (survivors 16 and 93, cases C19 and C20) | 29 of 30 / 19 of 20 |
 | Seeds 1 to 100 of the twelve runs | all pass | 1,200 of 1,200 (`make regress` on the RTL and bench of commit e344942, which b012048 carries) | 1,200 of 1,200 with the bench of 0685d94, which 73ef531 carries (1,199 with that of 67e8605) | 1,200 of 1,200 |
 | Equivalence with the new synthesis, RTL match, gate simulation, crossings | pass | pass | pass | pass |
 | Routing, DRC, LVS | clean | 0 violations, 0 router markers | 0 violations, 0 of 83,887 nets open, 0 shorts | clean |
@@ -169,10 +169,11 @@ Release 1.3 is signed off. What stands open:
 - Release 1.3's standard-cell area is 13,682 um2 against its target of under
   13,011 um2, after the repair of the B bound added W skid, AW queue and B pool
   places (`signoff/pending`).
-- Sign-off leaves mutants 17 (the core clock mux's scan clock input inverted)
-  and 30 (an address bit of one B pool place's same-ID compare inverted)
-  alive on route-41. Neither has a test or an answer in *Mocoa-RSB design
-  review* yet; mutant 93 is case C20.
+- Sign-off leaves mutant 17 (the core clock mux's scan clock input inverted)
+  alive on route-41. It can change `throttle` when test mode is entered, and
+  no test catches it yet (case C27 of *Mocoa-RSB design review*). Mutant 30,
+  also left alive by sign-off, is caught by the directed bench's `pool_order`
+  (case C26), and mutant 93 is case C20.
 - The layout flow does not repeat exactly from the ECO on, and the first ECO
   round prices a moved macro feed's Vt twins on the old feed's edge, which put
   one pin 15 ps earlier than projected in route-41; the feed stage corrected it.
