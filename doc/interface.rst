@@ -546,10 +546,11 @@ acknowledge handshake that runs all the time.
   After the reset it rises once a handshake has shown the core that the ring
   side saw it low, at most 16 ``ring_clk`` cycles after the pin rises.
 - A ``CONTROL`` command whose data word arrives from the fall of
-  ``core_rst_n`` until ``CORE_READY`` rises is lost, however short the reset,
-  and does not raise ``BUSY``. One written after a ``STATUS`` read that shows
-  ``CORE_READY`` set is applied. A command in the ``ring_clk`` cycle in which
-  ``CORE_READY`` rises may go either way.
+  ``core_rst_n`` until ``CORE_READY`` rises is lost, however short the reset;
+  ``BUSY`` rises for it only if its data word arrives before ``CORE_READY``
+  falls, and then falls within 32 ``ring_clk`` cycles. One written after a
+  ``STATUS`` read that shows ``CORE_READY`` set is applied. A command in the
+  ``ring_clk`` cycle in which ``CORE_READY`` rises may go either way.
 - ``CONTROL`` reads back ``START`` and ``ARM`` as last written. ``LOG_CLEAR``
   reads back as 1 until the clear has been applied. While it is high,
   ``LOG_STATUS[7:0]``, ``LOG_LOW`` and ``LOG_HIGH`` read zero and nothing is
